@@ -148,6 +148,8 @@ The header for a request with template ID t, field bytes F[0..15] and packet len
      - ``ipv4``
      - outer IPv4 position code; 0 means none, code c places the outer IPv4 header at template byte 2c
 
+The engine is built with two splice points. A build with one splice point (``SPLICE_POINTS`` = 1) treats descriptor bits [27:17] as reserved, and a descriptor with any of them set is invalid.
+
 A descriptor is valid when all of these hold:
 
 * hlen <= 60,
@@ -186,7 +188,7 @@ Every access waits (``apb_pready`` low) while it is carried to the core domain a
    * - 0x040
      - ``CMD``
      - read, write
-     - command; a write starts it, a read returns the last accepted command word (0 after a core reset)
+     - command; a write starts it, a read returns all 32 bits of the last accepted command word (0 after a core reset)
    * - 0x044
      - ``STATUS``
      - read, write
@@ -251,7 +253,7 @@ Every access waits (``apb_pready`` low) while it is carried to the core domain a
      - ``abandoned``
      - a core reset came while a command was open; cleared with ``core_reset``
 
-Bits [31:10] and [3:2] read as 0. A write to ``STATUS`` changes only bits 8 and 9.
+Bits [31:10] and [3:2] read as 0. A write to ``STATUS`` with bit 8 set clears bits 8 and 9, and every other bit of the write is ignored.
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -328,7 +330,7 @@ Release (op 2) of ID t decrements its count. A count that is already 0 ends the 
 
 The free list of each shard holds its IDs in ascending order after a core reset and works last in, first out, so the first insert into shard s after a core reset receives ID 64s.
 
-Probe template (op 3) returns record word ``word`` of ID ``tid`` from the replica of slice ``slice`` in ``PROBE_DATA``, and costs that slice one request slot. Probe bucket (op 4) returns way ``way`` of bucket ``bucket`` of shard ``slice``: valid in bit 0, local ID in [6:1], signature in [28:7]. Probe reference (op 5) returns the reference entry of ``tid`` in its shard (``slice`` is not used): count in [19:0], bucket in [26:20], way in bit 27. A free entry has count 0 and holds the next free local ID in [25:20], with bit 26 set at the end of the list. Probes end with code 5. Bucket and reference probes cost no request slot.
+Probe template (op 3) returns record word ``word`` of ID ``tid`` from the replica of slice ``slice`` in ``PROBE_DATA``, and costs that slice one request slot. Probe bucket (op 4) returns way ``way`` of bucket ``bucket`` of shard ``slice``: valid in bit 0, local ID in [6:1], signature in [28:7]. Probe reference (op 5) returns the reference entry of ``tid`` in its shard (``slice`` is not used): count in [19:0], bucket in [26:20], way in bit 27. A free entry has count 0, the next free local ID in [25:20] and bit 27 clear, with bit 26 set and [25:20] zero at the end of the list. An empty way reads as zero in all 32 bits. Bits of ``PROBE_DATA`` outside these fields read as 0. Probes end with code 5. Bucket and reference probes cost no request slot.
 
 When requests meet
 ------------------
@@ -361,15 +363,15 @@ A core reset (``rst_n`` low) resets the core domain and the eight slices:
 * the hash table is cleared and every count is 0; the replicas keep their contents, and the staging record keeps its contents,
 * a request accepted in the 10 cycles before ``rst_n`` falls, or while the pipe is still open after it, may or may not give its header, and every header that it gives is correct; ``eg<k>_hdr_valid`` is low from at most 10 cycles after ``rst_n`` falls until the first header of a request accepted after the reset,
 * ``eg<k>_req_ready`` rises again within 8 cycles after ``rst_n`` rises,
-* an APB access waiting at the reset, and every access during it, completes with PSLVERR and is never run,
+* every access during the reset completes with PSLVERR and is never run; an access that is waiting when the reset arrives completes with PSLVERR too, and the only lasting effect it can have had is a ``STAGE`` write, whose bytes then hold either value (every other register is cleared by the reset),
 * ``STATUS.core_reset`` is set, and ``STATUS.abandoned`` too if a command was open,
 * after the reset the slices initialise for about 130 core cycles, during which ``STATUS.ready`` is clear and ``CMD`` writes fail; egress requests are served during that time,
 * ``CMD_COUNT``, ``CMD``, ``RESULT``, ``PROBE_DATA`` and the status code return to 0.
 
-An APB reset (``presetn`` low) resets only the APB slave:
+An APB reset (``presetn`` low) resets only the APB slave. The staging record, like every register but the two flags, lives in the core domain and keeps its contents:
 
 * the core, the template table and the egress pipes keep running, and ``STATUS.core_reset`` and ``STATUS.abandoned`` keep their values,
-* an access whose request had reached the crossing (the first cycle of its access phase) is still run exactly once by the core, and its response is dropped; an access that had not reached it is never run,
+* an access reaches the crossing at the end of its setup phase (the first ``pclk`` edge at which ``apb_psel`` is high, once no earlier access is outstanding); one that had reached it is still run exactly once by the core, and its response is dropped, and one that had not is never run,
 * the first access after the reset waits until any such access has finished in the core; software reads ``CMD_COUNT`` to learn whether a ``CMD`` write ran.
 
 No port accepts a transfer while the logic behind it is in reset: ``apb_pready`` is low during an APB reset, APB accesses fail during a core reset, and the egress pipes are closed during a core reset.

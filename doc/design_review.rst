@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. DR-13 to DR-16 come from a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With one bucket per template, a third distinct template in a bucket fails; the first bucket-full came at about 170 templates.
+     - high
+     - Two candidate buckets in the shard (CRC bits 9 to 3 and 16 to 10), allocation in the emptier.
+     - Bench case ``inserts``: over 400 distinct templates, every status and ID compared with the model.
+   * - DR-2
+     - A staging write that lands before the write broadcast leaves a mix of two templates in the replicas, with the first one's signature in the bucket.
+     - high
+     - A staging write while a command runs completes with PSLVERR and changes nothing.
+     - Bench case ``staging``: a staging write during an insert, then the stored record read back by probe.
+   * - DR-3
+     - The splice stages shift the descriptor into the header, and a nonzero IPv4 code past the header length writes fill beyond ``eg_hdr_len``.
+     - medium
+     - The egress copy zeroes record bytes 60 to 63; an IPv4 code is valid only where 2c+20 is at most the header length.
+     - The bench checks on every header that bytes at and beyond ``eg_hdr_len`` are zero; case ``inserts`` expects the rejection of bad codes.
+   * - DR-4
+     - A 14-bit reference count saturates at 16,383 adjacencies.
+     - medium
+     - 20-bit count; a free entry keeps its next free ID in the bucket field.
+     - Slice unit test ``tests/shard``: preloaded count near the limit, saturation and its error.
+   * - DR-5
+     - Dividing all lost cycles by all operations counts a broadcast write eight times.
+     - low
+     - The figure is taken for each pipe against operations on its own replica, and the largest is reported.
+     - Bench case ``workload`` prints ``lost_cycles_per_op`` so defined.
+   * - DR-6
+     - A core reset alone after an odd number of accesses lets the core see a request edge and run the held access again.
+     - high
+     - The request toggle and both synchronizers are reset by the core reset in both domains; an access waiting at a core reset ends with PSLVERR and is never run.
+     - Bench case ``core_reset``: resets after odd and even access counts, in mid-traffic, with an access in the first cycle after.
+   * - DR-7
+     - A command 30 to 60 cycles after a core reset reaches a shard that is still clearing its buckets.
+     - high
+     - Each slice reports initialisation done; commands fail with PSLVERR until all eight have.
+     - Bench case ``core_reset``: a command in the first cycle after the reset fails, a later one succeeds.
+   * - DR-8
+     - A short core reset between two polls leaves status idle with result ID 0.
+     - high
+     - A sticky ``core_reset`` flag and an ``abandoned`` flag in the ``pclk`` domain, shown until software clears them.
+     - Bench case ``core_reset``: a reset while an insert is open, then the flags and code 13.
+   * - DR-9
+     - Records that no insert checked (power-up, scan, IDs not inserted since a core reset) reach the splice stages with lengths up to 125.
+     - high
+     - The decode stage repeats the descriptor checks and sends a zero header of length 0 for a record that fails them.
+     - Bench case ``random``: requests to IDs never inserted; gate-level runs start from random memory contents.
+   * - DR-10
+     - At 3:2 and 47% the slice is too narrow for nine macro columns with halos and four pin channels.
+     - high
+     - The SRAM row sets the width, with channels sized for their nets; the height follows from 47%.
+     - First placement of the final netlist, with the utilization figure and the channel congestion in the run record.
+   * - DR-11
+     - Balancing only the quarter-point registers to the slice insertion puts that step as skew on over a thousand broadcast paths.
+     - high
+     - Every ``clk`` register at the top is clocked at the slices' register arrival.
+     - The top's clock tree with flat timing at the fast corner, recording hold buffers and skew between levels.
+   * - DR-12
+     - The chain count follows the flop count, so the final revision's extra flops add a scan pin pair to every slice.
+     - medium
+     - The chain count of each level is set from the final flop count with 10% margin and is the same in both revisions.
+     - The scan check compares both revisions' chain counts, lengths and pin lists.
+   * - DR-13
+     - After an odd number of accesses, an APB reset alone clears the request toggle; the core sees the change before the synchronized reset and runs the held access.
+     - high
+     - The APB reset never touches the request toggle, the held request or the acknowledge synchronizer; only the core reset clears them.
+     - Bench case ``apb_reset``: APB resets after odd and even access counts in mid-traffic; ``CMD_COUNT`` and the reference counts are compared with the model.
+   * - DR-14
+     - An access cut off by an APB reset may already be running in the core, while the plan says it never runs.
+     - high
+     - Specified: an access that reached the crossing runs exactly once and its response is dropped; ``CMD_COUNT`` tells software whether a command ran.
+     - Bench case ``apb_reset``: an insert cut after its access phase began runs once, one cut in its setup phase never runs.
+   * - DR-15
+     - The egress output budget of 0.570 ns seems to leave no room for the clock insertion delay of both levels.
+     - medium
+     - None needed in the budget: port delays count from the mean clock arrival at the port registers, so the chip's tree must present ``clk`` to the pipes aligned with that arrival. The insertion delay is stated in the integration notes and limited by a target.
+     - Sign-off port budgets at both levels; the insertion-delay target script after clock-tree synthesis.
+   * - DR-16
+     - The slice's IR run feeds its M6 straps along their whole length, and the top's run ends at those pins, so drop along the straps counts in neither share.
+     - medium
+     - The slice's M6 feed points, where the top's M7 straps cross, are part of its frozen interface; the slice's IR sources are those points only, and the top connects at every one.
+     - The slice's IR run with those sources, and the top's grid check that each feed point is connected.

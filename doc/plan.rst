@@ -1,0 +1,163 @@
+Springhare-RWE implementation plan
+==================================
+
+Springhare-RWE is the encapsulation-template rewrite engine of a router ASIC, built in ASAP7 at 1.0 GHz. The chip carries two engines, one per packet-processing core. Each engine serves eight 800G egress pipes. A pipe sends a 9-bit template ID, a 16-byte adjacency field block and a packet length, and receives a 64-byte header seven core cycles later. Templates are stored once, however many adjacencies use them, and software manages them through an APB slave.
+
+The engine is built as eight hardened rewrite slices ``rwe_slice`` (instances ``u_slice0`` to ``u_slice7``) and a shared top ``rwe_top``. Slice k serves pipe k, holds a full replica of the 512 templates, and owns shard k of the content-hash table (template IDs 64k to 64k+63). The top holds the APB slave and its clock crossing, the staging buffer, the CRC-32 content hash, the command sequencer and the broadcast and gather buses. What is visible at the ports is specified in the interface document (Springhare-RWE interface). This document describes how the engine is built.
+
+Two revisions come from one source tree. The base revision is signed off first. The final revision adds outer IPv4 total-length and checksum fill in the slice, with the same ports, outlines and pin positions. The revision is chosen by compiling ``rtl/common/rwe_variant_base.sv`` or ``rtl/common/rwe_variant_final.sv``, which define the same package with a different ``IPV4_FILL`` flag.
+
+Rewrite slice
+-------------
+
+Egress pipeline
+~~~~~~~~~~~~~~~
+
+The egress path is a fixed seven-stage pipeline. A request accepted in cycle n gives ``eg_hdr_valid`` in cycle n+7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Registered at its end
+   * - n
+     - request at the outer-edge pins
+     - request registers at the outer edge
+   * - n+1
+     - address to the four SRAMs of bank ``tid[8]``, chip enable on that bank only
+     - SRAM read, fields and length
+   * - n+2
+     - SRAM data through the 2:1 bank mux, record bytes 60 to 63 zeroed in the egress copy
+     - template, descriptor, fields, packet length
+   * - n+3
+     - descriptor checks, decode to per-byte selects, fields aligned to each offset; final revision: length and checksum
+     - selects, replicated by byte group
+   * - n+4
+     - splice stage 0
+     - header
+   * - n+5
+     - splice stage 1
+     - header
+   * - n+6
+     - final revision: IPv4 fill; base revision: no logic
+     - output registers, which drive the header pins
+
+Each splice stage is a direct per-byte select among a few sources: the byte in place, the byte shifted by the segment length, the aligned field byte and zero. A logarithmic shifter would need about three times the horizontal tracks of the direct selects and does not fit the strip with a third of M6 reserved. The decode stage repeats the insert-time descriptor checks through the same module that the top uses (``rwe_descriptor_check``), so a record that no insert checked gives a zero header of length 0.
+
+Every pipeline register group is clock-gated by the valid bit of its stage, so the header outputs hold while no header is valid and unknown SRAM data never enters the pipeline.
+
+Replica and request slot
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - replica
+     - ``fakeram_256x128``
+     - 8
+     - bank b (SRAMs 4b to 4b+3) holds templates 256b to 256b+255; SRAM 4b+w holds record bytes 16w to 16w+15
+   * - buckets
+     - ``fakeram7_128x64``
+     - 1
+     - 128 buckets of two 32-bit ways
+   * - references
+     - ``fakeram7_64x28``
+     - 1
+     - per local ID: 20-bit count, bucket and way, or the free-list link
+
+The replica's single SRAM port is shared by egress reads and port operations (template write, confirming read, template probe). A port operation that reaches the slice's broadcast registers in cycle b clears the ready register at the end of b. No request is accepted in b+1, so the SRAM port is free for the operation in b+2. Each port operation therefore costs exactly one request slot, and with no operation the pipe sustains one request per cycle.
+
+Hash shard
+~~~~~~~~~~
+
+The shard runs one operation at a time for the sequencer. An insert reads both candidate buckets, compares the signatures of the valid ways, and confirms each match by reading the template from the local replica and comparing all 512 bits with the broadcast record. A hit increments the reference count. A miss takes the head of the free list and writes the reference entry and a way in the emptier candidate bucket. A release decrements the count and, at zero, clears the way and pushes the ID back. After every core reset the shard clears its 128 buckets and links its 64 IDs in about 128 cycles, then raises ``gt_init_done``. Bucket and reference accesses never touch the replica, so they cost no request slot.
+
+Two candidate buckets are needed because a single bucket choice overflows at about a third of the table. The reference count is 20 bits wide, so one template can serve over a million adjacencies.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - APB slave and crossing, west end
+     - APB4 registers in ``pclk``; each access crosses to ``clk`` as a toggle request with its address and data held, and returns as a toggle acknowledge with held read data, both through two-flop synchronizers
+   * - staging, CRC-32 and sequencer, spine centre
+     - 64-byte staging buffer, CRC-32 over eight cycles of eight bytes, the insert, release and probe state machine, status and result registers
+   * - broadcast and gather, spine
+     - registered at the centre and at two quarter points, so every slice receives an operation in the same cycle; results registered at the quarter point and the centre on the way back
+   * - reset
+     - synchronizers for ``rst_n`` into both domains and for ``presetn``, and a registered synchronous reset for each slice column
+   * - egress feed-through
+     - a buffer at each ``eg<k>_`` port and a straight wire to the slice pin, with no logic
+
+The staging buffer is the top's only copy of the record until the write broadcast, so a staging write while a command runs fails and changes nothing.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - slices, sequencer, broadcast and gather, staging, core side of the crossing
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - APB slave and the APB side of the crossing, at the west end
+   * - scan shift
+     - 10 ns on every clock
+     - mode ``shift``
+
+Each reset is synchronized into the domains that use it. The request toggle, the held request and the acknowledge synchronizer on the APB side are reset only by the core reset, as synchronized into ``pclk``. An APB reset therefore can never create a request edge for the core. The reverse case is safe by construction: a core reset clears both toggles at once, asynchronously in both domains, and keeps them cleared until the core is out of reset. While the core is in reset, the APB side completes every access with PSLVERR. A core reset sets the sticky ``core_reset`` flag in the ``pclk`` domain, and ``abandoned`` too when a command was open.
+
+The slices take a synchronous reset from one top register per slice column, so every slice register can be a scan flop without an asynchronous reset.
+
+Clock tree plan
+~~~~~~~~~~~~~~~
+
+The top builds a balanced ``clk`` tree from the west pin along the spine to one tap point for each slice column, which feeds both slices' ``clk`` pins and the nearby top registers. Every ``clk`` register at the top is clocked at the slices' register arrival (tap delay plus the slice's internal insertion delay from its timing view), so no path between two top registers carries the slice insertion as skew. In the slice, the SRAM clock pins hang on the register tree early enough to limit hold buffers at their inputs, which would otherwise crowd the pin channels. Every register group with an enable sits behind an integrated clock gate whose test enable is ``scan_en``.
+
+Port budgets count from the mean clock arrival at the port registers. The chip's clock tree must therefore present ``clk`` to the egress pipes aligned with the engine's register arrival, which the integration notes state.
+
+Size
+----
+
+The plan estimates about 26,000 cells for each slice (28,000 in the final revision) and 12,000 at the top, 80 SRAMs in all. The parameter that moves size most is ``SPLICE_POINTS``, the splice points per header. Two are planned. The 4-byte descriptor holds at most two, since three would need 39 bits.
+
+Verification
+------------
+
+The reference model (``model/rwe_model.py``) implements the interface document at its ports and gives every expected value. ``model/gen_cases.py`` turns test scenarios into case files under ``tests/cases/``, one set for each revision, and the top-level testbench (``tb/rwe_top_tb.sv``) replays them with eight egress drivers and an APB master, checking every header and every APB response. The slice is tested where it stands in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Purpose
+   * - ``workload``
+     - sustained traffic on all pipes with inserts mixed in; prints the three figures and gives the activity for power
+   * - ``inserts``
+     - over 400 distinct templates, duplicates, releases, full and error cases
+   * - ``random``
+     - random descriptors and fields on all pipes, IDs never inserted
+   * - ``core_reset``
+     - core reset alone in mid-traffic, with an access in the first cycle after
+   * - ``apb_reset``
+     - APB reset alone in mid-traffic, with cut-off accesses that must run once or never
+   * - ``staging``
+     - staging writes during a command, probe read-back, register error cases
+   * - ``collide``
+     - egress requests around a template write of the same ID
+
+The bench prints ``FIGURE header_rate_pct`` (accepted requests per cycle on every pipe in a window with requests held valid and no port operation, as a percentage), ``FIGURE latency_cycles`` (the largest accept-to-header distance) and ``FIGURE lost_cycles_per_op`` (for each pipe, egress cycles lost divided by port operations on its own replica, the largest over the pipes). A slice unit test in ``tests/shard/`` preloads a reference count near its limit and checks saturation, which no bench run could reach through the APB.

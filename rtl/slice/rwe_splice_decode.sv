@@ -1,0 +1,40 @@
+// Splice select decode
+
+module rwe_splice_decode (
+  input  logic         enable,
+  input  logic [6:0]   start,
+  input  logic [4:0]   length,
+  input  logic [3:0]   field_offset,
+  input  logic [127:0] fields,
+  output logic [63:0]  below_start,
+  output logic [63:0]  below_end,
+  output logic [16:0]  shift,
+  output logic [127:0] aligned
+);
+
+  logic [6:0] segment_end;
+
+  assign segment_end = start + 7'(length);
+
+  // Mark the bytes ahead of the segment and ahead of its end
+  always_comb
+    for (int i = 0; i < 64; i++) begin
+      below_start[i] = enable && 7'(i) < start;
+      below_end[i] = enable && 7'(i) < segment_end;
+    end
+
+  // Decode the segment length as a one-hot shift
+  always_comb
+    for (int k = 0; k < 17; k++)
+      shift[k] = length == 5'(k);
+
+  // Rotate the field bytes so that field byte j lands on lane (j + offset) mod 16
+  always_comb begin
+    aligned = '0;
+    for (int lane = 0; lane < 16; lane++)
+      for (int j = 0; j < 16; j++)
+        if (4'(lane - j) == field_offset)
+          aligned[8*lane +: 8] |= fields[8*j +: 8];
+  end
+
+endmodule

@@ -1,0 +1,142 @@
+// APB registers, core side of the crossing
+
+module rwe_apb_core
+  import rwe_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic request_toggle,
+  input  logic request_write,
+  input  logic [11:2] request_address,
+  input  logic [31:0] request_data,
+  input  logic [3:0] request_strobe,
+  output logic ack_toggle,
+  output logic [31:0] response_data,
+  output logic response_error,
+
+  input  logic [511:0] stage_record,
+  output logic stage_write,
+
+  input  logic busy,
+  input  logic ready,
+  input  logic [3:0] code,
+  input  logic [8:0] result_tid,
+  input  logic [19:0] result_count,
+  input  logic [31:0] probe_data,
+  output logic command_start,
+  output logic [27:0] command_fields
+);
+
+  // Request detection
+  logic request_sync;
+  logic execute;
+
+  rwe_sync u_request_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (request_toggle),
+    .q    (request_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      execute <= 1'b0;
+      ack_toggle <= 1'b0;
+    end else begin
+      execute <= (request_sync != ack_toggle) && !execute;
+      ack_toggle <= ack_toggle ^ execute;
+    end
+  end
+
+  // Address decode
+  logic stage_selected, full_strobe, op_valid, command_ok;
+  logic [3:0] op;
+
+  assign stage_selected = request_address[11:6] == REG_STAGE[11:6];
+  assign full_strobe = request_strobe == 4'hF;
+  assign op = request_data[3:0];
+  assign op_valid = (op >= CMD_INSERT) && (op <= CMD_PROBE_REFERENCE);
+  assign command_ok = full_strobe && op_valid && !busy && ready;
+
+  assign stage_write = execute && request_write && stage_selected && !busy;
+  assign command_start = execute && request_write && (request_address == REG_CMD[11:2]) && command_ok;
+
+  // Read data and errors
+  logic [31:0] command, command_count;
+  logic [31:0] read_data;
+  logic error;
+
+  always_comb begin
+    read_data = '0;
+    error = 1'b0;
+    if (stage_selected) begin
+      read_data = stage_record[32*request_address[5:2] +: 32];
+      error = request_write && busy;
+    end else begin
+      case (request_address)
+        REG_CMD[11:2]: begin
+          read_data = command;
+          error = request_write && !command_ok;
+        end
+        REG_STATUS[11:2]: begin
+          read_data = {24'd0, code, 2'd0, ready, busy};
+        end
+        REG_RESULT[11:2]: begin
+          read_data = {result_count, 3'd0, result_tid};
+          error = request_write;
+        end
+        REG_PROBE_DATA[11:2]: begin
+          read_data = probe_data;
+          error = request_write;
+        end
+        REG_CMD_COUNT[11:2]: begin
+          read_data = command_count;
+          error = request_write;
+        end
+        default: begin
+          error = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // Response registers
+  logic response_clk;
+
+  rwe_clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (execute),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_data <= read_data;
+    response_error <= error;
+  end
+
+  // Command word and count
+  logic command_clk;
+
+  rwe_clock_gate u_command_gate (
+    .clk        (clk),
+    .enable     (command_start || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (!rst_n) begin
+      command <= '0;
+      command_count <= '0;
+    end else begin
+      command <= request_data;
+      command_count <= command_count + 32'd1;
+    end
+  end
+
+  assign command_fields = command[27:0];
+
+endmodule
