@@ -144,6 +144,9 @@ def header(record, fields, pkt_len, revision, splice_points=SPLICE_POINTS):
     if not descriptor_valid(d, splice_points):
         return bytes(RECORD_BYTES), 0
     f = decode(d)
+    if splice_points < 2:
+        # The second offset and length are reserved and read as zero
+        f = f._replace(off1=f.hlen, len1=0)
 
     # Splice the two field segments into the template
     template = record[:f.hlen]

@@ -24,7 +24,7 @@ module rwe_descriptor_check (
   end else begin : g_one_point
     // Splice point 1 does not exist, so its fields must be zero
     assign layout_ok = hlen <= 7'd60 && off0 <= hlen && len0 <= 7'd16
-                    && hlen + len0 <= 7'd64 && descriptor[27:17] == '0;
+                    && hlen + len0 <= 7'd64 && off1 == '0 && len1 == '0;
   end
 
   // Keep both offsets out of the outer IPv4 header

@@ -66,15 +66,19 @@ module rwe_egress (
     pkt_len_s2 <= pkt_len_s1;
   end
 
-  logic [5:0]   hlen, off0, off1;
+  logic [5:0]   hlen, off0;
   logic [4:0]   len0, len1;
   logic         descriptor_valid;
+  logic [15:0]  rotation0;
   logic [63:0]  below_start0, below_end0, below_limit0;
   logic [16:0]  shift0;
   logic [127:0] aligned0;
   logic [6:0]   header_length;
 
-  assign {len1, off1, len0, off0, hlen} = descriptor_s2[27:0];
+  assign hlen = descriptor_s2[5:0];
+  assign off0 = descriptor_s2[11:6];
+  assign len0 = descriptor_s2[16:12];
+  assign len1 = descriptor_s2[27:23];
 
   // Check the descriptor and decode splice 0 in n+3
   rwe_descriptor_check u_check (
@@ -82,11 +86,14 @@ module rwe_egress (
     .valid     (descriptor_valid)
   );
 
+  always_comb
+    for (int r = 0; r < 16; r++)
+      rotation0[r] = off0[3:0] == 4'(r);
+
   rwe_splice_decode u_decode0 (
-    .enable      (descriptor_valid),
     .start       (7'(off0)),
     .length      (len0),
-    .field_offset(off0[3:0]),
+    .rotation    (rotation0),
     .fields      (fields_s2),
     .below_start (below_start0),
     .below_end   (below_end0),
@@ -97,12 +104,14 @@ module rwe_egress (
   // Mark the bytes covered by the template and segment 0
   always_comb
     for (int i = 0; i < 64; i++)
-      below_limit0[i] = descriptor_valid && 7'(i) < 7'(hlen) + 7'(len0);
+      below_limit0[i] = 7'(i) < 7'(hlen) + 7'(len0);
 
   assign header_length = descriptor_valid ? 7'(hlen) + 7'(len0) + 7'(len1) : 7'd0;
 
   logic [479:0]             template_s3;
   logic [63:0]              below_start0_s3, below_end0_s3, below_limit0_s3;
+  (* keep *)
+  logic [GROUPS-1:0]        enable0_s3;
   (* keep *)
   logic [GROUPS-1:0][16:0]  shift0_s3;
   logic [127:0]             aligned0_s3;
@@ -119,10 +128,12 @@ module rwe_egress (
     pkt_len_s3 <= pkt_len_s2;
   end
 
-  // Copy the shift select once per byte group to bound its fanout
-  for (genvar g = 0; g < GROUPS; g++) begin : g_shift0
-    always_ff @(posedge gclk_s3)
+  // Copy the valid and shift selects once per byte group to bound their fanout
+  for (genvar g = 0; g < GROUPS; g++) begin : g_select0
+    always_ff @(posedge gclk_s3) begin
+      enable0_s3[g] <= descriptor_valid;
       shift0_s3[g] <= shift0;
+    end
   end
 
   // Splice segment 0 in n+4
@@ -133,6 +144,7 @@ module rwe_egress (
     .GROUP_BYTES (GROUP_BYTES)
   ) u_splice0 (
     .source     (template_s3),
+    .enable     (enable0_s3),
     .below_start(below_start0_s3),
     .below_end  (below_end0_s3),
     .below_limit(below_limit0_s3),
@@ -155,33 +167,38 @@ module rwe_egress (
   logic [511:0] header1;
 
   if (rwe_pkg::SPLICE_POINTS > 1) begin : g_splice1
+    logic [5:0]               off1;
     logic                     enable1_s3;
     logic [6:0]               start1_s3;
     logic [4:0]               len1_s3;
-    logic [3:0]               field_offset1_s3;
+    logic [15:0]              rotation1_s3;
     logic [127:0]             fields_s3;
     logic [63:0]              below_start1, below_end1;
     logic [16:0]              shift1;
     logic [127:0]             aligned1;
     logic [63:0]              below_start1_s4, below_end1_s4;
     (* keep *)
+    logic [GROUPS-1:0]        enable1_s4;
+    (* keep *)
     logic [GROUPS-1:0][16:0]  shift1_s4;
     logic [127:0]             aligned1_s4;
+
+    assign off1 = descriptor_s2[22:17];
 
     // Place segment 1 after segment 0 in the output
     always_ff @(posedge gclk_s3) begin
       enable1_s3 <= descriptor_valid;
       start1_s3 <= 7'(off1) + 7'(len0);
       len1_s3 <= len1;
-      field_offset1_s3 <= off1[3:0];
+      for (int r = 0; r < 16; r++)
+        rotation1_s3[r] <= off1[3:0] == 4'(r);
       fields_s3 <= fields_s2;
     end
 
     rwe_splice_decode u_decode1 (
-      .enable      (enable1_s3),
       .start       (start1_s3),
       .length      (len1_s3),
-      .field_offset(field_offset1_s3),
+      .rotation    (rotation1_s3),
       .fields      (fields_s3),
       .below_start (below_start1),
       .below_end   (below_end1),
@@ -195,9 +212,11 @@ module rwe_egress (
       aligned1_s4 <= aligned1;
     end
 
-    for (genvar g = 0; g < GROUPS; g++) begin : g_shift1
-      always_ff @(posedge gclk_s4)
+    for (genvar g = 0; g < GROUPS; g++) begin : g_select1
+      always_ff @(posedge gclk_s4) begin
+        enable1_s4[g] <= enable1_s3;
         shift1_s4[g] <= shift1;
+      end
     end
 
     // Rely on splice 0 to have cleared every byte past the header
@@ -206,6 +225,7 @@ module rwe_egress (
       .GROUP_BYTES (GROUP_BYTES)
     ) u_splice1 (
       .source     (header0_s4),
+      .enable     (enable1_s4),
       .below_start(below_start1_s4),
       .below_end  (below_end1_s4),
       .below_limit({64{1'b1}}),

@@ -1,10 +1,9 @@
 // Splice select decode
 
 module rwe_splice_decode (
-  input  logic         enable,
   input  logic [6:0]   start,
   input  logic [4:0]   length,
-  input  logic [3:0]   field_offset,
+  input  logic [15:0]  rotation,
   input  logic [127:0] fields,
   output logic [63:0]  below_start,
   output logic [63:0]  below_end,
@@ -19,8 +18,8 @@ module rwe_splice_decode (
   // Mark the bytes ahead of the segment and ahead of its end
   always_comb
     for (int i = 0; i < 64; i++) begin
-      below_start[i] = enable && 7'(i) < start;
-      below_end[i] = enable && 7'(i) < segment_end;
+      below_start[i] = 7'(i) < start;
+      below_end[i] = 7'(i) < segment_end;
     end
 
   // Decode the segment length as a one-hot shift
@@ -28,13 +27,12 @@ module rwe_splice_decode (
     for (int k = 0; k < 17; k++)
       shift[k] = length == 5'(k);
 
-  // Rotate the field bytes so that field byte j lands on lane (j + offset) mod 16
+  // Rotate field byte j onto lane (j + r) mod 16 for a one-hot rotation r
   always_comb begin
     aligned = '0;
     for (int lane = 0; lane < 16; lane++)
       for (int j = 0; j < 16; j++)
-        if (4'(lane - j) == field_offset)
-          aligned[8*lane +: 8] |= fields[8*j +: 8];
+        aligned[8*lane +: 8] |= rotation[4'(lane - j)] ? fields[8*j +: 8] : 8'h00;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module rwe_splice_stage #(
   parameter int GROUP_BYTES = 8
 ) (
   input  logic [8*SOURCE_BYTES-1:0]        source,
+  input  logic [64/GROUP_BYTES-1:0]        enable,
   input  logic [63:0]                      below_start,
   input  logic [63:0]                      below_end,
   input  logic [63:0]                      below_limit,
@@ -40,9 +41,9 @@ module rwe_splice_stage #(
     end
 
     // Pick the byte in place, the field byte or the moved byte
-    assign keep = below_start[i];
-    assign insert = below_end[i] && !below_start[i];
-    assign move = below_limit[i] && !below_end[i];
+    assign keep = enable[i / GROUP_BYTES] && below_start[i];
+    assign insert = enable[i / GROUP_BYTES] && below_end[i] && !below_start[i];
+    assign move = enable[i / GROUP_BYTES] && below_limit[i] && !below_end[i];
 
     assign spliced[8*i +: 8] = ({8{keep}} & in_place)
                              | ({8{insert}} & aligned[8*(i%16) +: 8])

@@ -71,7 +71,7 @@ module rwe_apb_slave
   logic status_clear;
 
   assign ack_seen = request_shadow ? ack_low : ack_high;
-  assign transfer = apb_psel && !waiting && !apb_pready;
+  assign transfer = apb_psel && apb_rst_n && !waiting && !apb_pready;
   assign access = transfer && apb_penable;
   assign status_write = apb_pwrite && (apb_paddr == REG_STATUS[11:2]);
   assign full_strobe = apb_pstrb == 4'hF;
@@ -80,7 +80,7 @@ module rwe_apb_slave
   assign status_clear = access && core_up && status_write && full_strobe && apb_pwdata[8];
 
   // Request toggle
-  // Cleared only by the core reset: a toggle cleared by presetn would look like a new request.
+  // Only the core reset clears the toggle, because a toggle cleared by presetn would look like a new request.
   always_ff @(posedge pclk or negedge core_rst_pclk_n) begin
     if (!core_rst_pclk_n) begin
       request_toggle <= 1'b0;

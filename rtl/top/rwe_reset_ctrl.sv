@@ -20,7 +20,7 @@ module rwe_reset_ctrl (
   );
 
   // Slice resets, one register per column
-  // Keep the four registers apart: each one is placed at its own column.
+  // Keep the four registers apart, because each one is placed at its own column.
   for (genvar c = 0; c < 4; c++) begin : g_column
     (* keep *)
     always_ff @(posedge clk) begin
