@@ -306,7 +306,14 @@ module rwe_shard (
         bucket_enable = 1'b1;
         bucket_write = 1'b1;
         bucket_address = new_bucket;
-        bucket_write_data[32*new_way +: 32] = {3'd0, op_sig, free_head, 1'b1};
+        // Write the way through fixed slices, not a variable part-select
+        //   Yosys writes such a part-select back out as a select with a negative
+        //   base, which Verilator misreads, so way 1 would read back as empty.
+        if (new_way) begin
+          bucket_write_data[63:32] = {3'd0, op_sig, free_head, 1'b1};
+        end else begin
+          bucket_write_data[31:0] = {3'd0, op_sig, free_head, 1'b1};
+        end
         reference_enable = 1'b1;
         reference_write = 1'b1;
         reference_address = free_head;
@@ -345,7 +352,11 @@ module rwe_shard (
         bucket_enable = 1'b1;
         bucket_write = 1'b1;
         bucket_address = entry_bucket;
-        bucket_write_data[32*entry_way +: 32] = '0;
+        if (entry_way) begin
+          bucket_write_data[63:32] = '0;
+        end else begin
+          bucket_write_data[31:0] = '0;
+        end
         reference_enable = 1'b1;
         reference_write = 1'b1;
         reference_write_data = {1'b0, free_empty, free_empty ? 6'd0 : free_head, 20'd0};

@@ -28,11 +28,13 @@ module rwe_splice_decode (
       shift[k] = length == 5'(k);
 
   // Rotate field byte j onto lane (j + r) mod 16 for a one-hot rotation r
+  //   Keep the rotation index non-negative. A size cast keeps the sign of its
+  //   int operand, so 4'(lane - j) would select below bit 0 for r of 8 and up.
   always_comb begin
     aligned = '0;
     for (int lane = 0; lane < 16; lane++)
       for (int j = 0; j < 16; j++)
-        aligned[8*lane +: 8] |= rotation[4'(lane - j)] ? fields[8*j +: 8] : 8'h00;
+        aligned[8*lane +: 8] |= rotation[(16 + lane - j) % 16] ? fields[8*j +: 8] : 8'h00;
   end
 
 endmodule
