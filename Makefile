@@ -1,0 +1,130 @@
+# Springhare-RWE build
+
+LEVEL ?= rwe_slice
+VARIANT ?= base
+THREADS ?= 7
+CLOCK_PERIOD_PS ?= 1000
+FLOW_HOME ?= /opt/orfs/flow
+
+BUILD_DIR := build/$(LEVEL)-$(VARIANT)
+FLOW_SDC ?= constraints/$(LEVEL).func.sdc
+
+export LEVEL VARIANT THREADS CLOCK_PERIOD_PS FLOW_HOME BUILD_DIR FLOW_SDC
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+OPENROAD := openroad -exit -no_init
+PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
+
+.PHONY: help synth floorplan pdn place ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top
+
+help:
+	@echo "make [LEVEL=rwe_slice] [VARIANT=base|final] [THREADS=8] synth|floorplan|pdn|place"
+	@echo "make ci-flow       slice through placement, with the flow checks"
+	@echo "make early         signoff --early on the placed slice, or the top's netlist"
+	@echo "make ci            the continuous integration checks"
+	@echo "build folder: $(BUILD_DIR)"
+
+# Stage inputs
+RTL_DIRS_rwe_slice := common mem slice
+RTL_DIRS_rwe_top := common mem slice top
+RTL_FILES := $(sort $(wildcard $(patsubst %,rtl/%/*.sv,$(RTL_DIRS_$(LEVEL)))))
+SETUP_FILES := flow/$(LEVEL)/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
+SDC_FILES := $(FLOW_SDC) $(sort $(wildcard constraints/$(LEVEL).*.sdc /opt/signoff/sdc.tcl))
+SYNTH_INPUTS := flow/synth.tcl flow/lib/platform.tcl flow/$(LEVEL)/setup.tcl $(RTL_FILES)
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/$(LEVEL)/floorplan.tcl $(SETUP_FILES) $(SDC_FILES)
+PDN_INPUTS := flow/pdn.tcl $(SETUP_FILES) $(SDC_FILES)
+PLACE_INPUTS := flow/place.tcl flow/layout_image.py $(SETUP_FILES) $(SDC_FILES)
+
+# Content stamps
+# A stage reruns when the hash of its inputs and settings changes. File dates
+# are not enough, because the checkout is laid down afresh while build/ stays.
+stamp = $(shell mkdir -p $(BUILD_DIR) && \
+  hash=$$( { cat $(2) 2>&1; echo '$(3)'; } | sha256sum | cut -c1-64 ) && \
+  if [ "$$(cat $(BUILD_DIR)/$(1).stamp 2>/dev/null)" != "$$hash" ]; then \
+    echo $$hash > $(BUILD_DIR)/$(1).stamp; fi)
+
+ifneq ($(filter-out help clean-flow,$(or $(MAKECMDGOALS),help)),)
+STAMPS := $(call stamp,synth,$(SYNTH_INPUTS),$(VARIANT) $(CLOCK_PERIOD_PS) $(FLOW_HOME))
+STAMPS += $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_HOME))
+STAMPS += $(call stamp,pdn,$(PDN_INPUTS),$(FLOW_HOME))
+STAMPS += $(call stamp,place,$(PLACE_INPUTS),$(THREADS) $(FLOW_HOME))
+endif
+
+# Synthesis
+synth: $(BUILD_DIR)/1_synth.v
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
+	@echo "synth: $(LEVEL) $(VARIANT)"
+	yosys -q -l $(BUILD_DIR)/1_synth.log -c flow/synth.tcl
+	@grep -E "cells$$|Chip area" $(BUILD_DIR)/synth_stat.rpt
+
+# Floorplan with scan flops, memories, pins and taps
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.stamp
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/2_floorplan.log | $(PROGRESS)
+
+# Power grid
+pdn: $(BUILD_DIR)/3_pdn.odb
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/pdn.stamp
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/3_pdn.log | $(PROGRESS)
+
+# Global and detailed placement, with a layout picture
+place: $(BUILD_DIR)/4_place.odb
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/place.stamp
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/4_place.log | $(PROGRESS)
+	klayout -zz -rd layout_def=$(BUILD_DIR)/4_place.def -rd png=$(BUILD_DIR)/4_place.png \
+	  -r flow/layout_image.py
+
+# Flow checks for CI
+check-flow: $(BUILD_DIR)/4_place.odb
+	$(OPENROAD) flow/check.tcl 2>&1 | tee $(BUILD_DIR)/check.log | $(PROGRESS)
+
+# The flow checks must also fail on a faulty copy of the placed block
+check-flow-fault: $(BUILD_DIR)/4_place.odb
+	$(OPENROAD) flow/check_fault.tcl 2>&1 | tee $(BUILD_DIR)/check_fault.log | $(PROGRESS)
+	! CHECK_STAGE=4_place_fault $(OPENROAD) flow/check.tcl > $(BUILD_DIR)/check_fault_result.log 2>&1
+	grep -q "check: FAIL .*memory keep-outs" $(BUILD_DIR)/check_fault_result.log
+	grep -q "check: FAIL .*faces" $(BUILD_DIR)/check_fault_result.log
+	@echo "check: the flow checks fail on the faulty copy, as they must"
+
+ci-flow:
+	$(MAKE) LEVEL=rwe_slice VARIANT=base check-flow check-flow-fault early
+
+# Constraint and tap checks by sign-off, on the placed block where there is
+# one and on the synthesized netlist of a level that is not placed yet
+EARLY_INPUT_rwe_slice := $(BUILD_DIR)/4_place.odb
+EARLY_INPUT_rwe_top := $(BUILD_DIR)/1_synth.v
+early: $(EARLY_INPUT_$(LEVEL))
+	signoff run signoff/$(LEVEL).toml -D variant=$(VARIANT) --early $< \
+	  --out build/signoff/early-$(LEVEL)-$(VARIANT)
+
+# Model and unit tests
+# The shard test must also fail when told to expect a wrong saturation value.
+unit:
+	python3 model/test_model.py
+	tests/shard/run.sh
+	! tests/shard/run.sh --expect 1048574 > build/shard_expect_wrong.log 2>&1
+	@echo "unit: the shard test fails on a wrong expected value, as it must"
+
+# Function checks of one level and variant, as in function-rwe_slice-base
+SIGNOFF_JOBS ?= 2
+function-%:
+	signoff run signoff/$(word 1,$(subst -, ,$*)).toml -D variant=$(word 2,$(subst -, ,$*)) \
+	  -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function-$*
+
+# Continuous integration
+CI_JOBS := unit function-rwe_slice-base function-rwe_slice-final function-rwe_top-base \
+  function-rwe_top-final ci-flow ci-early-top
+ci:
+	signoff lock
+	mkdir -p build
+	$(MAKE) -j$(words $(CI_JOBS)) $(CI_JOBS)
+	@echo "ci: all checks passed"
+
+ci-early-top:
+	$(MAKE) LEVEL=rwe_top VARIANT=base early
+
+clean-flow:
+	rm -rf $(BUILD_DIR)

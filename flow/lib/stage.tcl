@@ -1,0 +1,138 @@
+# Stage helpers
+
+source flow/lib/platform.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+set build_dir $::env(BUILD_DIR)
+set sdc_file $::env(FLOW_SDC)
+set_thread_count $::env(THREADS)
+
+set stage_start [clock seconds]
+
+proc progress {message} {
+  puts "$message ([expr {[clock seconds] - $::stage_start}] s)"
+}
+
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+# Physical views, first stage only
+proc read_physical_views {} {
+  global tech_lef vt_list macro_names
+  read_lef $tech_lef
+  foreach lef [cell_lefs $vt_list] {
+    read_lef $lef
+  }
+  foreach macro $macro_names {
+    read_lef [macro_lef $macro]
+  }
+}
+
+# Timing views, setup at SS and hold at SS and FF
+# The memories have a typical view only, read into both corners.
+proc read_timing_views {} {
+  global vt_list macro_names
+  define_corners ss ff
+  foreach corner {ss ff} {
+    foreach lib [cell_libs $vt_list [string toupper $corner]] {
+      read_liberty -corner $corner $lib
+    }
+    foreach macro $macro_names {
+      read_liberty -corner $corner [macro_lib $macro]
+    }
+  }
+}
+
+# Constraints, wire models and cell restrictions
+proc set_timing_context {} {
+  global platform_dir dont_use_cells
+
+  # Read the constraints, failing on any warning
+  # A name that matches nothing is only a warning in STA, which would leave a
+  # path unconstrained without a sign. Scan enable stays free in the flow, so
+  # that hold repair sees the shift paths too.
+  set ::scan_enable_free 1
+  sta::redirect_string_begin
+  set status [catch {read_sdc $::sdc_file} message]
+  set warnings [sta::redirect_string_end]
+  puts -nonewline $warnings
+  if {$status != 0} {
+    fail "constraints: $message"
+  }
+  if {[regexp {\[(WARNING|ERROR) STA-} $warnings]} {
+    fail "constraints: warnings while reading $::sdc_file"
+  }
+
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use $dont_use_cells
+}
+
+proc load_stage {name} {
+  puts "load: $name"
+  read_timing_views
+  read_db $::build_dir/$name.odb
+  set_timing_context
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+  puts "save: $::build_dir/$name.odb"
+}
+
+# Setup summary
+# Setup is judged at SS only. FF, loaded for hold, is faster on every path.
+proc report_setup {file} {
+  report_wns -max -digits 1 > $file
+  report_tns -max -digits 1 >> $file
+  report_checks -path_delay max -scenes ss -sort_by_slack -group_path_count 5 \
+    -format full_clock_expanded -fields {slew capacitance input_pin fanout} -digits 1 >> $file
+  puts "report: [exec head -2 $file | tr "\n" " "]"
+}
+
+# Utilization, both readings
+# The plan's figure is standard-cell area over the rows (the core less the
+# memories and their halos). Sign-off counts every cell, taps and memories
+# included, over the whole core.
+proc report_utilization {file} {
+  set block [ord::get_db_block]
+  set dbu2 [expr {double([[ord::get_db_tech] getDbUnitsPerMicron]) ** 2}]
+  set cell_area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $dbu2}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match TAPCELL* [$master getName]]} {
+      set tap_area [expr {$tap_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * [$box dy] / $dbu2}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / $dbu2}]
+
+  set channel [open $file w]
+  puts $channel [format "standard cells      %8d" $cells]
+  puts $channel [format "cell area           %10.1f um2" $cell_area]
+  puts $channel [format "tap area            %10.1f um2" $tap_area]
+  puts $channel [format "macro area          %10.1f um2" $macro_area]
+  puts $channel [format "row area            %10.1f um2" $row_area]
+  puts $channel [format "core area           %10.1f um2" $core_area]
+  puts $channel [format "utilization_plan    %10.1f %%" [expr {100 * $cell_area / $row_area}]]
+  puts $channel [format "utilization_signoff %10.1f %%" \
+    [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+  close $channel
+  puts "report: [exec grep utilization $file | tr -s " " | tr "\n" " "]"
+}

@@ -1,0 +1,64 @@
+# Power grid stage
+
+source flow/lib/stage.tcl
+load_stage 2_floorplan
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Connect supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Reserved bands of a layer, from its routing obstructions
+proc reserved_bands {layer} {
+  set bands {}
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer} {
+      lappend bands [list [$box yMin] [$box yMax]]
+    }
+  }
+  return [lsort -integer -index 0 $bands]
+}
+
+# Core grid
+define_pdn_grid -name core -voltage_domains Core -pins $grid_pin_layer
+foreach layer $grid_rails {
+  add_pdn_stripe -grid core -layer $layer -width 0.018 -followpins
+}
+foreach strap $grid_straps {
+  lassign $strap layer width spacing pitch offset
+  set bands [reserved_bands $layer]
+  if {[llength $bands] >= 2} {
+    # Centre the VDD/VSS pair between the first two full bands
+    set free_low [lindex $bands 0 1]
+    set free_high [lindex $bands 1 0]
+    set centre [expr {($free_low + $free_high) / 2.0 / $dbu}]
+    set core_low [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+    set offset [expr {fmod($centre - $width - $spacing / 2 - $core_low, $pitch)}]
+    puts [format "pdn: %s straps between reserved bands, offset %.3f um" $layer $offset]
+  }
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
+    -offset $offset
+}
+foreach layers $grid_connects {
+  add_pdn_connect -grid core -layers $layers
+}
+
+# Memory grids
+# The memories carry their supplies on M4, reached from the M5 straps above.
+define_pdn_grid -name memories -voltage_domains Core -macro -cells $macro_names \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# Check both supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage 3_pdn
