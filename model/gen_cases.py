@@ -165,6 +165,44 @@ def invalid_record(rng, rule):
     return record
 
 
+def full_length_record(rng, hlen, len1):
+    """Record whose header fills all 64 bytes, segment 1 taking len1 field bytes."""
+    len0 = m.RECORD_BYTES - hlen - len1
+    off0 = rng.randrange(0, hlen)
+    off1 = rng.randrange(off0, hlen + 1)
+    body = bytes(rng.randrange(1, 256) for _ in range(hlen))
+    record = make_record(body, m.encode(hlen, off0, len0, off1, len1))
+    assert m.descriptor_valid(m.descriptor_of(record))
+    return record
+
+
+def ipv4_fill_record(rng, position, stored, base):
+    """Record whose outer IPv4 header is filled at header byte position, with H and B given."""
+    code = min(position // 2, 15)
+    start = 2 * code
+    ahead = position - start
+    hlen = rng.randrange(start + 20, min(m.HEADER_BYTES, m.RECORD_BYTES - ahead) + 1)
+
+    # Both segments ahead of the outer header, or segment 0 ahead and segment 1 behind it
+    if rng.random() < 0.5:
+        len0 = rng.randrange(0, ahead + 1)
+        len1 = ahead - len0
+        off0, off1 = sorted(rng.randrange(0, start + 1) for _ in range(2))
+    else:
+        len0 = ahead
+        len1 = rng.randrange(0, min(m.FIELD_BYTES - ahead, m.RECORD_BYTES - hlen - ahead) + 1)
+        off0 = rng.randrange(0, start + 1)
+        off1 = rng.randrange(start + 20, hlen + 1)
+
+    body = bytearray(rng.randbytes(hlen))
+    body[start:start + 20] = ipv4_header(rng)
+    body[start + 2:start + 4] = base.to_bytes(2, "big")
+    body[start + 10:start + 12] = stored.to_bytes(2, "big")
+    record = make_record(body, m.encode(hlen, off0, len0, off1, len1, code))
+    assert m.descriptor_valid(m.descriptor_of(record))
+    return record
+
+
 def force_crc(record, position, target):
     """Change record bytes position to position+3 so that its CRC-32 becomes target."""
     data = bytearray(record)
@@ -514,6 +552,7 @@ def new_record(case, make):
 def case_workload():
     case = Case("workload", seed=0x101)
     rng = case.rng
+    engine = case.engine
     power_up(case)
 
     case.comment("store 24 templates")
@@ -549,6 +588,21 @@ def case_workload():
 
     case.probe_template(ids[2], 2, 5)
     case.probe_template(ids[7], 6, 15)
+
+    case.comment("one candidate bucket, where the second template with its CRC costs one confirming read")
+    empty = [index for index in range(m.BUCKETS) if engine.shards[5].valid_ways(index) == 0]
+    bucket = rng.choice(empty)
+    target = crc_target(rng, 5, bucket, bucket)
+    single = crafted_record(rng, target, descriptor=m.encode(8, off0=2, len0=3, off1=6, len1=1))
+    case.insert(single, expect=m.ST_INSERTED_NEW)
+    twin = crafted_record(rng, target, descriptor=m.encode(8, off0=2, len0=3, off1=6, len1=1))
+    assert case.insert(twin, expect=m.ST_INSERTED_NEW)["reads"] == 1
+
+    case.comment("a new template in every shard and a template probe of every slice")
+    for shard in range(8):
+        case.insert(new_record(case, lambda: record_for_shard(rng, shard)), expect=m.ST_INSERTED_NEW)
+    for slice_index in range(8):
+        case.probe_template(rng.choice(ids), slice_index, rng.randrange(16))
     case.window_close("mixed")
 
     stop_traffic(case)
@@ -605,10 +659,20 @@ def case_inserts():
         for way in range(2):
             case.probe_bucket(0, bucket, way)
 
+    case.comment("four templates with one CRC in shards 1 to 7, then a hit in each way")
+    for shard in range(1, 8):
+        a, b = rng.sample([bucket for bucket in range(m.BUCKETS) if bucket not in reserved], 2)
+        target = crc_target(rng, shard, a, b)
+        family = [crafted_record(rng, target, hlen=6) for _ in range(4)]
+        for record in family:
+            case.insert(record, expect=m.ST_INSERTED_NEW)
+        for index in (1, 3, 0, 2):
+            case.insert(family[index], expect=m.ST_INSERTED_DUPLICATE)
+
     case.comment("fill shards 0 and 5, about 48 templates in the others")
     quota = {shard: 48 for shard in range(8)}
     quota[0] = len(engine.shards[0].free)
-    quota[5] = 64
+    quota[5] = len(engine.shards[5].free)
     plan = [shard for shard, number in quota.items() for _ in range(number)]
     rng.shuffle(plan)
     stored = []
@@ -679,6 +743,12 @@ def case_inserts():
     for tid in rng.sample(range(512), 16):
         case.probe_reference(tid)
 
+    case.comment("every shard filled, then shard full in each")
+    for shard in range(8):
+        while engine.shards[shard].free:
+            case.insert(new_record(case, lambda: fresh(shard)), expect=m.ST_INSERTED_NEW)
+        case.insert(fresh(shard), expect=m.ST_SHARD_FULL)
+
     case.comment("template probes")
     for tid, _ in rng.sample(stored, 4):
         for word in (0, 15):
@@ -743,6 +813,28 @@ def case_random():
         for pipe in range(PIPES):
             case.duty(pipe, rng.choice((15, 50, 100)))
         case.drain()
+
+    case.comment("headers of exactly 64 bytes, with and without the second segment")
+    requests = []
+    for hlen, len1 in ((48, 0), (52, 0), (56, 0), (60, 0), (60, 4), (50, 7)):
+        record = new_record(case, lambda: full_length_record(rng, hlen, len1))
+        tid = case.insert(record, expect=m.ST_INSERTED_NEW)["tid"]
+        requests += [(tid, rng.randrange(1 << 16)) for _ in range(8)]
+
+    # H = 0xFFFF and B = 0 with L = 2^b, and H = 0 and B = 0xFFFF with L = 2^b + 1, make ~H + L
+    # equal 2^b without and with a carry. L = 0 then fills zero bytes, or T = 0xFFFF and H' = 0.
+    case.comment("outer IPv4 filled at every position, the checksum sum at zero and at each single bit")
+    for position in range(2, 45):
+        stored, base, offset = (0xFFFF, 0x0000, 0) if position % 2 == 0 else (0x0000, 0xFFFF, 1)
+        record = new_record(case, lambda: ipv4_fill_record(rng, position, stored, base))
+        tid = case.insert(record, expect=m.ST_INSERTED_NEW)["tid"]
+        requests += [(tid, 0)] * PIPES + [(tid, (1 << bit) + offset) for bit in range(16)]
+
+    for pipe in range(PIPES):
+        case.duty(pipe, 100)
+    for index, (tid, pkt_len) in enumerate(requests):
+        case.egress(index % PIPES, tid, pkt_len=pkt_len)
+    case.drain()
 
     case.read(m.REG_CMD_COUNT)
     case.finish()
@@ -909,6 +1001,12 @@ def case_staging():
         case.write(0x00C, rng.getrandbits(32), strb, expect=0)
         case.read(0x00C)
 
+    case.comment("alternate byte strobes on every word")
+    for word in range(16):
+        for strb in (0x5, 0xA):
+            case.write(4 * word, rng.getrandbits(32), strb, expect=0)
+            case.read(4 * word)
+
     case.comment("address bits 1 and 0 are ignored")
     case.write(0x00E, rng.getrandbits(32), expect=0)
     case.read(0x00D)
@@ -966,6 +1064,18 @@ def case_staging():
     for bucket in (70, 71):
         for way in range(2):
             case.probe_bucket(4, bucket, way)
+
+    # The fast pclk brings the CMD write in well before the slices finish initialising
+    case.comment("CMD refused once the core is out of reset but still initialising")
+    case.core_reset()
+    case.poll(m.REG_STATUS, READY | m.STATUS_CORE_RESET, m.STATUS_CORE_RESET)
+    case.write(m.REG_CMD, cmd_probe_bucket(4, 70, 0), expect=1)
+    case.read(m.REG_CMD_COUNT)
+    case.read(m.REG_STATUS)
+    case.wait(INIT_WAIT)
+    case.poll_ready()
+    case.probe_bucket(4, 70, 0)
+    case.read(m.REG_CMD_COUNT)
 
     case.finish()
     return case

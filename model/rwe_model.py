@@ -504,13 +504,13 @@ class Engine:
         self._finish(ST_PROBED)
 
     def _probe_bucket(self, shard_index, bucket, way):
+        # An empty way reads as zero, and bits outside the fields read as zero
         entry = self.shards[shard_index].ways[bucket][way]
-        # Only the valid bit of an empty way is defined
         if entry is None:
-            self.probe_data, self.probe_mask = 0, 0x1
+            self.probe_data = 0
         else:
             self.probe_data = 1 | entry[0] << 1 | entry[1] << 7
-            self.probe_mask = 0x1FFFFFFF
+        self.probe_mask = 0xFFFFFFFF
         self._finish(ST_PROBED)
 
     def _probe_reference(self, tid):
@@ -520,14 +520,13 @@ class Engine:
         if count:
             bucket, way = shard.place[local]
             self.probe_data = count | bucket << 20 | way << 27
-            self.probe_mask = 0x0FFFFFFF
         else:
-            # The next field of the last free entry is not defined
+            # The last free entry holds a next ID of zero
             position = shard.free.index(local)
             end = position == 0
             following = 0 if end else shard.free[position - 1]
             self.probe_data = following << 20 | int(end) << 26
-            self.probe_mask = COUNT_MAX | 1 << 26 | (0 if end else 0x3F << 20)
+        self.probe_mask = 0xFFFFFFFF
         self._finish(ST_PROBED)
 
     # Inspection

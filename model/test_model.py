@@ -164,6 +164,16 @@ def test_ipv4():
     data, hlen = m.header(record_with(template, descriptor), FIELDS, 0x100, "final")
     check("fill after segment at 2c", data[18:20] + data[26:28], b"\x01\x73\xb7\x61")
 
+    # Sums that fold to zero keep the 0xFFFF form, so the checksum is zero
+    check("zero sum, no carry", m.ipv4_update(0x0000, 0xFFFF, 0x0000), (0x0000, 0x0000))
+    check("zero sum, carry", m.ipv4_update(0xFFFF, 0x0000, 0x0000), (0xFFFF, 0x0000))
+
+    # Sums of a single bit, reached with and without a carry out of B + L
+    for bit in range(16):
+        check(f"sum bit {bit}, no carry", m.ipv4_update(0x0000, 0xFFFF, 1 << bit),
+              (1 << bit, ~(1 << bit) & 0xFFFF))
+        check(f"sum bit {bit}, carry", m.ipv4_update(0xFFFF, 0x0000, (1 << bit) + 1)[1], ~(1 << bit) & 0xFFFF)
+
     # Compare the incremental update with a full recomputation
     rng = random.Random(11)
     mismatches = 0
@@ -232,7 +242,12 @@ def test_free_list():
     check("free entry of 1", engine.apb_read(m.REG_PROBE_DATA)[0], 3 << 20)
     command(engine, m.CMD_PROBE_REFERENCE | 63 << 4)
     check("end of list", engine.apb_read(m.REG_PROBE_DATA)[0], 1 << 26)
-    check("end of list mask", engine.read_mask(), 0x000FFFFF | 1 << 26)
+    check("end of list mask", engine.read_mask(), 0xFFFFFFFF)
+
+    # Empty way, every bit defined
+    command(engine, m.CMD_PROBE_BUCKET | 5 << 20 | 1 << 27)
+    check("empty way", engine.apb_read(m.REG_PROBE_DATA), (0, 0))
+    check("empty way mask", engine.read_mask(), 0xFFFFFFFF)
 
     # Last released is first reused
     check("reuse 2", insert(engine, records[3])[2], 2 | 1 << 12)

@@ -859,6 +859,12 @@ module rwe_top_tb;
       worst = 0.0;
       for (int k = 0; k < PIPES; k++) begin
         stalled = stalled_total[k] - window_start_stalled[window][k];
+
+        // Every port operation on the slice costs its busy pipe exactly one request slot
+        if (stalled != window_operations[k]) begin
+          fail(line_number, $sformatf("window mixed: pipe %0d lost %0d cycles for %0d port operations on its slice",
+                                      k, stalled, window_operations[k]));
+        end
         if (window_operations[k] != 0) begin
           lost = real'(stalled) / real'(window_operations[k]);
           if (!measured || lost > worst) begin
@@ -866,9 +872,6 @@ module rwe_top_tb;
             worst_pipe = k;
           end
           measured = 1'b1;
-        end else if (stalled != 0) begin
-          fail(line_number, $sformatf("window mixed: pipe %0d lost %0d cycles with no port operation on its slice",
-                                      k, stalled));
         end
         summary = {summary, $sformatf(" %0d/%0d", stalled, window_operations[k])};
       end
