@@ -103,8 +103,8 @@ All egress and scan ports are timed against ``clk``, the APB ports against ``pcl
      - scan shift enable; low in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 170 each
-     - scan chains; bits [20k+19:20k] belong to slice k, bits [169:160] to the top
+     - 172 each
+     - scan chains; bits [20k+19:20k] belong to slice k, bits [171:160] to the top
 
 Egress pipe
 -----------

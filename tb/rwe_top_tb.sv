@@ -6,7 +6,7 @@ module rwe_top_tb;
 
   localparam int PIPES = 8;
   localparam longint LATENCY = 7;
-  localparam int SCAN_BITS = 170;
+  localparam int SCAN_BITS = 172;
   localparam logic [7:0] UNKNOWN_RECORD = 8'hff;
 
   // Core reset windows, in clk cycles from the first edge that sees rst_n low or high. Each is

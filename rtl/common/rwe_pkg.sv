@@ -7,7 +7,7 @@ package rwe_pkg;
 
   // Scan chains, fixed with the outline in both revisions
   localparam int SLICE_SCAN_CHAINS = 20;
-  localparam int TOP_SCAN_CHAINS = 10;
+  localparam int TOP_SCAN_CHAINS = 12;
   localparam int ALL_SCAN_CHAINS = 8 * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Broadcast operations

@@ -10,7 +10,6 @@ module rwe_replica (
 );
 
   logic [1:0][511:0] bank_data;
-  logic read_bank;
 
   // Banks of four record words
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -30,14 +29,19 @@ module rwe_replica (
     end
   end
 
-  // Hold the bank of the last access
-  always_ff @(posedge clk) begin
-    if (access_valid) begin
-      read_bank <= access_tid[8];
-    end
-  end
+  // Select the bank read in the previous cycle, word by word
+  // Each word keeps its own copy of the bank select, so no select drives
+  // more than one 128-bit mux in its own pin channel.
+  for (genvar w = 0; w < 4; w++) begin : g_select
+    logic read_bank;
 
-  // Select the bank read in the previous cycle
-  assign record = read_bank ? bank_data[1] : bank_data[0];
+    always_ff @(posedge clk) begin
+      if (access_valid) begin
+        read_bank <= access_tid[8];
+      end
+    end
+
+    assign record[128*w +: 128] = read_bank ? bank_data[1][128*w +: 128] : bank_data[0][128*w +: 128];
+  end
 
 endmodule
