@@ -7,7 +7,7 @@ CLOCK_PERIOD_PS ?= 1000
 FLOW_HOME ?= /opt/orfs/flow
 
 BUILD_DIR := build/$(LEVEL)-$(VARIANT)
-FLOW_SDC ?= constraints/$(LEVEL).func.sdc
+FLOW_SDC := constraints/$(LEVEL).func.sdc
 
 export LEVEL VARIANT THREADS CLOCK_PERIOD_PS FLOW_HOME BUILD_DIR FLOW_SDC
 
@@ -18,7 +18,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -exit -no_init
 PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
 
-.PHONY: help synth floorplan pdn place ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top
+.PHONY: help synth floorplan pdn place views congestion ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top
 
 help:
 	@echo "make [LEVEL=rwe_slice] [VARIANT=base|final] [THREADS=8] synth|floorplan|pdn|place"
@@ -27,6 +27,10 @@ help:
 	@echo "make ci            the continuous integration checks"
 	@echo "build folder: $(BUILD_DIR)"
 
+# Views of hardened blocks that a level reads
+BLOCK_VIEWS_rwe_top := $(addprefix build/rwe_slice-$(VARIANT)/views/,rwe_slice.lef rwe_slice_ss.lib rwe_slice_ff.lib)
+EXTRA_LEFS_rwe_top := build/rwe_slice-$(VARIANT)/views/rwe_slice.lef
+
 # Stage inputs
 RTL_DIRS_rwe_slice := common mem slice
 RTL_DIRS_rwe_top := common mem slice top
@@ -34,7 +38,8 @@ RTL_FILES := $(sort $(wildcard $(patsubst %,rtl/%/*.sv,$(RTL_DIRS_$(LEVEL)))))
 SETUP_FILES := flow/$(LEVEL)/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
 SDC_FILES := $(FLOW_SDC) $(sort $(wildcard constraints/$(LEVEL).*.sdc /opt/signoff/sdc.tcl))
 SYNTH_INPUTS := flow/synth.tcl flow/lib/platform.tcl flow/$(LEVEL)/setup.tcl $(RTL_FILES)
-FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/$(LEVEL)/floorplan.tcl $(SETUP_FILES) $(SDC_FILES)
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/$(LEVEL)/floorplan.tcl $(SETUP_FILES) $(SDC_FILES) \
+  $(BLOCK_VIEWS_$(LEVEL))
 PDN_INPUTS := flow/pdn.tcl $(SETUP_FILES) $(SDC_FILES)
 PLACE_INPUTS := flow/place.tcl flow/layout_image.py $(SETUP_FILES) $(SDC_FILES)
 
@@ -62,7 +67,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
 
 # Floorplan with scan flops, memories, pins and taps
 floorplan: $(BUILD_DIR)/2_floorplan.odb
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.stamp
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.stamp $(BLOCK_VIEWS_$(LEVEL))
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/2_floorplan.log | $(PROGRESS)
 
 # Power grid
@@ -70,12 +75,33 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/pdn.stamp
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/3_pdn.log | $(PROGRESS)
 
+# Hardened block views, built in the block's own folder
+# The block's own make decides whether they are out of date.
+build/rwe_slice-%/views/rwe_slice.lef build/rwe_slice-%/views/rwe_slice_ss.lib build/rwe_slice-%/views/rwe_slice_ff.lib: FORCE
+	$(MAKE) LEVEL=rwe_slice VARIANT=$* views
+
+FORCE:
+
 # Global and detailed placement, with a layout picture
 place: $(BUILD_DIR)/4_place.odb
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/place.stamp
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/4_place.log | $(PROGRESS)
 	klayout -zz -rd layout_def=$(BUILD_DIR)/4_place.def -rd png=$(BUILD_DIR)/4_place.png \
-	  -r flow/layout_image.py
+	  -rd extra_lefs=$(EXTRA_LEFS_$(LEVEL)) -r flow/layout_image.py
+
+# Abstract and timing views of a hardened block, one session for each corner
+VIEW_STAGE ?= 4_place
+views: $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_ff.lib
+$(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/$(VIEW_STAGE).odb flow/abstract.tcl
+	VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=ss $(OPENROAD) flow/abstract.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/views_ss.log | $(PROGRESS)
+$(BUILD_DIR)/views/$(LEVEL)_ff.lib: $(BUILD_DIR)/$(VIEW_STAGE).odb flow/abstract.tcl
+	VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=ff $(OPENROAD) flow/abstract.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/views_ff.log | $(PROGRESS)
+
+# Global-route congestion of the placed block
+congestion: $(BUILD_DIR)/4_place.odb
+	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(BUILD_DIR)/4_congestion.log | $(PROGRESS)
 
 # Flow checks for CI
 check-flow: $(BUILD_DIR)/4_place.odb

@@ -121,25 +121,27 @@ foreach net {VDD VSS} {
 }
 
 # Utilization as the plan defines it
-# Standard-cell area, taps excluded, over the row area left beside the memories.
-set target [dict get $utilization_target $::env(VARIANT)]
-set cell_area 0.0
-set row_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+# Standard-cell area, taps excluded, over the row area left beside the macros.
+if {[info exists utilization_target]} {
+  set target [dict get $utilization_target $::env(VARIANT)]
+  set cell_area 0.0
+  set row_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+      set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+    }
   }
-}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
-}
-set utilization [expr {100.0 * $cell_area / $row_area}]
-if {$utilization > $target} {
-  check_failed [format "utilization %.1f%% over the target of %.1f%%" $utilization $target] utilization
-} else {
-  puts [format "check: utilization %.1f%% within %.1f%%" $utilization $target]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  }
+  set utilization [expr {100.0 * $cell_area / $row_area}]
+  if {$utilization > $target} {
+    check_failed [format "utilization %.1f%% over the target of %.1f%%" $utilization $target] utilization
+  } else {
+    puts [format "check: utilization %.1f%% within %.1f%%" $utilization $target]
+  }
 }
 
 # Keep-outs around the memories
@@ -170,14 +172,23 @@ if {$intruders > 0} {
   puts "check: memory keep-outs clear"
 }
 
-# Memory orientation
-# Memories stay upright (R0 or MY), and the pins of each face a channel with
-# room for their nets, never the halo gap to a neighbour.
+# Macro orientation
+# Every macro has one of the orientations that its pattern allows. Macros
+# with pins on a side edge must face a channel with room for their nets,
+# never the keep-out gap to a neighbour.
 foreach macro $macros {
   set name [$macro getName]
   set orient [$macro getOrient]
-  if {$orient ni {R0 MY}} {
-    check_failed "$name is placed $orient" macro_orientation
+  foreach {pattern allowed} $macro_orientations {
+    if {[regexp $pattern $name]} {
+      break
+    }
+  }
+  if {$orient ni $allowed} {
+    check_failed "$name is placed $orient, not [join $allowed { or }]" macro_orientation
+    continue
+  }
+  if {[[$macro getMaster] getName] ni $side_pin_macros} {
     continue
   }
   set box [$macro getBBox]
@@ -208,7 +219,34 @@ foreach macro $macros {
       macro_orientation
   }
 }
-puts "check: memory orientation checked"
+puts "check: macro orientation checked"
+
+# Plain channels between macros side by side
+if {[info exists maximum_channel]} {
+  set widest 0
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set nearest ""
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$other_box xMin] >= [$box xMax] && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        set gap [expr {[$other_box xMin] - [$box xMax]}]
+        if {$nearest eq "" || $gap < $nearest} {
+          set nearest $gap
+        }
+      }
+    }
+    if {$nearest ne "" && $nearest > $widest} {
+      set widest $nearest
+    }
+  }
+  if {$widest > round($maximum_channel * $dbu)} {
+    check_failed [format "a channel of %.3f um, wider than %.1f um" [expr {$widest / double($dbu)}] \
+      $maximum_channel] channels
+  } else {
+    puts [format "check: channels at most %.3f um" [expr {$widest / double($dbu)}]]
+  }
+}
 
 # Pin sides
 set die [$block getDieArea]
@@ -223,7 +261,7 @@ foreach bterm [$block getBTerms] {
     : [$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" : "inside"}]
   set wanted ""
   foreach {pattern edge} $pin_sides {
-    if {[string match $pattern $name]} {
+    if {[regexp $pattern $name]} {
       set wanted $edge
       break
     }
@@ -245,15 +283,25 @@ if {$misplaced > 0} {
 # Every flop must be a scan flop, and the chains declared in the package must
 # hold them at the chain length limit with 10% to spare.
 set package [open rtl/common/rwe_pkg.sv]
-regexp "$scan_chain_parameter = (\\d+);" [read $package] -> chains
+set package_text [read $package]
 close $package
+foreach parameter {SLICE_SCAN_CHAINS TOP_SCAN_CHAINS} {
+  if {![regexp "$parameter = (\\d+);" $package_text -> count]} {
+    fail "chains: no $parameter in rwe_pkg"
+  }
+  dict set chain_counts $parameter $count
+}
+dict set chain_counts ALL_SCAN_CHAINS [expr {8 * [dict get $chain_counts SLICE_SCAN_CHAINS]
+                                             + [dict get $chain_counts TOP_SCAN_CHAINS]}]
+set chains [dict get $chain_counts $scan_chain_parameter]
+set scan_port_count [dict get $chain_counts $scan_port_parameter]
 set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     incr scan_flops
-  } elseif {[string match DFF* $master]} {
+  } elseif {[string match DFF* $master] && ![string match $unscanned_flops $master]} {
     incr plain_flops
   }
 }
@@ -261,8 +309,8 @@ set scan_ports [llength [bus_pins $block scan_in]]
 if {$plain_flops > 0} {
   check_failed "$plain_flops flops without scan" chains
 }
-if {$scan_ports != $chains} {
-  check_failed "$scan_ports scan inputs for $chains chains" chains
+if {$scan_ports != $scan_port_count} {
+  check_failed "$scan_ports scan inputs, $scan_port_count expected" chains
 }
 set longest [expr {int(ceil(double($scan_flops) / $chains))}]
 if {$longest * 1.1 > $max_chain_length} {

@@ -1,6 +1,7 @@
 # Layout picture
 
-# Run as: klayout -zz -rd layout_def=FILE.def -rd png=FILE.png -r flow/layout_image.py
+# Run as: klayout -zz -rd layout_def=FILE.def -rd png=FILE.png [-rd extra_lefs=A.lef,B.lef]
+#   -r flow/layout_image.py
 import os
 
 import klayout.db as db
@@ -14,6 +15,8 @@ lefs = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
 # Read the DEF with its LEFs
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = [os.path.join(lef_dir, name) for name in lefs]
+if globals().get("extra_lefs"):
+    options.lefdef_config.lef_files += [os.path.abspath(name) for name in extra_lefs.split(",")]
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.macro_resolution_mode = 1
 view = lay.LayoutView()
@@ -23,7 +26,8 @@ view.load_layout(layout_def, options, True)
 layout = view.cellview(0).layout()
 
 # Show cell outlines, supply straps and reserved M6 bands only
-shown = {"OUTLINE": "#203080", "M5": "#30a030", "M6": "#c08020", "M6.BLK": "#f0d0d0"}
+shown = {"OUTLINE": "#203080", "M5": "#30a030", "M6": "#c08020", "M6.BLK": "#f0d0d0",
+         "M9": "#a0a0a0"}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

@@ -44,15 +44,33 @@ foreach strap $grid_straps {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
     -offset $offset
 }
-foreach layers $grid_connects {
-  add_pdn_connect -grid core -layers $layers
+proc connect_layers {grid connects} {
+  foreach connect $connects {
+    lassign $connect lower upper cut_pitch
+    if {$cut_pitch eq ""} {
+      add_pdn_connect -grid $grid -layers [list $lower $upper]
+    } else {
+      add_pdn_connect -grid $grid -layers [list $lower $upper] -cut_pitch $cut_pitch
+    }
+  }
 }
+connect_layers core $grid_connects
 
 # Memory grids
 # The memories carry their supplies on M4, reached from the M5 straps above.
-define_pdn_grid -name memories -voltage_domains Core -macro -cells $macro_names \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid memories -layers {M4 M5}
+if {[llength $macro_names] > 0} {
+  define_pdn_grid -name memories -voltage_domains Core -macro -cells $macro_names \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_connect -grid memories -layers {M4 M5}
+}
+
+# Hardened block grids
+# The blocks carry their supplies on M6 straps, reached from the M7 straps.
+if {[llength $hard_blocks] > 0} {
+  define_pdn_grid -name blocks -voltage_domains Core -macro -cells $hard_blocks \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  connect_layers blocks $block_grid_connects
+}
 
 pdngen
 

@@ -4,12 +4,6 @@ source flow/lib/platform.tcl
 source flow/$::env(LEVEL)/setup.tcl
 yosys -import
 
-# Registers of the select copies, by the wires that they drive
-proc get_copies {} {
-  set wires {w:*shift0_s3* w:*shift1_s4* w:*enable0_s3* w:*enable1_s4*}
-  return [yosys select -list {*}$wires %u %u %u %ci1 t:\$dff %i]
-}
-
 set out_dir $::env(BUILD_DIR)
 set slow_libs [cell_libs $vt_list SS]
 set dont_use_args {}
@@ -39,13 +33,13 @@ synth -top $design_name -flatten -run :coarse
 yosys proc
 flatten
 
-# Keep the per-byte-group copies of the splice selects
+# Keep the per-group copies of the splice and bank selects
 # They are equal by design, and opt_merge would fold them back into one
-# register whose fanout spans the whole 512-bit header.
-set copies [get_copies]
-if {$copies ne ""} {
-  setattr -set keep 1 {*}$copies
-}
+# register whose fanout spans the whole 512-bit header. The registers are
+# found by the wires that they drive.
+set copy_wires {w:*shift0_s3* w:*shift1_s4* w:*enable0_s3* w:*enable1_s4* w:*g_select*read_bank*}
+set unions [lrepeat [expr {[llength $copy_wires] - 1}] %u]
+setattr -set keep 1 {*}$copy_wires {*}$unions %ci1 t:\$dff %i
 synth -top $design_name -flatten -run coarse:fine
 synth -top $design_name -run fine:check
 opt -purge

@@ -20,7 +20,7 @@ proc fail {message} {
 
 # Physical views, first stage only
 proc read_physical_views {} {
-  global tech_lef vt_list macro_names
+  global tech_lef vt_list macro_names hard_blocks
   read_lef $tech_lef
   foreach lef [cell_lefs $vt_list] {
     read_lef $lef
@@ -28,21 +28,36 @@ proc read_physical_views {} {
   foreach macro $macro_names {
     read_lef [macro_lef $macro]
   }
+  foreach name $hard_blocks {
+    read_lef [block_view $name $name.lef]
+  }
 }
 
 # Timing views, setup at SS and hold at SS and FF
 # The memories have a typical view only, read into both corners.
-proc read_timing_views {} {
-  global vt_list macro_names
-  define_corners ss ff
-  foreach corner {ss ff} {
+proc read_timing_views {{corners {ss ff}}} {
+  global vt_list macro_names hard_blocks
+  define_corners {*}$corners
+  foreach corner $corners {
     foreach lib [cell_libs $vt_list [string toupper $corner]] {
       read_liberty -corner $corner $lib
     }
     foreach macro $macro_names {
       read_liberty -corner $corner [macro_lib $macro]
     }
+    foreach name $hard_blocks {
+      read_liberty -corner $corner [block_view $name ${name}_$corner.lib]
+    }
   }
+}
+
+# Views of a hardened block, from its own build of the same variant
+proc block_view {name file} {
+  set path build/$name-$::env(VARIANT)/views/$file
+  if {![file exists $path]} {
+    fail "views: $path missing, build it with make LEVEL=$name VARIANT=$::env(VARIANT) views"
+  }
+  return $path
 }
 
 # Constraints, wire models and cell restrictions
@@ -70,9 +85,9 @@ proc set_timing_context {} {
   set_dont_use $dont_use_cells
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners {ss ff}}} {
   puts "load: $name"
-  read_timing_views
+  read_timing_views $corners
   read_db $::build_dir/$name.odb
   set_timing_context
 }

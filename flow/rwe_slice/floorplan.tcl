@@ -62,17 +62,19 @@ set die_width [snap_up [expr {$ninth_x + $bucket_width + $east_width}] $macro_gr
 # gave, mostly buffers on the splice fan-out. The clock tree and hold repair
 # are allowed 6% on top, so 5,437 um2 at 47% needs 11,568 um2 of rows. Within
 # the memory band (up to the replicas' top halo) rows remain in the four
-# channels, in the east channel, and in the ninth column above the small
-# memories: 2,584 um2. The strip above the band takes the rest, 45.6 um at
+# channels, in the east channel, and in the ninth column below the small
+# memories: 2,531 um2. The strip above the band takes the rest, 45.9 um at
 # the slice width of 197.1 um, and the height is rounded up to two rows.
 set final_cell_area 5129.0
 set growth_after_placement 1.06
 set target_utilization 0.47
 set band_top [expr {$margin + $replica_height + $macro_halo}]
-set small_top [expr {$margin + $bucket_height + $gap + $reference_height + $macro_halo}]
+set bucket_y [expr {floor(($margin + $replica_height - $bucket_height) / $macro_grid_y) * $macro_grid_y}]
+set reference_y [expr {floor(($bucket_y - $gap - $reference_height) / $macro_grid_y) * $macro_grid_y}]
+set small_low [expr {$reference_y - $macro_halo}]
 set band_rows [expr {4 * ($channel_width - 2 * $macro_halo) * ($band_top - $pin_clearance)
-                     + ($bucket_width + $gap - $macro_halo + $east_width) * ($band_top - $small_top)
-                     + ($east_width - $macro_halo) * ($small_top - $pin_clearance)}]
+                     + ($bucket_width + $gap - $macro_halo + $east_width) * ($small_low - $pin_clearance)
+                     + ($east_width - $macro_halo) * ($band_top - $small_low)}]
 set strip_height [expr {($final_cell_area * $growth_after_placement / $target_utilization - $band_rows)
                         / $die_width}]
 set die_height [snap_up [expr {$band_top + $strip_height + $pin_clearance}] [expr {2 * $cell_height}]]
@@ -124,10 +126,13 @@ for {set w 0} {$w < 4} {incr w} {
 }
 
 # Bucket and reference memories at the east end, pins east
+# They sit at the top of the ninth column, so the shard logic is placed
+# below them, next to the inner-edge pins that it serves, and those pins'
+# nets need not pass under the memories.
 set pin_edge [expr {$ninth_x + $bucket_width}]
-place_memory $block [lindex [macros_of $block fakeram7_128x64] 0] $ninth_x $margin MY
+place_memory $block [lindex [macros_of $block fakeram7_128x64] 0] $ninth_x $bucket_y MY
 place_memory $block [lindex [macros_of $block fakeram7_64x28] 0] \
-  [expr {$pin_edge - $reference_width}] [expr {$margin + $bucket_height + $gap}] MY
+  [expr {$pin_edge - $reference_width}] $reference_y MY
 
 # Reserved M6 bands
 # One third of the M6 tracks, in bands of 28 tracks every 5.4 um, centred on

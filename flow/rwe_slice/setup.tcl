@@ -37,6 +37,7 @@ set grid_straps {
   {M6 0.288 0.096 5.400 0.000}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
+set block_grid_connects {}
 set grid_pin_layer M6
 
 # Global placement target density

@@ -27,3 +27,24 @@ set elaboration_macros {fakeram_256x128 fakeram7_128x64 fakeram7_64x28}
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_min_layer M4
+
+# Placement keep-out around the slices
+set macro_halo 1.08
+
+# Supply grid: layer, width, spacing, pitch, offset
+# M7 straps reach down to the slices' M6 straps. M8 and M9 carry the
+# supplies across the block from the bumps.
+set grid_rails {M1 M2}
+set grid_straps {
+  {M5 0.120 0.072 5.400 0.924}
+  {M6 0.288 0.096 5.400 0.000}
+  {M7 0.544 0.256 10.800 2.700}
+  {M8 1.600 0.800 25.000 6.000}
+  {M9 1.600 0.800 25.000 6.000}
+}
+set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
+set block_grid_connects {{M6 M7 0.078}}
+set grid_pin_layer M9
+
+# Global placement target density
+set place_density 0.50
