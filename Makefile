@@ -31,6 +31,10 @@ help:
 BLOCK_VIEWS_rwe_top := $(addprefix build/rwe_slice-$(VARIANT)/views/,rwe_slice.lef rwe_slice_ss.lib rwe_slice_ff.lib)
 EXTRA_LEFS_rwe_top := build/rwe_slice-$(VARIANT)/views/rwe_slice.lef
 
+# Layout picture sizes, near each level's aspect
+IMAGE_SIZE_rwe_slice := 1200x840
+IMAGE_SIZE_rwe_top := 1400x560
+
 # Stage inputs
 RTL_DIRS_rwe_slice := common mem slice
 RTL_DIRS_rwe_top := common mem slice top
@@ -87,7 +91,7 @@ place: $(BUILD_DIR)/4_place.odb
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/place.stamp
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/4_place.log | $(PROGRESS)
 	klayout -zz -rd layout_def=$(BUILD_DIR)/4_place.def -rd png=$(BUILD_DIR)/4_place.png \
-	  -rd extra_lefs=$(EXTRA_LEFS_$(LEVEL)) -r flow/layout_image.py
+	  -rd extra_lefs=$(EXTRA_LEFS_$(LEVEL)) -rd size=$(IMAGE_SIZE_$(LEVEL)) -r flow/layout_image.py
 
 # Abstract and timing views of a hardened block, one session for each corner
 VIEW_STAGE ?= 4_place

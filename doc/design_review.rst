@@ -61,7 +61,7 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
      - At 3:2 and 47% the slice is too narrow for nine macro columns with halos and four pin channels.
      - high
      - The SRAM row sets the width, with channels sized for their nets; the height follows from 47%.
-     - First placement of the final netlist, with the utilization figure and the channel congestion in the run record.
+     - Runs ``slice-p1`` to ``slice-p4`` (record: slice outline and channel congestion). The placed final revision reads 43.3% with 6% left for the clock tree and hold repair, and global routing leaves no overflow in the pair channels. The one overflow found, at the inner-edge pins under the bucket SRAM, was removed by placing the shard SRAMs at the top of their column.
    * - DR-11
      - Balancing only the quarter-point registers to the slice insertion puts that step as skew on over a thousand broadcast paths.
      - high
@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
      - The chain count follows the flop count, so the final revision's extra flops add a scan pin pair to every slice.
      - medium
      - The chain count of each level is set from the final flop count with 10% margin and is the same in both revisions.
-     - The scan check compares both revisions' chain counts, lengths and pin lists.
+     - ``flow/check.tcl`` at each level: every flop without an asynchronous reset is a scan flop, the scan ports match the package's chain counts, and the flops fit the chains at 400 with 10% to spare. Both revisions read the same package, so their chain counts and scan pins are equal. The top's first placement needed 12 chains instead of 10 (record: top placement).
    * - DR-13
      - After an odd number of accesses, an APB reset alone clears the request toggle; the core sees the change before the synchronized reset and runs the held access.
      - high

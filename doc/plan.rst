@@ -130,6 +130,81 @@ The top builds a balanced ``clk`` tree from the west pin along the spine to one 
 
 Port budgets count from the mean clock arrival at the port registers. The chip's clock tree must therefore present ``clk`` to the egress pipes aligned with the engine's register arrival, which the integration notes state.
 
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is 197.1 um wide and 135.0 um high. Its width is set by the SRAM row and its height by the utilization target. The row runs along the inner edge. Each record word w has its two replica SRAMs (banks 0 and 1) placed back to back around a pin channel, the bank 0 SRAM mirrored so that both face the channel. The four pairs sit west to east in byte order, and the bucket and reference SRAMs form a ninth column at the east end with their pins facing an east channel. They sit at the top of that column, so the shard logic is placed below them, next to the inner-edge pins that it serves.
+
+A pair channel carries the bank mux outputs (128 nets), the write data (128) and the address and enables of both SRAMs (2 x 10), so 276 nets cross its busiest section. At 80% of the M3 and M5 tracks, less the M5 supply straps, that takes 7.32 um. The pair pitch is rounded up to eight M5 strap pitches (43.2 um), so every channel has a strap pair down its middle, and the channel comes out at 7.6 um. The east channel carries the 201 nets of the two small SRAMs and is 5.4 um wide. Every SRAM has a 2 um placement keep-out.
+
+Utilization is standard-cell area, taps excluded, over the row area left beside the SRAMs and their keep-outs. The sign-off figure counts the SRAMs and taps over the whole core, so every figure says which reading it is. The first placement of the final revision held 5,129 um2 of standard cells, a quarter more than synthesis gave, mostly buffers on the splice fan-out. With 6% more for the clock tree and hold repair, 47% needs 11,568 um2 of rows. The SRAM band leaves 2,531 um2 of rows in its channels and below the small SRAMs, and the strip above the band takes the rest: 45.9 um at the slice width, rounded up to an even number of rows. The base revision has less logic in the same outline. The outline is drawn by ``flow/rwe_slice/floorplan.tcl`` from these numbers.
+
+The egress pins are on the outer (north) edge on M5. Header byte i sits over its replica pair, field byte j over the middle of the header bytes that it can reach, and the request controls at the centre of the row. The broadcast data for word w enters the inner (south) edge at its pair channel, and the other inner pins sit at the small SRAMs, all on M3.
+
+A third of the M6 tracks is kept free for the traffic manager's packet buses: bands of 29 tracks every 5.4 um (84.4 tracks), centred on the slice's mid-height so that the mirrored lower row keeps them at the same place. Between two bands remain 55 tracks for a VDD/VSS strap pair and the slice's own wires. The slice routes M2 to M6, clocks from M4.
+
+Top
+~~~
+
+The top is 826.96 um wide and 313.2 um high. The upper row holds slices 0 to 3 upright, with their egress pins on the north edge. The lower row holds slices 4 to 7 mirrored about the horizontal axis, with their egress pins on the south edge. Both rows face a centre spine with their broadcast, gather and probe pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - west strip
+     - 21.6 um
+     - APB slave and crossing, reset logic; APB, clock, reset and top scan pins on M4
+   * - north and south strips
+     - 5.4 um
+     - port buffers of the egress pipes, about 700 a slice; egress pins on M5 directly outside each slice pin, slice scan pins on M7
+   * - channels
+     - 4.212 um
+     - no cells; supply straps
+   * - spine
+     - 32.4 um
+     - sequencer, CRC-32, staging, broadcast and gather registers
+   * - east strip
+     - 4.32 um
+     - end of the rows
+
+Slice origins sit on a 0.432 um grid, a whole number of sites and of M3 and M5 tracks, so the slice pins stay on the top's tracks. The channel between columns is what that grid leaves above a 4 um minimum. The spine carries the broadcast bus (512 data bits and 40 control bits), the gather and probe results and the sequencer. With about 1,000 horizontal wires at its busiest point on 60% of the M2, M4 and M6 tracks, it needs 30 um and is rounded to 32.4 um (120 rows).
+
+The top routes M2 to M7 and crosses the slices on M7 only. It continues the slices' reserved M6 bands through the channels and strips, so the bands cross the whole block.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+Each level has M1 and M2 rails and M5 and M6 straps at 5.4 um pitch. The slice offers its supplies as M6 straps, which the top reaches from M7 straps (0.544 um wide, 10.8 um pitch). M8 and M9 carry the supplies across the block (1.6 um straps, 25 um pitch). The M6 straps sit between the reserved bands.
+
+The static IR-drop limit of 3% per rail is shared out as 1% inside the slice and 2% at the top. For IR analysis the bumps of each rail stand 50 um apart with 16 um pads, and each pad feeds the M9 straps that run under it. The SRAMs are taken at 3.0 mW for each 256x128 and 1.0 mW for each 128x64 and 64x28.
+
+Scan
+~~~~
+
+Every flop without an asynchronous reset is a scan flop (SDFH). The flow swaps them in before placement and stitches the chains by location after it. Flops with an asynchronous reset are the reset and crossing synchronizers, which stay out of the chains. The chain count of each level is set from its flop count at the chain limit of 400 with at least 10% to spare, and is the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Scan flops
+     - Chains
+     - Longest chain
+   * - slice, final revision
+     - 5,035
+     - 20
+     - 252
+   * - top
+     - 3,722
+     - 12
+     - 311
+
 Size
 ----
 

@@ -44,7 +44,7 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set setup_report [sta::redirect_string_end]
 if {[string trim $setup_report] ne ""} {
   puts $setup_report
-  check_failed "timing setup is not clean"
+  check_failed "timing setup is not clean" timing_setup
 } else {
   puts "check: timing setup clean"
 }

@@ -1,7 +1,7 @@
 # Layout picture
 
 # Run as: klayout -zz -rd layout_def=FILE.def -rd png=FILE.png [-rd extra_lefs=A.lef,B.lef]
-#   -r flow/layout_image.py
+#   [-rd size=WIDTHxHEIGHT] -r flow/layout_image.py
 import os
 
 import klayout.db as db
@@ -42,5 +42,6 @@ while not layer.at_end():
 
 view.max_hier()
 view.zoom_fit()
-view.save_image(png, 1600, 1000)
+width, height = (int(value) for value in globals().get("size", "1600x1000").split("x"))
+view.save_image(png, width, height)
 print(f"image: {png}")

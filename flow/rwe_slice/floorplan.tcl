@@ -135,12 +135,13 @@ place_memory $block [lindex [macros_of $block fakeram7_64x28] 0] \
   [expr {$pin_edge - $reference_width}] $reference_y MY
 
 # Reserved M6 bands
-# One third of the M6 tracks, in bands of 28 tracks every 5.4 um, centred on
+# One third of the M6 tracks, in bands of 29 tracks every 5.4 um, centred on
 # the slice's mid-height so that the mirrored lower row keeps them in place.
-# Between two bands remain 56 tracks for one VDD/VSS strap pair and the
+# A 5.4 um pitch holds 84.4 tracks, so 28 would fall just short of a third.
+# Between two bands remain 55 tracks for one VDD/VSS strap pair and the
 # slice's own wires.
 set band_pitch 5.400
-set band_width [expr {28 * 0.064}]
+set band_width [expr {29 * 0.064}]
 set m6 [[ord::get_db_tech] findLayer M6]
 set bands 0
 for {set k [expr {-int($die_height / $band_pitch) - 1}]} {$k <= int($die_height / $band_pitch) + 1} {incr k} {

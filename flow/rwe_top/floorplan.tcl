@@ -87,7 +87,7 @@ puts "floorplan: slices placed, lower row mirrored"
 # mid-height. The top continues the bands through the channels and strips,
 # so the bands cross the whole block.
 set band_pitch 5.400
-set band_width [expr {28 * 0.064}]
+set band_width [expr {29 * 0.064}]
 set m6 [[ord::get_db_tech] findLayer M6]
 set bands 0
 foreach row_y [list $lower_y $upper_y] {

@@ -18,6 +18,9 @@ module rwe_apb_core
 
   input  logic [511:0] stage_record,
   output logic stage_write,
+  output logic [3:0] stage_word,
+  output logic [31:0] stage_data,
+  output logic [3:0] stage_strobe,
 
   input  logic busy,
   input  logic ready,
@@ -40,28 +43,60 @@ module rwe_apb_core
     .q    (request_sync)
   );
 
+  logic request_seen;
+
+  assign request_seen = (request_sync != ack_toggle) && !execute;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       execute <= 1'b0;
       ack_toggle <= 1'b0;
     end else begin
-      execute <= (request_sync != ack_toggle) && !execute;
+      execute <= request_seen;
       ack_toggle <= ack_toggle ^ execute;
     end
   end
+
+  // Capture the held request in the core domain
+  // The APB side holds the request fields until the acknowledge, so they are
+  // stable once the toggle has passed the synchronizer. Capturing them here
+  // keeps the crossing paths short and the decode inside the core domain.
+  logic held_clk;
+  logic held_write;
+  logic [11:2] held_address;
+  logic [31:0] held_data;
+  logic [3:0] held_strobe;
+
+  rwe_clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (request_seen),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_write <= request_write;
+    held_address <= request_address;
+    held_data <= request_data;
+    held_strobe <= request_strobe;
+  end
+
+  assign stage_word = held_address[5:2];
+  assign stage_data = held_data;
+  assign stage_strobe = held_strobe;
 
   // Address decode
   logic stage_selected, full_strobe, op_valid, command_ok;
   logic [3:0] op;
 
-  assign stage_selected = request_address[11:6] == REG_STAGE[11:6];
-  assign full_strobe = request_strobe == 4'hF;
-  assign op = request_data[3:0];
+  assign stage_selected = held_address[11:6] == REG_STAGE[11:6];
+  assign full_strobe = held_strobe == 4'hF;
+  assign op = held_data[3:0];
   assign op_valid = (op >= CMD_INSERT) && (op <= CMD_PROBE_REFERENCE);
   assign command_ok = full_strobe && op_valid && !busy && ready;
 
-  assign stage_write = execute && request_write && stage_selected && !busy;
-  assign command_start = execute && request_write && (request_address == REG_CMD[11:2]) && command_ok;
+  assign stage_write = execute && held_write && stage_selected && !busy;
+  assign command_start = execute && held_write && (held_address == REG_CMD[11:2]) && command_ok;
 
   // Read data and errors
   logic [31:0] command, command_count;
@@ -72,28 +107,28 @@ module rwe_apb_core
     read_data = '0;
     error = 1'b0;
     if (stage_selected) begin
-      read_data = stage_record[32*request_address[5:2] +: 32];
-      error = request_write && busy;
+      read_data = stage_record[32*held_address[5:2] +: 32];
+      error = held_write && busy;
     end else begin
-      case (request_address)
+      case (held_address)
         REG_CMD[11:2]: begin
           read_data = command;
-          error = request_write && !command_ok;
+          error = held_write && !command_ok;
         end
         REG_STATUS[11:2]: begin
           read_data = {24'd0, code, 2'd0, ready, busy};
         end
         REG_RESULT[11:2]: begin
           read_data = {result_count, 3'd0, result_tid};
-          error = request_write;
+          error = held_write;
         end
         REG_PROBE_DATA[11:2]: begin
           read_data = probe_data;
-          error = request_write;
+          error = held_write;
         end
         REG_CMD_COUNT[11:2]: begin
           read_data = command_count;
-          error = request_write;
+          error = held_write;
         end
         default: begin
           error = 1'b1;
@@ -132,7 +167,7 @@ module rwe_apb_core
       command <= '0;
       command_count <= '0;
     end else begin
-      command <= request_data;
+      command <= held_data;
       command_count <= command_count + 32'd1;
     end
   end

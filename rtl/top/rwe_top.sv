@@ -171,6 +171,8 @@ module rwe_top
   // Core registers
   logic [511:0] stage_record, masked_record;
   logic stage_write;
+  logic [3:0] stage_word, stage_strobe;
+  logic [31:0] stage_data;
   logic busy, ready;
   logic [3:0] code;
   logic [8:0] result_tid;
@@ -193,6 +195,9 @@ module rwe_top
     .response_error (response_error),
     .stage_record   (stage_record),
     .stage_write    (stage_write),
+    .stage_word     (stage_word),
+    .stage_data     (stage_data),
+    .stage_strobe   (stage_strobe),
     .busy           (busy),
     .ready          (ready),
     .code           (code),
@@ -208,9 +213,9 @@ module rwe_top
     .clk          (clk),
     .scan_en      (scan_en),
     .write_enable (stage_write),
-    .write_word   (request_address[5:2]),
-    .write_strobe (request_strobe),
-    .write_data   (request_data),
+    .write_word   (stage_word),
+    .write_strobe (stage_strobe),
+    .write_data   (stage_data),
     .record       (stage_record),
     .masked_record(masked_record)
   );
