@@ -201,14 +201,14 @@ Every flop without an asynchronous reset is a scan flop (SDFH). The flow swaps t
      - 20
      - 252
    * - top
-     - 3,722
+     - 3,769
      - 12
-     - 311
+     - 315
 
 Size
 ----
 
-The plan estimates about 26,000 cells for each slice (28,000 in the final revision) and 12,000 at the top, 80 SRAMs in all. The parameter that moves size most is ``SPLICE_POINTS``, the splice points per header. Two are planned. The 4-byte descriptor holds at most two, since three would need 39 bits.
+The plan estimates about 26,000 cells for each slice (28,000 in the final revision) and 12,000 at the top, 80 SRAMs in all. The parameter that moves size most is ``SPLICE_POINTS``, the splice points per header. The 4-byte descriptor holds at most two, since three would need 39 bits. With two, synthesis gives 24,600 cells for the base slice and 26,292 for the final one, and 10,649 for the top; with one, the slice has about 7,000 fewer. ``SPLICE_POINTS`` is therefore 2. Placement adds about 10,000 buffers to each slice and 20,000 to the top, most of them on the splice fan-out and at the egress ports.
 
 Verification
 ------------

@@ -1,0 +1,160 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Timing is setup at SS with OCV and uncertainty, on placement parasitics with ideal clocks unless the stage says otherwise. Utilization is the plan's reading (standard cells over the rows beside the macros). Hold, DRC and routed figures come with the first full pass. Layout pictures are drawn by ``flow/layout_image.py`` from each run's DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, revision
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+     - Record
+   * - slice-p1
+     - slice, base
+     - placement
+     - -22.4
+     - -57.8
+     - not run
+     - not run
+     - not run
+     - 56.1% of 120.96 um outline
+     - slice-outline
+   * - slice-p1
+     - slice, final
+     - placement
+     - 0.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 5,128.9 um2 (57.7%)
+     - slice-outline
+   * - slice-p2
+     - slice, base
+     - placement
+     - -7.0
+     - -12.7
+     - not run
+     - not run
+     - not run
+     - 4,659.0 um2 (40.3%)
+     - slice-outline
+   * - slice-p2
+     - slice, final
+     - global route
+     - -2.2
+     - -2.2
+     - not run
+     - 345
+     - not run
+     - 5,128.9 um2 (43.1%)
+     - slice-outline
+   * - slice-p3
+     - slice, base
+     - global route
+     - -3.9
+     - -4.7
+     - not run
+     - 0
+     - not run
+     - 4,638.5 um2 (39.9%)
+     - slice-outline
+   * - slice-p3
+     - slice, final
+     - global route
+     - -40.4
+     - -40.4
+     - not run
+     - 0
+     - not run
+     - 5,011.5 um2 (43.1%)
+     - slice-outline, select-copies
+   * - slice-p4
+     - slice, base
+     - global route
+     - 0.0
+     - 0.0
+     - not run
+     - 0
+     - not run
+     - 4,712.7 um2 (40.5%)
+     - select-copies
+   * - slice-p4
+     - slice, final
+     - global route
+     - 0.0
+     - 0.0
+     - not run
+     - 0
+     - not run
+     - 5,041.1 um2 (43.3%)
+     - select-copies
+   * - slice-p5
+     - slice, base
+     - placement
+     - 0.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 4,712.7 um2 (40.5%)
+     - runs table
+   * - slice-p5
+     - slice, final
+     - global route
+     - 0.0
+     - 0.0
+     - not run
+     - 0
+     - not run
+     - 5,041.1 um2 (43.3%)
+     - runs table
+   * - top-p1
+     - top, base
+     - placement
+     - -0.9
+     - -0.9
+     - not run
+     - not run
+     - not run
+     - 4,114.5 um2
+     - top-placement
+   * - top-p2
+     - top, base
+     - placement
+     - -25.5
+     - -112.2
+     - not run
+     - not run
+     - not run
+     - 4,123.3 um2
+     - top-placement
+   * - top-p3
+     - top, base
+     - placement
+     - -19.6
+     - -169.1
+     - not run
+     - not run
+     - not run
+     - 4,034.5 um2
+     - top-placement
+   * - top-p4
+     - top, base
+     - placement
+     - -19.6
+     - -169.1
+     - not run
+     - not run
+     - not run
+     - 4,034.5 um2
+     - top-placement
+
+The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, and ``top-p4`` on those of ``slice-p5``. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.

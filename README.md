@@ -1,0 +1,67 @@
+# Springhare-RWE
+
+Springhare-RWE is the encapsulation-template rewrite engine of a router ASIC, built in ASAP7 at 1.0 GHz. It serves eight 800G egress pipes: a pipe sends a 9-bit template ID, a 16-byte block of adjacency fields and a packet length, and seven core cycles later receives a 64-byte header built from the stored template with the fields spliced in. Templates are stored once however many adjacencies use them, found by a CRC-32 content hash, and managed by software through an APB slave.
+
+The engine is eight hardened rewrite slices (`rwe_slice`, each with eight 256x128 replica SRAMs, a 128x64 bucket SRAM and a 64x28 reference SRAM) around a shared top (`rwe_top`). Two revisions come from one source tree: `base`, and `final`, which adds outer IPv4 total-length and checksum fill in the same outlines and pins.
+
+![Placed top level of the base revision, run top-p4](runs/images/rwe_top-base-place.png)
+
+## Targets
+
+Figures come from commit `COMMIT` and the runs named beside them (records in `runs/`). Timing is at placement, at SS with OCV and uncertainty and ideal clocks; nothing is routed or signed off yet.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS | 1.0 GHz | slice WNS 0.0 ps in both revisions; top WNS -19.6 ps (base, placement) | slice-p5, top-p4 |
+| Header rate, sustained | 100% | 100% | bench, both revisions |
+| Latency, request to header | at most 7 cycles | 7 | bench, both revisions |
+| Cycles lost per port operation | at most 1.0 | 1.0 | bench, both revisions |
+| Slice utilization, plan reading | 47% final, about 44% base | 43.3% final, 40.5% base (placed; routed figure open) | slice-p5 |
+| Plain channels between slices | at most 12 um | 4.212 um | top-p4 |
+| Scan chain length | at most 400 flops | slice 252 (20 chains, final), top 315 (12 chains), not stitched | slice-p5, top-p4 |
+| Slice routing layers, M6 reserved | M1 to M6, a third of M6 | M2 to M6, 725 of 2,109 M6 tracks reserved | slice-p5 |
+| Top routing and power layers | signals to M7, power on M8 and M9 | M2 to M7 for signals, M7 to M9 straps | top-p4 |
+| SLVT share | at most 32% at each level | 0% (RVT only) | slice-p5, top-p4 |
+| Static IR drop | at most 3% per rail | not run | |
+| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and `--early` only | CI |
+
+## Status
+
+Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the reference model, the RTL of both revisions at full size, the testbench with its three goals met at both levels and both revisions, the mutant bars at both levels, constraints for both modes, and placement of both levels on the designed floorplan with WNS within 50 ps.
+
+Open: scan stitching, clock trees, routing, GDS, the full sign-off run, the scan shift, four-state and flat-timing scripts, coverage, IR drop and RTL freeze. The base revision's slice utilization reads under the specification's figure of about 44% (see `runs/slice-outline.rst`). The top has 10,649 cells after synthesis against the plan's estimate of 12,000, and the slice 24,600 (base) and 26,292 (final) against about 26,000. Open items of the sign-off command stand in `signoff/pending`.
+
+Known weaknesses of the bench: request slots are checked only in the mixed windows of the `workload` case, and the `staging` case relies on the duration of a command at a `pclk` period of 2.5 ns to land its staging writes during it.
+
+## Use
+
+The test command, which CI runs:
+
+    make ci
+
+It checks the locked limits, runs the model and unit tests, runs `signoff run --only lock,design,bench,mutants` for both levels and both revisions, places the base slice and holds it to the floorplan and scan targets (`flow/check.tcl`, which must also fail on a faulty copy), and runs `signoff run --early` on the placed slice and on the top's netlist.
+
+Flow stages, each saved in `build/LEVEL-VARIANT/` and rerun when the content of its inputs changes:
+
+    make LEVEL=rwe_slice VARIANT=final synth | floorplan | pdn | place | congestion | views | check-flow
+    make LEVEL=rwe_top VARIANT=base place      # builds the slice views first
+
+`build/` is a link to a folder outside the checkout on the development machine; a fresh checkout creates it as a folder.
+
+## Tools
+
+The machine's installed tools are used in place: `signoff`, the project's sign-off command (only its SIGNOFF PASS counts as signed off); OpenROAD with its ASAP7 platform; Yosys with `read_slang`; Verilator; KLayout with its Python module; Python 3. `.ci/run` installs the Debian packages that the scripts use.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | `common` (package, revision flag, clock gate and synchronizer wrappers), `mem` (SRAM wrappers), `slice`, `top` |
+| `tb/`, `tests/` | top-level testbench and SRAM models, generated case files, shard unit test |
+| `model/` | reference model, case generator and model tests |
+| `constraints/` | SDC by level, mode and interface |
+| `flow/` | synthesis, scan swap, floorplan, power grid, placement, views and checks, with a setup, floorplan and targets file per level |
+| `signoff/` | sign-off configurations and the specification's limits |
+| `designs/` | design descriptions for sign-off, written by `designs/generate.py` |
+| `doc/` | plan, interface, constraints, design review |
+| `runs/` | run table, run records and layout pictures |
