@@ -8,7 +8,7 @@ The engine is eight hardened rewrite slices (`rwe_slice`, each with eight 256x12
 
 ## Targets
 
-Figures come from commit `COMMIT` and the runs named beside them (records in `runs/`). Timing is at placement, at SS with OCV and uncertainty and ideal clocks; nothing is routed or signed off yet.
+Figures come from commit `63c56bc` and the runs named beside them (records in `runs/`). Timing is at placement, at SS with OCV and uncertainty and ideal clocks; nothing is routed or signed off yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
