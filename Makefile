@@ -5,6 +5,8 @@ VARIANT ?= base
 THREADS ?= 7
 CLOCK_PERIOD_PS ?= 1000
 FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 
 BUILD_DIR := build/$(LEVEL)-$(VARIANT)
 FLOW_SDC := constraints/$(LEVEL).func.sdc
@@ -18,7 +20,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -exit -no_init
 PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
 
-.PHONY: help synth floorplan pdn place views congestion ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top
+.PHONY: help synth floorplan pdn place cts route final views congestion feed-points scan-shift ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top
 
 help:
 	@echo "make [LEVEL=rwe_slice] [VARIANT=base|final] [THREADS=8] synth|floorplan|pdn|place"
@@ -30,6 +32,16 @@ help:
 # Views of hardened blocks that a level reads
 BLOCK_VIEWS_rwe_top := $(addprefix build/rwe_slice-$(VARIANT)/views/,rwe_slice.lef rwe_slice_ss.lib rwe_slice_ff.lib)
 EXTRA_LEFS_rwe_top := build/rwe_slice-$(VARIANT)/views/rwe_slice.lef
+
+# Files for the GDS stream
+KLAYOUT_LEFS_rwe_slice := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram7_128x64.lef fakeram7_64x28.lef)
+KLAYOUT_LEFS_rwe_top := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(EXTRA_LEFS_rwe_top)
+KLAYOUT_LEFS := $(KLAYOUT_LEFS_$(LEVEL))
+KLAYOUT_GDS_rwe_slice := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+KLAYOUT_GDS_rwe_top := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds build/rwe_slice-$(VARIANT)/6_final.gds
+KLAYOUT_GDS := $(KLAYOUT_GDS_$(LEVEL))
+GDS_ALLOW_EMPTY := fakeram.*
 
 # Layout picture sizes, near each level's aspect
 IMAGE_SIZE_rwe_slice := 1200x840
@@ -45,7 +57,10 @@ SYNTH_INPUTS := flow/synth.tcl flow/lib/platform.tcl flow/$(LEVEL)/setup.tcl $(R
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/$(LEVEL)/floorplan.tcl $(SETUP_FILES) $(SDC_FILES) \
   $(BLOCK_VIEWS_$(LEVEL))
 PDN_INPUTS := flow/pdn.tcl $(SETUP_FILES) $(SDC_FILES)
-PLACE_INPUTS := flow/place.tcl flow/layout_image.py $(SETUP_FILES) $(SDC_FILES)
+PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/$(LEVEL)/targets.tcl flow/layout_image.py \
+  $(SETUP_FILES) $(SDC_FILES)
+CTS_INPUTS := flow/cts.tcl flow/$(LEVEL)/clock.tcl $(SETUP_FILES) $(SDC_FILES)
+ROUTE_INPUTS := flow/route.tcl $(SETUP_FILES) $(SDC_FILES)
 
 # Content stamps
 # A stage reruns when the hash of its inputs and settings changes. File dates
@@ -60,6 +75,8 @@ STAMPS := $(call stamp,synth,$(SYNTH_INPUTS),$(VARIANT) $(CLOCK_PERIOD_PS) $(FLO
 STAMPS += $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_HOME))
 STAMPS += $(call stamp,pdn,$(PDN_INPUTS),$(FLOW_HOME))
 STAMPS += $(call stamp,place,$(PLACE_INPUTS),$(THREADS) $(FLOW_HOME))
+STAMPS += $(call stamp,cts,$(CTS_INPUTS),$(THREADS) $(FLOW_HOME))
+STAMPS += $(call stamp,route,$(ROUTE_INPUTS),$(THREADS) $(FLOW_HOME))
 endif
 
 # Synthesis
@@ -93,6 +110,38 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/place.stamp
 	klayout -zz -rd layout_def=$(BUILD_DIR)/4_place.def -rd png=$(BUILD_DIR)/4_place.png \
 	  -rd extra_lefs=$(EXTRA_LEFS_$(LEVEL)) -rd size=$(IMAGE_SIZE_$(LEVEL)) -r flow/layout_image.py
 
+# Clock tree with timing repair
+cts: $(BUILD_DIR)/5_cts.odb
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/cts.stamp
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/5_cts.log | $(PROGRESS)
+
+# Global and detailed routing, fill and antennas
+route: $(BUILD_DIR)/6_route.odb
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/route.stamp
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/6_route.log | $(PROGRESS)
+
+# Final database and GDS, streamed by KLayout with the platform's layer map
+# The SRAMs have abstract views only, so their cells stay empty in the GDS.
+final: $(BUILD_DIR)/6_final.gds
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_route.odb flow/final.tcl
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log | $(PROGRESS)
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BUILD_DIR)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(BUILD_DIR)/klayout_tech.lef $(KLAYOUT_LEFS) \
+	  --reference-dir $(BUILD_DIR) --map-files
+	klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD_DIR)/6_final.def \
+	  -rd in_files="$(KLAYOUT_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/6_gds.log | grep -E "ERROR|Writing" || true
+	test -s $@
+
+# Slice supply feed points for sign-off's IR run, where the top's M7 straps
+# cross the slice's M6 straps
+# (make LEVEL=rwe_slice feed-points; both revisions share the grid)
+feed-points: $(BUILD_DIR)/3_pdn.odb flow/feed_points.tcl flow/rwe_top/setup.tcl
+	$(OPENROAD) flow/feed_points.tcl 2>&1 | $(PROGRESS)
+
 # Abstract and timing views of a hardened block, one session for each corner
 VIEW_STAGE ?= 4_place
 views: $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_ff.lib
@@ -111,6 +160,16 @@ congestion: $(BUILD_DIR)/4_place.odb
 check-flow: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) flow/check.tcl 2>&1 | tee $(BUILD_DIR)/check.log | $(PROGRESS)
 
+# Scan shift simulation of the placed level
+# It must also fail when one chain is cut short.
+SCAN_BREAK_CHAIN_rwe_slice := 3
+SCAN_BREAK_CHAIN_rwe_top := 171
+scan-shift: $(BUILD_DIR)/4_place.odb
+	tests/scan/run.sh
+	! tests/scan/run.sh --break-chain $(SCAN_BREAK_CHAIN_$(LEVEL)) > $(BUILD_DIR)/scan_shift_break.log 2>&1
+	grep -q "FAILED, scan_out\[$(SCAN_BREAK_CHAIN_$(LEVEL))\]" $(BUILD_DIR)/scan_shift_break.log
+	@echo "scan: the shift test fails on a broken chain, as it must"
+
 # The flow checks must also fail on a faulty copy of the placed block
 check-flow-fault: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) flow/check_fault.tcl 2>&1 | tee $(BUILD_DIR)/check_fault.log | $(PROGRESS)
@@ -120,7 +179,7 @@ check-flow-fault: $(BUILD_DIR)/4_place.odb
 	@echo "check: the flow checks fail on the faulty copy, as they must"
 
 ci-flow:
-	$(MAKE) LEVEL=rwe_slice VARIANT=base check-flow check-flow-fault early
+	$(MAKE) LEVEL=rwe_slice VARIANT=base check-flow check-flow-fault scan-shift early
 
 # Constraint and tap checks by sign-off, on the placed block where there is
 # one and on the synthesized netlist of a level that is not placed yet

@@ -180,7 +180,9 @@ The top routes M2 to M7 and crosses the slices on M7 only. It continues the slic
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
-Each level has M1 and M2 rails and M5 and M6 straps at 5.4 um pitch. The slice offers its supplies as M6 straps, which the top reaches from M7 straps (0.544 um wide, 10.8 um pitch). M8 and M9 carry the supplies across the block (1.6 um straps, 25 um pitch). The M6 straps sit between the reserved bands.
+Each level has M1 and M2 rails and M5 and M6 straps at 5.4 um pitch. The slice offers its supplies as M6 straps, which the top reaches from M7 straps (0.544 um wide, 11.184 um pitch). That pitch divides the column pitch of 201.312 um, so the M7 straps cross every slice at the same places. M8 and M9 carry the supplies across the block (1.6 um straps, 25 um pitch). The M6 straps sit between the reserved bands.
+
+The slice is fed only where the top's M7 straps cross its M6 straps, at the same points in every column. These feed points are part of the slice's interface and are frozen with its outline. The slice's own IR run takes them as its sources (``signoff/rwe_slice.sources.toml``, written by ``make LEVEL=rwe_slice feed-points``), so the drop along the M6 straps between feed points counts in the slice's share.
 
 The static IR-drop limit of 3% per rail is shared out as 1% inside the slice and 2% at the top. For IR analysis the bumps of each rail stand 50 um apart with 16 um pads, and each pad feeds the M9 straps that run under it. The SRAMs are taken at 3.0 mW for each 256x128 and 1.0 mW for each 128x64 and 64x28.
 

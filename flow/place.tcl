@@ -9,6 +9,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 global_placement -timing_driven -density $place_density
 progress "place: global placement done"
 
+# Stitch the scan chains by placement
+source flow/scan_stitch.tcl
+progress "scan: chains stitched"
+
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports
@@ -35,3 +39,4 @@ estimate_parasitics -placement
 report_setup $build_dir/4_place_timing.rpt
 report_utilization $build_dir/4_place_utilization.rpt
 write_def $build_dir/4_place.def
+write_verilog $build_dir/4_place.v

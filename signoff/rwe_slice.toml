@@ -1,4 +1,4 @@
-include = "signoff/rwe_slice.limits.toml"
+include = ["signoff/rwe_slice.limits.toml", "signoff/rwe_slice.sources.toml"]
 name = "rwe_slice-$variant"
 design = "designs/rwe_slice-$variant.json"
 

@@ -107,6 +107,24 @@ proc report_setup {file} {
   puts "report: [exec head -2 $file | tr "\n" " "]"
 }
 
+# Hold summary at both corners
+proc report_hold {file} {
+  report_worst_slack -min -digits 1 > $file
+  report_tns -min -digits 1 >> $file
+  report_checks -path_delay min -sort_by_slack -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance input_pin} -digits 1 >> $file
+  puts "report: [exec head -2 $file | tr "\n" " "]"
+}
+
+# Clock insertion delay and skew
+proc report_clock {file} {
+  sta::redirect_file_begin $file
+  report_clock_skew -digits 1
+  report_clock_latency -digits 1
+  sta::redirect_file_end
+  puts "report: clock skew and latency in $file"
+}
+
 # Utilization, both readings
 # The plan's figure is standard-cell area over the rows (the core less the
 # memories and their halos). Sign-off counts every cell, taps and memories

@@ -36,9 +36,18 @@ set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 # of M3 (0.036) and M5 (0.048) tracks, so the slice pins stay on the top's
 # tracks. The plain channel between columns is what that grid leaves above
 # the slice width, at least 4 um for the two keep-outs and a strap pair.
+# The M7 strap pitch divides the column pitch, so the straps cross every
+# slice at the same places.
 set column_grid 0.432
 set column_pitch [snap_up [expr {$slice_width + 4.0}] $column_grid]
 set channel_width [expr {$column_pitch - $slice_width}]
+foreach strap $grid_straps {
+  lassign $strap layer width spacing pitch offset
+  set ratio [expr {$column_pitch / $pitch}]
+  if {$layer eq "M7" && abs($ratio - round($ratio)) > 1e-6} {
+    fail "floorplan: the M7 strap pitch $pitch does not divide the column pitch $column_pitch"
+  }
+}
 
 # Strips around the slices
 # The west strip holds the APB slave, the crossing and the reset logic. The
@@ -47,7 +56,7 @@ set channel_width [expr {$column_pitch - $slice_width}]
 # control bits), the gather and probe results and the sequencer: with about
 # 1,000 horizontal wires at its busiest point at 60% of the M2, M4 and M6
 # tracks, it needs 30 um, rounded to 32.4 um (120 rows).
-set west_width [expr {50 * $column_grid}]
+set west_width $slice_row_x
 set east_width [expr {10 * $column_grid}]
 set strip_height 5.400
 set spine_height 32.400

@@ -31,14 +31,19 @@ set clock_min_layer M4
 # Placement keep-out around the slices
 set macro_halo 1.08
 
+# West edge of the slice rows
+set slice_row_x 21.600
+
 # Supply grid: layer, width, spacing, pitch, offset
-# M7 straps reach down to the slices' M6 straps. M8 and M9 carry the
+# M7 straps reach down to the slices' M6 straps. Their pitch divides the
+# slice column pitch (18 x 11.184 = 201.312 um), and the offset puts them
+# 2.7 um into every column (21.6 + 2.7 - 2 x 11.184). M8 and M9 carry the
 # supplies across the block from the bumps.
 set grid_rails {M1 M2}
 set grid_straps {
   {M5 0.120 0.072 5.400 0.924}
   {M6 0.288 0.096 5.400 0.000}
-  {M7 0.544 0.256 10.800 2.700}
+  {M7 0.544 0.256 11.184 1.932}
   {M8 1.600 0.800 25.000 6.000}
   {M9 1.600 0.800 25.000 6.000}
 }
