@@ -106,9 +106,17 @@ detailed_placement
 
 # Repair setup, then hold at both corners
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
 progress "cts: timing repaired"
-detailed_placement
+
+# Legalize the repair buffers
+# A failed legalization keeps its database for a look at where cells were left.
+if {[catch {detailed_placement -max_displacement {50 10}} message]} {
+  save_stage 5_cts_unplaced
+  fail "cts: $message"
+}
 check_placement -verbose
 global_connect
 

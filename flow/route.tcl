@@ -20,8 +20,7 @@ repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 
 # Route in detail
-detailed_route -output_drc $build_dir/6_route_drc.rpt \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $build_dir/6_route_drc.rpt -verbose 1
 progress "route: detailed route done"
 
 # Fill the rows

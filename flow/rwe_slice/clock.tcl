@@ -12,5 +12,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 
 # Hold repair: margin in ps, and the most buffers as a share of the cells
+# Hold repair is off until its buffers can be legalized: 437 of 615 found no
+# site beside the memory pins (run slice-c3).
+set repair_hold 0
 set hold_margin 5
 set hold_buffer_percent 10
