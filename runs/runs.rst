@@ -116,6 +116,26 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - not run
      - 5,041.1 um2 (43.3%)
      - runs table
+   * - slice-p6
+     - slice, base
+     - placement, chains stitched
+     - 0.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 4,738.2 um2 (40.7%)
+     - runs table
+   * - slice-c4
+     - slice, base
+     - clock tree, no hold repair
+     - -93.3
+     - -355.8
+     - -124.6 (TNS -55,642)
+     - not run
+     - not run
+     - 4,813.7 um2 (41.4%)
+     - slice-clock-tree
    * - top-p1
      - top, base
      - placement
@@ -156,5 +176,25 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - not run
      - 4,034.5 um2
      - top-placement
+   * - top-p5
+     - top, base
+     - placement, chains stitched
+     - -19.5
+     - -170.5
+     - not run
+     - not run
+     - not run
+     - not kept
+     - top-placement
+   * - top-p6
+     - top, base
+     - placement, chains stitched
+     - 0.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 4,116.4 um2
+     - top-placement
 
-The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, and ``top-p4`` on those of ``slice-p5``. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
+The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.

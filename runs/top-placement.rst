@@ -1,7 +1,7 @@
 Top placement
 =============
 
-Runs ``top-p1`` to ``top-p4`` placed the base revision of the top on its designed floorplan, with the eight slices as abstracts and timing views of the placed slice (``slice-p2`` for ``top-p1``, ``slice-p4`` after). The views were written one corner per session, from the slice SDC without input drivers. The figures rest on those views, which carry ideal slice clocks, so they are estimates until the slice is routed.
+Runs ``top-p1`` to ``top-p6`` placed the base revision of the top on its designed floorplan, with the eight slices as abstracts and timing views of the placed slice (``slice-p2`` for ``top-p1``, ``slice-p4`` after). The views were written one corner per session, from the slice SDC without input drivers. The figures rest on those views, which carry ideal slice clocks, so they are estimates until the slice is routed.
 
 Floorplan
 ---------
@@ -67,5 +67,22 @@ The core side decoded the held address and selected the read data straight from 
      - -169.1
      - 31,033
      - 4,034.5 um2
+   * - top-p5
+     - slice-p5
+     - -19.5
+     - -170.5
+     - not kept
+     - not kept
+   * - top-p6
+     - slice-p6
+     - 0.0
+     - 0.0
+     - 31,518
+     - 4,116.4 um2
 
-Open: the top's flow check still finds the 160 slice scan outputs unconstrained, because the slice chains are not stitched and the slice views have no arc to ``scan_out``. It is listed in ``signoff/pending``. Hold, the clock tree and routing were not run.
+Stitched chains
+---------------
+
+From ``top-p5`` the top's own chains are stitched after global placement (11 chains of 334 to 335 flops on ``clk`` and one of 86 on ``pclk``), and the M7 straps have a pitch of 11.184 um, which divides the column pitch so that every slice is fed at the same points. ``top-p5`` read slice views without stitched chains and gave -19.5 ps. Until then the top's flow check had found the 160 slice scan outputs unconstrained, because those views had no arc to ``scan_out``. ``top-p6`` read the views of the stitched ``slice-p6``: the check is clean and placement meets timing (WNS 0.0 ps).
+
+Hold, the clock tree and routing of the top were not run.

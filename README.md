@@ -4,32 +4,33 @@ Springhare-RWE is the encapsulation-template rewrite engine of a router ASIC, bu
 
 The engine is eight hardened rewrite slices (`rwe_slice`, each with eight 256x128 replica SRAMs, a 128x64 bucket SRAM and a 64x28 reference SRAM) around a shared top (`rwe_top`). Two revisions come from one source tree: `base`, and `final`, which adds outer IPv4 total-length and checksum fill in the same outlines and pins.
 
-![Placed top level of the base revision, run top-p4](runs/images/rwe_top-base-place.png)
+![Placed top level of the base revision, run top-p6](runs/images/rwe_top-base-place.png)
 
 ## Targets
 
-Figures come from commit `63c56bc` and the runs named beside them (records in `runs/`). Timing is at placement, at SS with OCV and uncertainty and ideal clocks; nothing is routed or signed off yet.
+Figures come from commit `b39809c` and the runs named beside them (records in `runs/`). Placement timing is at SS with OCV and uncertainty and ideal clocks. The base slice has a first clock tree and is being routed; nothing is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | slice WNS 0.0 ps in both revisions; top WNS -19.6 ps (base, placement) | slice-p5, top-p4 |
+| Core clock, setup at SS, placed | 1.0 GHz | slice WNS 0.0 ps in both revisions; top WNS 0.0 ps (base) | slice-p5, slice-p6, top-p6 |
+| Core clock, after the slice clock tree | 1.0 GHz, hold at SS and FF | setup WNS -93.3 ps, hold WNS -124.6 ps, skew 427 ps (base slice, no hold repair) | slice-c4 |
 | Header rate, sustained | 100% | 100% | bench, both revisions |
 | Latency, request to header | at most 7 cycles | 7 | bench, both revisions |
 | Cycles lost per port operation | at most 1.0 | 1.0 | bench, both revisions |
-| Slice utilization, plan reading | 47% final, about 44% base | 43.3% final, 40.5% base (placed; routed figure open) | slice-p5 |
-| Plain channels between slices | at most 12 um | 4.212 um | top-p4 |
-| Scan chain length | at most 400 flops | slice 252 (20 chains, final), top 315 (12 chains), not stitched | slice-p5, top-p4 |
+| Slice utilization, plan reading | 47% final, about 44% base | 43.3% final, 40.7% base (placed) | slice-p5, slice-p6 |
+| Plain channels between slices | at most 12 um | 4.212 um | top-p6 |
+| Scan chains | at most 400 flops each | slice 20 chains of 243 to 244 (base); top 11 of 334 to 335 and one of 86 | slice-p6, top-p6 |
 | Slice routing layers, M6 reserved | M1 to M6, a third of M6 | M2 to M6, 725 of 2,109 M6 tracks reserved | slice-p5 |
-| Top routing and power layers | signals to M7, power on M8 and M9 | M2 to M7 for signals, M7 to M9 straps | top-p4 |
-| SLVT share | at most 32% at each level | 0% (RVT only) | slice-p5, top-p4 |
+| Top routing and power layers | signals to M7, power on M8 and M9 | M2 to M7 for signals, M7 to M9 straps | top-p6 |
+| SLVT share | at most 32% at each level | 0% (RVT only) | slice-p6, top-p6 |
 | Static IR drop | at most 3% per rail | not run | |
 | Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and `--early` only | CI |
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the reference model, the RTL of both revisions at full size, the testbench with its three goals met at both levels and both revisions, the mutant bars at both levels, constraints for both modes, and placement of both levels on the designed floorplan with WNS within 50 ps.
+Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the integration notes, the reference model, the RTL of both revisions at full size, the testbench with its three goals met at both levels and both revisions, the mutant bars at both levels, constraints for both modes, placement of both levels on the designed floorplan within the timing goal, scan chains stitched by placement with a shift simulation (`make scan-shift`), and the slice's supply feed points for IR.
 
-Open: scan stitching, clock trees, routing, GDS, the full sign-off run, the scan shift, four-state and flat-timing scripts, coverage, IR drop and RTL freeze. The base revision's slice utilization reads under the specification's figure of about 44% (see `runs/slice-outline.rst`). The top has 10,649 cells after synthesis against the plan's estimate of 12,000, and the slice 24,600 (base) and 26,292 (final) against about 26,000. Open items of the sign-off command stand in `signoff/pending`.
+Open: the slice clock tree, which leaves the gated branches 300 to 400 ps behind the free-running registers and SRAMs, so hold is far off and hold repair cannot place its buffers (`runs/slice-clock-tree.rst`); routing, GDS and the full sign-off run at both levels; the four-state reset simulation, which Icarus cannot compile (it does not support the packed-array constant parameter of `rtl/top/rwe_crc32.sv`); flat timing; coverage; IR drop; RTL freeze. The base revision's slice utilization reads under the specification's figure of about 44% (`runs/slice-outline.rst`). The top has 10,649 cells after synthesis against the plan's estimate of 12,000, and the slice 24,600 (base) and 26,292 (final) against about 26,000.
 
 Known weaknesses of the bench: request slots are checked only in the mixed windows of the `workload` case, and the `staging` case relies on the duration of a command at a `pclk` period of 2.5 ns to land its staging writes during it.
 
@@ -39,11 +40,13 @@ The test command, which CI runs:
 
     make ci
 
-It checks the locked limits, runs the model and unit tests, runs `signoff run --only lock,design,bench,mutants` for both levels and both revisions, places the base slice and holds it to the floorplan and scan targets (`flow/check.tcl`, which must also fail on a faulty copy), and runs `signoff run --early` on the placed slice and on the top's netlist.
+It checks the locked limits, runs the model and unit tests, runs `signoff run --only lock,design,bench,mutants` for both levels and both revisions, places the base slice and holds it to the floorplan and scan targets (`flow/check.tcl`, which must also fail on a faulty copy), shifts through its scan chains (`tests/scan/run.sh`, which must also fail on a cut chain), and runs `signoff run --early` on the placed slice and on the top's netlist. It took 16 minutes on the development machine.
 
 Flow stages, each saved in `build/LEVEL-VARIANT/` and rerun when the content of its inputs changes:
 
-    make LEVEL=rwe_slice VARIANT=final synth | floorplan | pdn | place | congestion | views | check-flow
+    make LEVEL=rwe_slice VARIANT=final synth | floorplan | pdn | place | cts | route | final
+    make LEVEL=rwe_slice VARIANT=final congestion | views | check-flow | scan-shift
+    make LEVEL=rwe_slice feed-points           # the slice's IR sources for sign-off
     make LEVEL=rwe_top VARIANT=base place      # builds the slice views first
 
 `build/` is a link to a folder outside the checkout on the development machine; a fresh checkout creates it as a folder.
