@@ -20,7 +20,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -exit -no_init
 PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
 
-.PHONY: help synth floorplan pdn place cts route final views congestion feed-points scan-shift ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top
+.PHONY: help synth floorplan pdn place cts route final views congestion feed-points scan-shift reset-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top
 
 help:
 	@echo "make [LEVEL=rwe_slice] [VARIANT=base|final] [THREADS=8] synth|floorplan|pdn|place"
@@ -196,6 +196,16 @@ unit:
 	tests/shard/run.sh
 	! tests/shard/run.sh --expect 1048574 > build/shard_expect_wrong.log 2>&1
 	@echo "unit: the shard test fails on a wrong expected value, as it must"
+	$(MAKE) reset-sim
+
+# Four-state reset simulation in Icarus
+# It must also fail when a ready register is forced unknown.
+reset-sim:
+	tests/reset/run.sh --variant base
+	tests/reset/run.sh --variant final
+	! tests/reset/run.sh --variant base --fault > build/reset_fault.log 2>&1
+	grep -q "unknown control output" build/reset_fault.log
+	@echo "reset: the reset test fails on an unknown ready, as it must"
 
 # Function checks of one level and variant, as in function-rwe_slice-base
 SIGNOFF_JOBS ?= 2

@@ -22,23 +22,19 @@ module rwe_crc32 (
     return next;
   endfunction
 
-  // Parity matrix of one step over {state, data}
+  // Parity row of one next-state bit over {state, data}
   // Each next-state bit is built as one XOR reduction, so synthesis can balance the tree.
-  function automatic logic [31:0][95:0] crc_matrix();
-    logic [31:0][95:0] matrix;
+  function automatic logic [95:0] crc_row(input int bit_index);
+    logic [95:0] row;
     logic [95:0] unit;
     logic [31:0] column;
     for (int i = 0; i < 96; i++) begin
       unit = 96'd1 << i;
       column = crc_serial(unit[95:64], unit[63:0]);
-      for (int bit_index = 0; bit_index < 32; bit_index++) begin
-        matrix[bit_index][i] = column[bit_index];
-      end
+      row[i] = column[bit_index];
     end
-    return matrix;
+    return row;
   endfunction
-
-  localparam logic [31:0][95:0] MATRIX = crc_matrix();
 
   // Step control, one-hot over the eight chunks
   logic [7:0] phase;
@@ -87,7 +83,9 @@ module rwe_crc32 (
   logic [31:0] state, state_next;
 
   for (genvar b = 0; b < 32; b++) begin : g_parity
-    assign state_next[b] = ^(MATRIX[b] & {state, chunk});
+    localparam logic [95:0] ROW = crc_row(b);
+
+    assign state_next[b] = ^(ROW & {state, chunk});
   end
 
   rwe_clock_gate u_state_gate (

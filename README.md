@@ -28,9 +28,9 @@ Figures come from commit `b39809c` and the runs named beside them (records in `r
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the integration notes, the reference model, the RTL of both revisions at full size, the testbench with its three goals met at both levels and both revisions, the mutant bars at both levels, constraints for both modes, placement of both levels on the designed floorplan within the timing goal, scan chains stitched by placement with a shift simulation (`make scan-shift`), and the slice's supply feed points for IR.
+Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the integration notes, the reference model, the RTL of both revisions at full size, the testbench with its three goals met at both levels and both revisions, the mutant bars at both levels, constraints for both modes, placement of both levels on the designed floorplan within the timing goal, scan chains stitched by placement with a shift simulation (`make scan-shift`), a four-state reset simulation in Icarus (`make reset-sim`, in CI), and the slice's supply feed points for IR.
 
-Open: the slice clock tree, which leaves the gated branches 300 to 400 ps behind the free-running registers and SRAMs, so hold is far off and hold repair cannot place its buffers (`runs/slice-clock-tree.rst`); routing, GDS and the full sign-off run at both levels; the four-state reset simulation, which Icarus cannot compile (it does not support the packed-array constant parameter of `rtl/top/rwe_crc32.sv`); flat timing; coverage; IR drop; RTL freeze. The base revision's slice utilization reads under the specification's figure of about 44% (`runs/slice-outline.rst`). The top has 10,649 cells after synthesis against the plan's estimate of 12,000, and the slice 24,600 (base) and 26,292 (final) against about 26,000.
+Open: the slice clock tree, which leaves the gated branches 300 to 400 ps behind the free-running registers and SRAMs, so hold is far off and hold repair cannot place its buffers (`runs/slice-clock-tree.rst`); routing, GDS and the full sign-off run at both levels; flat timing; coverage; IR drop; RTL freeze. The base revision's slice utilization reads under the specification's figure of about 44% (`runs/slice-outline.rst`). The top has 10,649 cells after synthesis against the plan's estimate of 12,000, and the slice 24,600 (base) and 26,292 (final) against about 26,000.
 
 Known weaknesses of the bench: request slots are checked only in the mixed windows of the `workload` case, and the `staging` case relies on the duration of a command at a `pclk` period of 2.5 ns to land its staging writes during it.
 
