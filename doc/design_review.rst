@@ -91,4 +91,4 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
      - The slice's IR run feeds its M6 straps along their whole length, and the top's run ends at those pins, so drop along the straps counts in neither share.
      - medium
      - The slice's M6 feed points, where the top's M7 straps cross, are part of its frozen interface; the slice's IR sources are those points only, and the top connects at every one.
-     - The slice's IR run with those sources, and the top's grid check that each feed point is connected.
+     - The slice's IR run with those sources (``signoff/rwe_slice.sources.toml``, written by ``make LEVEL=rwe_slice feed-points``): run ``slice-r1`` reads 1.49% against the slice's 1%, which is open. The top's grid check at each feed point is not run yet.

@@ -136,6 +136,16 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - not run
      - 4,813.7 um2 (41.4%)
      - slice-clock-tree
+   * - slice-r1
+     - slice, base
+     - routed, GDS, full sign-off
+     - -231 (extracted)
+     - not kept
+     - -163 at SS, -116 at FF
+     - 0
+     - 0 router markers, DRC pass
+     - 4,813.7 um2
+     - slice-first-signoff
    * - top-p1
      - top, base
      - placement

@@ -8,12 +8,12 @@ The engine is eight hardened rewrite slices (`rwe_slice`, each with eight 256x12
 
 ## Targets
 
-Figures come from commit `b39809c` and the runs named beside them (records in `runs/`). Placement timing is at SS with OCV and uncertainty and ideal clocks. The base slice has a first clock tree and is being routed; nothing is signed off.
+Figures come from commit `b39809c` and the runs named beside them (records in `runs/`). Placement timing is at SS with OCV and uncertainty and ideal clocks. The base slice is routed, streamed to GDS and through a full sign-off run with open failures; nothing is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, placed | 1.0 GHz | slice WNS 0.0 ps in both revisions; top WNS 0.0 ps (base) | slice-p5, slice-p6, top-p6 |
-| Core clock, after the slice clock tree | 1.0 GHz, hold at SS and FF | setup WNS -93.3 ps, hold WNS -124.6 ps, skew 427 ps (base slice, no hold repair) | slice-c4 |
+| Core clock, routed base slice, extracted | 1.0 GHz, hold at SS and FF | setup -231 ps, hold -163 ps (SS) and -116 ps (FF), port skew 82 ps | slice-r1 |
 | Header rate, sustained | 100% | 100% | bench, both revisions |
 | Latency, request to header | at most 7 cycles | 7 | bench, both revisions |
 | Cycles lost per port operation | at most 1.0 | 1.0 | bench, both revisions |
@@ -23,14 +23,15 @@ Figures come from commit `b39809c` and the runs named beside them (records in `r
 | Slice routing layers, M6 reserved | M1 to M6, a third of M6 | M2 to M6, 725 of 2,109 M6 tracks reserved | slice-p5 |
 | Top routing and power layers | signals to M7, power on M8 and M9 | M2 to M7 for signals, M7 to M9 straps | top-p6 |
 | SLVT share | at most 32% at each level | 0% (RVT only) | slice-p6, top-p6 |
-| Static IR drop | at most 3% per rail | not run | |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, mutants and `--early` only | CI |
+| Static IR drop | at most 3% per rail, 1% inside the slice | slice 1.49% (VDD), 1.35% (VSS) from its feed points; top not run | slice-r1 |
+| Coverage | 90% of lines and branches | 98.4% and 95.1% or more at both levels and revisions | coverage |
+| Sign-off | SIGNOFF PASS at both levels | base slice: full run, 24 checks pass, slack, clocks, electrical and ir open; top: `--early` only | slice-r1, CI |
 
 ## Status
 
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the integration notes, the reference model, the RTL of both revisions at full size, the testbench with its three goals met at both levels and both revisions, the mutant bars at both levels, constraints for both modes, placement of both levels on the designed floorplan within the timing goal, scan chains stitched by placement with a shift simulation (`make scan-shift`), a four-state reset simulation in Icarus (`make reset-sim`, in CI), and the slice's supply feed points for IR.
 
-Open: the slice clock tree, which leaves the gated branches 300 to 400 ps behind the free-running registers and SRAMs, so hold is far off and hold repair cannot place its buffers (`runs/slice-clock-tree.rst`); routing, GDS and the full sign-off run at both levels; flat timing; coverage; IR drop; RTL freeze. The base revision's slice utilization reads under the specification's figure of about 44% (`runs/slice-outline.rst`). The top has 10,649 cells after synthesis against the plan's estimate of 12,000, and the slice 24,600 (base) and 26,292 (final) against about 26,000.
+Open: the slice clock tree, which leaves the gated branches 300 to 400 ps behind the free-running registers and SRAMs, so hold is far off and hold repair cannot place its buffers (`runs/slice-clock-tree.rst`), and with it the slice's setup, hold, clock and slew failures in its first full sign-off run, and its IR drop of 1.49% against 1% (`runs/slice-first-signoff.rst`, each in `signoff/pending`); the final revision and the top through clock tree, routing, GDS and sign-off; flat timing; IR drop; RTL freeze. The base revision's slice utilization reads under the specification's figure of about 44% (`runs/slice-outline.rst`). The top has 10,649 cells after synthesis against the plan's estimate of 12,000, and the slice 24,600 (base) and 26,292 (final) against about 26,000.
 
 Known weaknesses of the bench: request slots are checked only in the mixed windows of the `workload` case, and the `staging` case relies on the duration of a command at a `pclk` period of 2.5 ns to land its staging writes during it.
 
