@@ -33,7 +33,13 @@ Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the 
 
 Open: the slice clock tree, which leaves the gated branches 300 to 400 ps behind the free-running registers and SRAMs, so hold is far off and hold repair cannot place its buffers (`runs/slice-clock-tree.rst`), and with it the slice's setup, hold, clock and slew failures in its first full sign-off run, and its IR drop of 1.49% against 1% (`runs/slice-first-signoff.rst`, each in `signoff/pending`); the final revision and the top through clock tree, routing, GDS and sign-off; flat timing; IR drop; RTL freeze. The base revision's slice utilization reads under the specification's figure of about 44% (`runs/slice-outline.rst`). The top has 10,649 cells after synthesis against the plan's estimate of 12,000, and the slice 24,600 (base) and 26,292 (final) against about 26,000.
 
-Known weaknesses of the bench: request slots are checked only in the mixed windows of the `workload` case, and the `staging` case relies on the duration of a command at a `pclk` period of 2.5 ns to land its staging writes during it.
+Known weaknesses:
+
+- The bench checks request slots only in the mixed windows of the `workload` case, and the `staging` case relies on the duration of a command at a `pclk` period of 2.5 ns to land its staging writes during it.
+- The sequencer turns any unexpected status from a slice into code 9 (bucket full), which would hide a slice fault from software.
+- Five mutants survive that no port sequence reaches: records past their header length, which no insert stores, and clock inversions on registers whose inputs do not change in that cycle.
+- The scan shift simulation has no delays, so it checks connections, inversion and length but not shift timing, and it reads the placed netlist, not the routed one. Its rule against ending a chain on a crossing's first stage sees crossings through buffers and inverters only. The top's `pclk` chain holds 86 flops against 335 on `clk`.
+- The four-state reset simulation checks the top's control outputs with all data inputs low, and only the ports, not the slices' internal controls.
 
 ## Use
 
