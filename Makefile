@@ -20,7 +20,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -exit -no_init
 PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
 
-.PHONY: help synth floorplan pdn place cts route final views congestion feed-points scan-shift reset-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top
+.PHONY: help synth floorplan pdn place cts route eco final views congestion feed-points scan-shift reset-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top
 
 help:
 	@echo "make [LEVEL=rwe_slice] [VARIANT=base|final] [THREADS=8] synth|floorplan|pdn|place"
@@ -51,7 +51,7 @@ IMAGE_SIZE_rwe_top := 1400x560
 RTL_DIRS_rwe_slice := common mem slice
 RTL_DIRS_rwe_top := common mem slice top
 RTL_FILES := $(sort $(wildcard $(patsubst %,rtl/%/*.sv,$(RTL_DIRS_$(LEVEL)))))
-SETUP_FILES := flow/$(LEVEL)/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
+SETUP_FILES := flow/$(LEVEL)/setup.tcl $(sort $(filter-out flow/lib/clock.tcl,$(wildcard flow/lib/*.tcl)))
 SDC_FILES := $(FLOW_SDC) $(sort $(wildcard constraints/$(LEVEL).*.sdc /opt/signoff/sdc.tcl))
 SYNTH_INPUTS := flow/synth.tcl flow/lib/platform.tcl flow/$(LEVEL)/setup.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/$(LEVEL)/floorplan.tcl $(SETUP_FILES) $(SDC_FILES) \
@@ -59,8 +59,9 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/$(LEVEL)/floorpla
 PDN_INPUTS := flow/pdn.tcl $(SETUP_FILES) $(SDC_FILES)
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/$(LEVEL)/targets.tcl flow/layout_image.py \
   $(SETUP_FILES) $(SDC_FILES)
-CTS_INPUTS := flow/cts.tcl flow/$(LEVEL)/clock.tcl $(SETUP_FILES) $(SDC_FILES)
+CTS_INPUTS := flow/cts.tcl flow/lib/clock.tcl flow/$(LEVEL)/clock.tcl $(SETUP_FILES) $(SDC_FILES)
 ROUTE_INPUTS := flow/route.tcl $(SETUP_FILES) $(SDC_FILES)
+ECO_INPUTS := flow/eco.tcl flow/$(LEVEL)/clock.tcl $(SETUP_FILES) $(SDC_FILES)
 
 # Content stamps
 # A stage reruns when the hash of its inputs and settings changes. File dates
@@ -77,6 +78,7 @@ STAMPS += $(call stamp,pdn,$(PDN_INPUTS),$(FLOW_HOME))
 STAMPS += $(call stamp,place,$(PLACE_INPUTS),$(THREADS) $(FLOW_HOME))
 STAMPS += $(call stamp,cts,$(CTS_INPUTS),$(THREADS) $(FLOW_HOME))
 STAMPS += $(call stamp,route,$(ROUTE_INPUTS),$(THREADS) $(FLOW_HOME))
+STAMPS += $(call stamp,eco,$(ECO_INPUTS),$(THREADS) $(FLOW_HOME))
 endif
 
 # Synthesis
@@ -120,10 +122,15 @@ route: $(BUILD_DIR)/6_route.odb
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/route.stamp
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/6_route.log | $(PROGRESS)
 
+# Timing ECO on the routed database: repair, then route what changed
+eco: $(BUILD_DIR)/6_1_eco.odb
+$(BUILD_DIR)/6_1_eco.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/eco.stamp
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/6_1_eco.log | $(PROGRESS)
+
 # Final database and GDS, streamed by KLayout with the platform's layer map
 # The SRAMs have abstract views only, so their cells stay empty in the GDS.
 final: $(BUILD_DIR)/6_final.gds
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_route.odb flow/final.tcl
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_1_eco.odb flow/final.tcl
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log | $(PROGRESS)
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BUILD_DIR)/klayout_tech.lef

@@ -21,6 +21,13 @@ if {$source_stage ne "4_place"} {
   set_propagated_clock [all_clocks]
 }
 
+# Record the registers' mean clock arrival, which the top's tree adds to
+# the arrival at the block's clock pin
+set channel [open $build_dir/views/${design_name}_$corner.clock w]
+puts $channel "clk [mean_clock_arrival clk]"
+close $channel
+progress "views: mean register arrival [mean_clock_arrival clk] ps at $corner"
+
 # Write the timing view without source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name ${design_name}_$corner \

@@ -1,6 +1,7 @@
 # Clock tree stage
 
-source flow/lib/stage.tcl
+if {[info procs load_stage] eq ""} { source flow/lib/stage.tcl }
+source flow/lib/clock.tcl
 source flow/$::env(LEVEL)/clock.tcl
 load_stage 4_place
 set block [ord::get_db_block]
@@ -30,93 +31,115 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 24 -repair_clock_nets
 progress "cts: tree built"
 
-# Hang each memory on the register tree, a few levels above its nearest leaf
-# The memories need 50 ps of hold on every input. Clocking them ahead of the
-# registers that feed them gives that hold without buffers in the channels,
-# and their read paths gain the same time.
-proc driver_buffer {inst} {
-  set net [[$inst findITerm A] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
-    continue
-  }
-  # A leaf drives register and clock gate clock pins
-  set sinks 0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
-      incr sinks
-    }
-  }
-  if {$sinks == 0} {
-    continue
-  }
-
-  # Keep leaves of the free-running clock only, never of a gated branch
-  set root $inst
-  while {[set parent [driver_buffer $root]] ne ""} {
-    set root $parent
-  }
-  if {[[[$root findITerm A] getNet] getName] eq $memory_clock_net} {
-    lappend leaves $inst
-  }
-}
-foreach iterm $memory_clocks {
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    fail "cts: no register tree leaf for [[$iterm getInst] getName]"
-  }
-  for {set level 0} {$level < $memory_clock_advance} {incr level} {
-    set parent [driver_buffer $best]
-    if {$parent eq ""} {
-      break
-    }
-    set best $parent
-  }
-  $iterm connect [[$best findITerm Y] getNet]
-  puts "cts: [[$iterm getInst] getName] clocked from [$best getName]"
-}
-
 # Time with the built tree
 # Port budgets count from the mean register arrival, which the constraints
 # find once the tree is marked built.
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_file
-estimate_parasitics -placement
+set root_net [$block findNet $memory_clock_net]
+
+set report [open $build_dir/5_cts_branches.rpt w]
+puts $report "Branches as built, slow corner, placement parasitics"
+clock_update
+clock_branch_report $root_net $report
+
+# Balance the branches, then the leaves
+# The tree builder hangs the clock gates on a tree of their own and builds
+# each gated branch apart. Its branches' means came within 20 ps of one
+# another, but single registers on the root net and leaves on the edge of a
+# branch came 50 to 200 ps early (run slice-c5). Delay chains ahead of the
+# early branches, and then ahead of the early leaves, bring each near a goal
+# near the latest.
+clock_balance_groups branch $root_net $clock_delay_buffer $clock_balance_quantile
+set target [clock_balance_groups leaf $root_net $clock_delay_buffer $clock_balance_quantile]
+progress [format "cts: branches balanced at %.1f ps" [expr {$target * 1e12}]]
+
+# Clock the macros
+if {$memory_clock_mode eq "drivers"} {
+  # Give each memory a driver of its own, clocked a little ahead of the registers
+  # A memory clock pin loads a leaf as much as 50 register pins, so a shared
+  # leaf broke the clock slew limit (run slice-r1). Clocking the memories
+  # ahead gives their inputs' hold time without buffers in the pin channels,
+  # and their read paths the same time.
+  clock_drive_macros $memory_clocks $root_net $memory_clock_driver $clock_delay_buffer \
+    [expr {$target - $memory_clock_advance * 1e-12}]
+} else {
+  # Give the blocks a spine of their own from the clock port
+  # The tree builder stops on a second call for the blocks alone (CTS-0065),
+  # so the spine is built here. The blocks' registers come their own
+  # insertion delay after the block's clock pin, so the top's registers are
+  # then delayed by a common chain to that arrival (the blocks' pin arrival
+  # plus their mean register arrival).
+  set port_iterms {}
+  foreach iterm [$root_net getITerms] {
+    lappend port_iterms $iterm
+  }
+  set block_root [clock_spine $root_net $memory_clocks $spine_repeater $spine_driver \
+    $clock_delay_buffer $spine_pitch $column_width]
+  set port_box [[lindex [[lindex [$root_net getBTerms] 0] getBPins] 0] getBBox]
+  clock_update
+  set block_arrivals {}
+  foreach iterm $memory_clocks {
+    lappend block_arrivals [clock_arrival $iterm]
+  }
+  set block_mean [clock_mean $block_arrivals]
+  set goal [expr {$block_mean + $block_clock_latency * 1e-12}]
+  set count [expr {int(round(($goal - $target) / $::clock_step))}]
+  puts [format "cts: blocks' pins at %.1f ps, their registers at %.1f ps, the top's at %.1f ps, %d delay buffers" \
+    [expr {$block_mean * 1e12}] [expr {$goal * 1e12}] [expr {$target * 1e12}] $count]
+
+  # Delay the register tree, or the blocks' tree, by a common chain
+  if {$count > 0} {
+    set pins {}
+    foreach iterm $port_iterms {
+      lappend pins [sta::find_pin [clock_pin_name $iterm]]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set anchor_xy [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMin] / double($dbu)}]]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins \
+        -location $anchor_xy -buffer_name clkcommon -net_name clkcommon_net
+    }
+  } elseif {$count < 0} {
+    for {set i 0} {$i < -$count} {incr i} {
+      clock_insert_ahead [$block_root findITerm A] $clock_delay_buffer clkcommon
+    }
+  }
+}
+
+puts $report "\nBranches balanced, slow corner, placement parasitics"
+clock_update
+clock_branch_report $root_net $report
+foreach iterm $memory_clocks {
+  puts $report [format "memory %-50s %6.1f ps" [clock_pin_name $iterm] [expr {[clock_arrival $iterm] * 1e12}]]
+}
+close $report
 detailed_placement
+save_stage 5_1_cts_tree
 
-# Repair setup, then hold at both corners
-repair_timing -setup
-if {$repair_hold} {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-}
-progress "cts: timing repaired"
+# Repair setup, then hold at both corners, in two rounds
+# Hold repair may use the kit's delay cells, which the synthesis list bars,
+# for fewer cells at the south edge where the slice's inputs enter. The
+# first round's buffers crowd that edge, and legalizing them moves them up to
+# 30 um, so a second round mends what the moves broke (run slice-c6: -24 ps
+# of setup and hold after the first round, -4 ps and +4.5 ps after the second).
+unset_dont_use $hold_cells
+foreach round {1 2} {
+  estimate_parasitics -placement
+  repair_timing -setup
+  if {$repair_hold} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  }
+  progress "cts: timing repaired, round $round"
 
-# Legalize the repair buffers
-# A failed legalization keeps its database for a look at where cells were left.
-if {[catch {detailed_placement -max_displacement {50 10}} message]} {
-  save_stage 5_cts_unplaced
-  fail "cts: $message"
+  # Keep a failed legalization's database for a look at the cells left out
+  if {[catch {detailed_placement -max_displacement $legalize_displacement} message]} {
+    save_stage 5_cts_unplaced
+    fail "cts: $message"
+  }
 }
+set_dont_use $hold_cells
 check_placement -verbose
 global_connect
 

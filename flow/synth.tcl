@@ -5,7 +5,9 @@ source flow/$::env(LEVEL)/setup.tcl
 yosys -import
 
 set out_dir $::env(BUILD_DIR)
-set slow_libs [cell_libs $vt_list SS]
+# Logic maps to the primary threshold only. The others serve the clock tree
+# and timing repair in the later stages.
+set slow_libs [cell_libs [lindex $vt_list 0] SS]
 set dont_use_args {}
 foreach pattern $dont_use_cells {
   lappend dont_use_args -dont_use $pattern

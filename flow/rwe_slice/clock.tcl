@@ -1,19 +1,31 @@
 # Slice clock tree settings
 
-# Memories join the free-running register tree this many levels above their
-# nearest leaf. Three levels put them on the root net, 400 ps apart from one
-# another at FF through its wire (run slice-c1), so they take the leaf itself.
+# Memory clock pins, set aside before the tree is built, and the net whose
+# free-running tree drives them afterwards
 set memory_clock_pin clk
 set memory_clock_net clk
-set memory_clock_advance 0
 
-# Tree buffers
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+# Each memory gets a driver of its own beside its pin, clocked this many ps
+# (slow corner) ahead of the registers' mean arrival, for the memories'
+# 50 ps of input hold.
+set memory_clock_mode drivers
+set memory_clock_driver BUFx8_ASAP7_75t_SL
+set memory_clock_advance 30
+
+# Tree buffers, in SLVT for less insertion delay and sharper clock edges
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+
+# Branch and leaf balance: the delay buffer, and the quantile of the leaves'
+# mean arrivals, weighted by register count, that the others are brought to
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
+set clock_balance_quantile 0.9
 
 # Hold repair: margin in ps, and the most buffers as a share of the cells
-# Hold repair is off until its buffers can be legalized: 437 of 615 found no
-# site beside the memory pins (run slice-c3).
-set repair_hold 0
+set repair_hold 1
 set hold_margin 5
 set hold_buffer_percent 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Largest move of a repair cell in legalization, x and y in um
+set legalize_displacement {60 30}

@@ -3,7 +3,9 @@
 set design_name rwe_slice
 
 # Thresholds, primary first
-set vt_list {RVT}
+# Synthesis, taps and fill use RVT. SLVT serves the clock tree, for less
+# insertion delay and sharper clock edges, and timing repair.
+set vt_list {RVT SLVT}
 
 # Source files
 set rtl_files [list rtl/common/rwe_pkg.sv rtl/common/rwe_variant_$::env(VARIANT).sv]

@@ -3,7 +3,9 @@
 set design_name rwe_top
 
 # Thresholds, primary first
-set vt_list {RVT}
+# Synthesis, taps and fill use RVT. SLVT serves the clock tree, for less
+# insertion delay and sharper clock edges, and timing repair.
+set vt_list {RVT SLVT}
 
 # Source files
 # The slice sources are read for its ports and for the descriptor check that

@@ -1,0 +1,86 @@
+# Timing ECO on the routed block
+
+source flow/lib/stage.tcl
+source flow/$::env(LEVEL)/clock.tcl
+load_stage 6_route
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $clock_min_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
+
+# Time on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/6_route.spef
+}
+report_setup $build_dir/6_1_eco_before_timing.rpt
+report_hold $build_dir/6_1_eco_before_hold.rpt
+
+# Note every net's pins and every instance's place, to find what the repair touches
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_signature $net]
+  }
+}
+
+# Repair slew, setup and hold, with unchanged cells held in place
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+set_dont_use $hold_cells
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+
+# Unroute every net whose pins changed or moved
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental
+progress "eco: global route done"
+
+# Route the changes and fill again
+detailed_route -output_drc $build_dir/6_1_eco_drc.rpt -verbose 1
+filler_placement [list FILLER_ASAP7_75t_[vt_tag [lindex $vt_list 0]] \
+  FILLERxp5_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
+global_connect
+check_placement -verbose
+check_antennas -report_file $build_dir/6_1_eco_antenna.rpt
+save_stage 6_1_eco
