@@ -78,8 +78,11 @@ progress "eco: global route done"
 
 # Route the changes and fill again
 detailed_route -output_drc $build_dir/6_1_eco_drc.rpt -verbose 1
-filler_placement [list FILLER_ASAP7_75t_[vt_tag [lindex $vt_list 0]] \
-  FILLERxp5_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
+set fillers {}
+foreach vt $vt_list {
+  lappend fillers FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_antennas -report_file $build_dir/6_1_eco_antenna.rpt

@@ -22,10 +22,14 @@ check_placement -verbose
 # Route in detail
 detailed_route -output_drc $build_dir/6_route_drc.rpt -verbose 1
 progress "route: detailed route done"
+save_stage 6_route_unfilled
 
-# Fill the rows
-filler_placement [list FILLER_ASAP7_75t_[vt_tag [lindex $vt_list 0]] \
-  FILLERxp5_ASAP7_75t_[vt_tag [lindex $vt_list 0]]]
+# Fill the rows, with each threshold's own filler
+set fillers {}
+foreach vt $vt_list {
+  lappend fillers FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
