@@ -20,7 +20,8 @@ SHELL := /bin/bash
 OPENROAD := openroad -exit -no_init
 PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
 
-.PHONY: help synth floorplan pdn place cts route eco final views congestion feed-points scan-shift reset-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top
+.PHONY: help signoff check-routed synth floorplan pdn place cts route eco final views congestion feed-points scan-shift reset-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
+  flat-timing flat-timing-fault
 
 help:
 	@echo "make [LEVEL=rwe_slice] [VARIANT=base|final] [THREADS=8] synth|floorplan|pdn|place"
@@ -30,7 +31,11 @@ help:
 	@echo "build folder: $(BUILD_DIR)"
 
 # Views of hardened blocks that a level reads
-BLOCK_VIEWS_rwe_top := $(addprefix build/rwe_slice-$(VARIANT)/views/,rwe_slice.lef rwe_slice_ss.lib rwe_slice_ff.lib)
+# The top places on the views of the slice's clock-tree stage, and builds
+# its own tree, routes and signs off on those of the routed slice.
+SLICE_VIEWS_FILES := rwe_slice.lef rwe_slice_ss.lib rwe_slice_ff.lib rwe_slice_ss.clock
+BLOCK_PLACE_VIEWS_rwe_top := $(addprefix build/rwe_slice-$(VARIANT)/views_cts/,rwe_slice.lef rwe_slice_ss.lib rwe_slice_ff.lib)
+BLOCK_VIEWS_rwe_top := $(addprefix build/rwe_slice-$(VARIANT)/views/,$(SLICE_VIEWS_FILES))
 EXTRA_LEFS_rwe_top := build/rwe_slice-$(VARIANT)/views/rwe_slice.lef
 
 # Files for the GDS stream
@@ -54,8 +59,7 @@ RTL_FILES := $(sort $(wildcard $(patsubst %,rtl/%/*.sv,$(RTL_DIRS_$(LEVEL)))))
 SETUP_FILES := flow/$(LEVEL)/setup.tcl $(sort $(filter-out flow/lib/clock.tcl,$(wildcard flow/lib/*.tcl)))
 SDC_FILES := $(FLOW_SDC) $(sort $(wildcard constraints/$(LEVEL).*.sdc /opt/signoff/sdc.tcl))
 SYNTH_INPUTS := flow/synth.tcl flow/lib/platform.tcl flow/$(LEVEL)/setup.tcl $(RTL_FILES)
-FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/$(LEVEL)/floorplan.tcl $(SETUP_FILES) $(SDC_FILES) \
-  $(BLOCK_VIEWS_$(LEVEL))
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/$(LEVEL)/floorplan.tcl $(SETUP_FILES) $(SDC_FILES)
 PDN_INPUTS := flow/pdn.tcl $(SETUP_FILES) $(SDC_FILES)
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/$(LEVEL)/targets.tcl flow/layout_image.py \
   $(SETUP_FILES) $(SDC_FILES)
@@ -90,31 +94,35 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp
 
 # Floorplan with scan flops, memories, pins and taps
 floorplan: $(BUILD_DIR)/2_floorplan.odb
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.stamp $(BLOCK_VIEWS_$(LEVEL))
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/2_floorplan.log | $(PROGRESS)
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/floorplan.stamp $(BLOCK_PLACE_VIEWS_$(LEVEL))
+	BLOCK_VIEW_DIR=views_cts $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/2_floorplan.log | $(PROGRESS)
 
 # Power grid
 pdn: $(BUILD_DIR)/3_pdn.odb
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/pdn.stamp
-	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/3_pdn.log | $(PROGRESS)
+	BLOCK_VIEW_DIR=views_cts $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/3_pdn.log | $(PROGRESS)
 
 # Hardened block views, built in the block's own folder
 # The block's own make decides whether they are out of date.
-build/rwe_slice-%/views/rwe_slice.lef build/rwe_slice-%/views/rwe_slice_ss.lib build/rwe_slice-%/views/rwe_slice_ff.lib: FORCE
-	$(MAKE) LEVEL=rwe_slice VARIANT=$* views
+# It runs at the block's own thread count, which its stamps record.
+BLOCK_THREADS ?= 7
+$(addprefix build/rwe_slice-%/views/,$(SLICE_VIEWS_FILES)): FORCE
+	$(MAKE) LEVEL=rwe_slice VARIANT=$* THREADS=$(BLOCK_THREADS) views
+$(addprefix build/rwe_slice-%/views_cts/,$(SLICE_VIEWS_FILES)): FORCE
+	$(MAKE) LEVEL=rwe_slice VARIANT=$* THREADS=$(BLOCK_THREADS) VIEW_STAGE=5_cts VIEW_DIR=views_cts views
 
 FORCE:
 
 # Global and detailed placement, with a layout picture
 place: $(BUILD_DIR)/4_place.odb
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/place.stamp
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/4_place.log | $(PROGRESS)
+	BLOCK_VIEW_DIR=views_cts $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/4_place.log | $(PROGRESS)
 	klayout -zz -rd layout_def=$(BUILD_DIR)/4_place.def -rd png=$(BUILD_DIR)/4_place.png \
 	  -rd extra_lefs=$(EXTRA_LEFS_$(LEVEL)) -rd size=$(IMAGE_SIZE_$(LEVEL)) -r flow/layout_image.py
 
 # Clock tree with timing repair
 cts: $(BUILD_DIR)/5_cts.odb
-$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/cts.stamp
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/cts.stamp $(BLOCK_VIEWS_$(LEVEL))
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/5_cts.log | $(PROGRESS)
 
 # Global and detailed routing, fill and antennas
@@ -150,14 +158,37 @@ feed-points: $(BUILD_DIR)/3_pdn.odb flow/feed_points.tcl flow/rwe_top/setup.tcl
 	$(OPENROAD) flow/feed_points.tcl 2>&1 | $(PROGRESS)
 
 # Abstract and timing views of a hardened block, one session for each corner
-VIEW_STAGE ?= 4_place
-views: $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_ff.lib
-$(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/$(VIEW_STAGE).odb flow/abstract.tcl
-	VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=ss $(OPENROAD) flow/abstract.tcl 2>&1 \
-	  | tee $(BUILD_DIR)/views_ss.log | $(PROGRESS)
-$(BUILD_DIR)/views/$(LEVEL)_ff.lib: $(BUILD_DIR)/$(VIEW_STAGE).odb flow/abstract.tcl
-	VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=ff $(OPENROAD) flow/abstract.tcl 2>&1 \
-	  | tee $(BUILD_DIR)/views_ff.log | $(PROGRESS)
+VIEW_STAGE ?= 6_final
+VIEW_DIR ?= views
+views: $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_ff.lib
+$(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_ss.lib $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_ss.clock: \
+  $(BUILD_DIR)/$(VIEW_STAGE).odb flow/abstract.tcl
+	VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=ss $(OPENROAD) flow/abstract.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/$(VIEW_DIR)_ss.log | $(PROGRESS)
+$(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_ff.lib: $(BUILD_DIR)/$(VIEW_STAGE).odb flow/abstract.tcl
+	VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=ff $(OPENROAD) flow/abstract.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/$(VIEW_DIR)_ff.log | $(PROGRESS)
+
+# Flat timing of the routed top over every slice copy, in one sta session
+# for each mode and corner, four at a time
+FLAT_DIR := build/flat-$(VARIANT)
+FLAT_TIMEOUT ?= 1800
+flat-timing:
+	$(PYTHON_EXE) flow/flat_report.py --variant $(VARIANT) --out $(FLAT_DIR) --timeout $(FLAT_TIMEOUT)
+
+# The flat timing must also fail on one copy without parasitics and on a
+# late clock into one copy
+FLAT_FAULT_COPY := u_slice5
+FLAT_FAULT_SDC := tests/flat/late_slice5.sdc
+flat-timing-fault:
+	mkdir -p $(FLAT_DIR)
+	! $(PYTHON_EXE) flow/flat_report.py --variant $(VARIANT) --sessions func-ss --out $(FLAT_DIR)/fault_spef \
+	  --timeout $(FLAT_TIMEOUT) --skip-spef $(FLAT_FAULT_COPY) > $(FLAT_DIR)/fault_spef.log 2>&1
+	grep -q "flat: func-ss: FAIL [0-9]* drivers without parasitics (.*$(FLAT_FAULT_COPY) " $(FLAT_DIR)/fault_spef.log
+	! $(PYTHON_EXE) flow/flat_report.py --variant $(VARIANT) --sessions func-ss --out $(FLAT_DIR)/fault_clock \
+	  --timeout $(FLAT_TIMEOUT) --extra-sdc $(FLAT_FAULT_SDC) > $(FLAT_DIR)/fault_clock.log 2>&1
+	grep -q "flat: func-ss: FAIL slice means spread .* $(FLAT_FAULT_COPY) latest" $(FLAT_DIR)/fault_clock.log
+	@echo "flat: the flat timing fails without a copy's parasitics and on a late copy clock, as it must"
 
 # Global-route congestion of the placed block
 congestion: $(BUILD_DIR)/4_place.odb
@@ -167,13 +198,18 @@ congestion: $(BUILD_DIR)/4_place.odb
 check-flow: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) flow/check.tcl 2>&1 | tee $(BUILD_DIR)/check.log | $(PROGRESS)
 
+# The same checks on the routed block
+check-routed: $(BUILD_DIR)/6_final.odb
+	CHECK_STAGE=6_final $(OPENROAD) flow/check.tcl 2>&1 | tee $(BUILD_DIR)/check_routed.log | $(PROGRESS)
+
 # Scan shift simulation of the placed level
 # It must also fail when one chain is cut short.
 SCAN_BREAK_CHAIN_rwe_slice := 3
 SCAN_BREAK_CHAIN_rwe_top := 171
-scan-shift: $(BUILD_DIR)/4_place.odb
-	tests/scan/run.sh
-	! tests/scan/run.sh --break-chain $(SCAN_BREAK_CHAIN_$(LEVEL)) > $(BUILD_DIR)/scan_shift_break.log 2>&1
+SCAN_STAGE ?= 4_place
+scan-shift: $(BUILD_DIR)/$(SCAN_STAGE).odb
+	SCAN_STAGE=$(SCAN_STAGE) tests/scan/run.sh
+	! SCAN_STAGE=$(SCAN_STAGE) tests/scan/run.sh --break-chain $(SCAN_BREAK_CHAIN_$(LEVEL)) > $(BUILD_DIR)/scan_shift_break.log 2>&1
 	grep -q "FAILED, scan_out\[$(SCAN_BREAK_CHAIN_$(LEVEL))\]" $(BUILD_DIR)/scan_shift_break.log
 	@echo "scan: the shift test fails on a broken chain, as it must"
 
@@ -183,6 +219,7 @@ check-flow-fault: $(BUILD_DIR)/4_place.odb
 	! CHECK_STAGE=4_place_fault $(OPENROAD) flow/check.tcl > $(BUILD_DIR)/check_fault_result.log 2>&1
 	grep -q "check: FAIL .*memory keep-outs" $(BUILD_DIR)/check_fault_result.log
 	grep -q "check: FAIL .*faces" $(BUILD_DIR)/check_fault_result.log
+	grep -q "check: FAIL .*SLVT share" $(BUILD_DIR)/check_fault_result.log
 	@echo "check: the flow checks fail on the faulty copy, as they must"
 
 ci-flow:
@@ -214,11 +251,11 @@ reset-sim:
 	grep -q "unknown control output" build/reset_fault.log
 	@echo "reset: the reset test fails on an unknown ready, as it must"
 
-# Function checks of one level and variant, as in function-rwe_slice-base
+# Function and coverage checks of one level and variant, as in function-rwe_slice-base
 SIGNOFF_JOBS ?= 2
 function-%:
 	signoff run signoff/$(word 1,$(subst -, ,$*)).toml -D variant=$(word 2,$(subst -, ,$*)) \
-	  -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function-$*
+	  -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function-$*
 
 # Continuous integration
 CI_JOBS := unit function-rwe_slice-base function-rwe_slice-final function-rwe_top-base \
@@ -231,6 +268,24 @@ ci:
 
 ci-early-top:
 	$(MAKE) LEVEL=rwe_top VARIANT=base early
+
+# Every level and revision from the sources to GDS, then the sign-off
+# command and the project's own checks on the routed databases
+SIGNOFF_VARIANTS ?= base final
+signoff:
+	mkdir -p build
+	for variant in $(SIGNOFF_VARIANTS); do \
+	  $(MAKE) LEVEL=rwe_slice VARIANT=$$variant final views && \
+	  $(MAKE) LEVEL=rwe_top VARIANT=$$variant final && \
+	  $(MAKE) LEVEL=rwe_slice VARIANT=$$variant SCAN_STAGE=6_final check-routed scan-shift && \
+	  $(MAKE) LEVEL=rwe_top VARIANT=$$variant SCAN_STAGE=6_final check-routed scan-shift && \
+	  $(MAKE) VARIANT=$$variant flat-timing && \
+	  signoff run signoff/rwe_slice.toml -D variant=$$variant --out build/signoff/rwe_slice-$$variant && \
+	  signoff run signoff/rwe_top.toml -D variant=$$variant --out build/signoff/rwe_top-$$variant \
+	  || exit 1; \
+	done
+	$(MAKE) reset-sim
+	@echo "signoff: every level and revision built and checked"
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -53,7 +53,8 @@ proc read_timing_views {{corners {ss ff}}} {
 
 # Views of a hardened block, from its own build of the same variant
 proc block_view {name file} {
-  set path build/$name-$::env(VARIANT)/views/$file
+  set folder [expr {[info exists ::env(BLOCK_VIEW_DIR)] ? $::env(BLOCK_VIEW_DIR) : "views"}]
+  set path build/$name-$::env(VARIANT)/$folder/$file
   if {![file exists $path]} {
     fail "views: $path missing, build it with make LEVEL=$name VARIANT=$::env(VARIANT) views"
   }

@@ -28,7 +28,7 @@ fail() {
 }
 
 # Check the inputs
-netlist=$build_dir/4_place.v
+netlist=$build_dir/${SCAN_STAGE:-4_place}.v
 chains=$build_dir/scan_chains.txt
 for file in "$netlist" "$chains"; do
   [ -f "$file" ] || fail "$file missing, place the level first"
@@ -95,9 +95,9 @@ fi
 
 # Break one chain in a copy of the netlist
 if [ -n "$break_chain" ]; then
-  python3 tests/scan/break_chain.py "$netlist" "$chains" "$break_chain" "$work/4_place_broken.v" \
+  python3 tests/scan/break_chain.py "$netlist" "$chains" "$break_chain" "$work/broken.v" \
     || fail "could not break chain $break_chain"
-  netlist=$work/4_place_broken.v
+  netlist=$work/broken.v
 fi
 
 # Compile and shift
