@@ -50,12 +50,21 @@ repair_timing -setup -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 set_dont_use $hold_cells
+
+# Legalize the new and resized cells, and move their neighbours only where
+# that fails (57 of 524 new cells found no site beside locked ones in the
+# base slice)
+set status [catch {detailed_placement -max_displacement {60 30}} message]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
+if {$status} {
+  puts "eco: legalizing with neighbours free ($message)"
+  detailed_placement -max_displacement {20 5}
+}
+check_placement -verbose
 
 # Unroute every net whose pins changed or moved
 set touched 0
