@@ -48,7 +48,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+# Hold repair stops at its buffer limit with an error (RSZ-0060), which
+# leaves its buffers in; the rest stays open for the sign-off run to report.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 set_dont_use $hold_cells
 
 # Legalize the new and resized cells, and move their neighbours only where
@@ -62,7 +66,7 @@ foreach inst [$block getInsts] {
 }
 if {$status} {
   puts "eco: legalizing with neighbours free ($message)"
-  detailed_placement -max_displacement {20 5}
+  detailed_placement -max_displacement {100 40}
 }
 check_placement -verbose
 
