@@ -121,14 +121,15 @@ foreach net {VDD VSS} {
 }
 
 # Utilization as the plan defines it
-# Standard-cell area, taps excluded, over the row area left beside the macros.
+# Standard-cell area, taps and fill excluded, over the row area left beside
+# the macros.
 if {[info exists utilization_target]} {
   set target [dict get $utilization_target $::env(VARIANT)]
   set cell_area 0.0
   set row_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+    if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
       set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
     }
   }
@@ -142,6 +143,28 @@ if {[info exists utilization_target]} {
   } else {
     puts [format "check: utilization %.1f%% within %.1f%%" $utilization $target]
   }
+}
+
+# SLVT share by cell count, taps and fill excluded
+set cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  }
+  incr cells
+  if {[string match *_[vt_tag SLVT] [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {$cells > 0 ? 100.0 * $slvt_cells / $cells : 0.0}]
+if {$slvt_share > $maximum_slvt_share} {
+  check_failed [format "SLVT share %.1f%% (%d of %d cells) over %.1f%%" $slvt_share $slvt_cells $cells \
+    $maximum_slvt_share] slvt_share
+} else {
+  puts [format "check: SLVT share %.1f%% (%d of %d cells) within %.1f%%" $slvt_share $slvt_cells $cells \
+    $maximum_slvt_share]
 }
 
 # Keep-outs around the memories

@@ -1,6 +1,7 @@
 # Faulty copy of the placed block
 
 source flow/lib/stage.tcl
+source flow/$::env(LEVEL)/targets.tcl
 load_stage 4_place
 
 set block [ord::get_db_block]
@@ -27,5 +28,41 @@ foreach flop [$block getInsts] {
     break
   }
 }
+
+# Swap cells to their SLVT twins, ten points past the share limit
+# A block placed before SLVT joined the thresholds has no SLVT masters yet.
+set slvt_tag [vt_tag SLVT]
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_$slvt_tag] eq "NULL"} {
+  read_lef [cell_lefs SLVT]
+}
+set cells {}
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  }
+  lappend cells $inst
+  if {[string match *_$slvt_tag [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set wanted [expr {int(ceil(($maximum_slvt_share + 10.0) / 100.0 * [llength $cells]))}]
+set swapped 0
+foreach inst $cells {
+  if {$slvt_cells >= $wanted} {
+    break
+  }
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $name -> stem tag] || $tag eq $slvt_tag} {
+    continue
+  }
+  set twin [[ord::get_db] findMaster $stem$slvt_tag]
+  if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+    incr slvt_cells
+    incr swapped
+  }
+}
+puts "fault: $swapped cells swapped to SLVT, $slvt_cells of [llength $cells] in all"
 
 save_stage 4_place_fault

@@ -22,6 +22,9 @@ set scan_port_parameter SLICE_SCAN_CHAINS
 set max_chain_length 400
 set unscanned_flops ""
 
+# Largest share of SLVT cells, by count, taps and fill excluded, in percent
+set maximum_slvt_share 32.0
+
 # Routing
 set routing_top_target M6
 set reserved_layer M6

@@ -27,6 +27,9 @@ set scan_port_parameter ALL_SCAN_CHAINS
 set max_chain_length 400
 set unscanned_flops DFFASRHQN*
 
+# Largest share of SLVT cells, by count, taps and fill excluded, in percent
+set maximum_slvt_share 32.0
+
 # Routing
 set routing_top_target M7
 set reserved_layer ""
