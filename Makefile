@@ -39,12 +39,15 @@ BLOCK_VIEWS_rwe_top := $(addprefix build/rwe_slice-$(VARIANT)/views/,$(SLICE_VIE
 EXTRA_LEFS_rwe_top := build/rwe_slice-$(VARIANT)/views/rwe_slice.lef
 
 # Files for the GDS stream
-KLAYOUT_LEFS_rwe_slice := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+# Cells of both thresholds: RVT for logic, SLVT for the clock tree and repair
+CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+KLAYOUT_LEFS_rwe_slice := $(CELL_LEFS) \
   $(addprefix $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram7_128x64.lef fakeram7_64x28.lef)
-KLAYOUT_LEFS_rwe_top := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(EXTRA_LEFS_rwe_top)
+KLAYOUT_LEFS_rwe_top := $(CELL_LEFS) $(EXTRA_LEFS_rwe_top)
 KLAYOUT_LEFS := $(KLAYOUT_LEFS_$(LEVEL))
-KLAYOUT_GDS_rwe_slice := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
-KLAYOUT_GDS_rwe_top := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds build/rwe_slice-$(VARIANT)/6_final.gds
+KLAYOUT_GDS_rwe_slice := $(CELL_GDS)
+KLAYOUT_GDS_rwe_top := $(CELL_GDS) build/rwe_slice-$(VARIANT)/6_final.gds
 KLAYOUT_GDS := $(KLAYOUT_GDS_$(LEVEL))
 GDS_ALLOW_EMPTY := fakeram.*
 
@@ -131,6 +134,10 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/route.stamp
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/6_route.log | $(PROGRESS)
 
 # Timing ECO on the routed database: repair, then route what changed
+# It is left out of the chain to the final database for now, since its
+# incremental global route had not ended after 20 minutes on 3,130 nets.
+# make FINAL_SOURCE=6_1_eco final takes it in.
+FINAL_SOURCE ?= 6_route
 eco: $(BUILD_DIR)/6_1_eco.odb
 $(BUILD_DIR)/6_1_eco.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/eco.stamp
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/6_1_eco.log | $(PROGRESS)
@@ -138,8 +145,8 @@ $(BUILD_DIR)/6_1_eco.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/eco.stamp
 # Final database and GDS, streamed by KLayout with the platform's layer map
 # The SRAMs have abstract views only, so their cells stay empty in the GDS.
 final: $(BUILD_DIR)/6_final.gds
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_1_eco.odb flow/final.tcl
-	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log | $(PROGRESS)
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/$(FINAL_SOURCE).odb flow/final.tcl
+	FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log | $(PROGRESS)
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BUILD_DIR)/klayout_tech.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \

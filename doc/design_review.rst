@@ -61,12 +61,12 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
      - At 3:2 and 47% the slice is too narrow for nine macro columns with halos and four pin channels.
      - high
      - The SRAM row sets the width, with channels sized for their nets; the height follows from 47%.
-     - Runs ``slice-p1`` to ``slice-p4`` (record: slice outline and channel congestion). The placed final revision reads 43.3% with 6% left for the clock tree and hold repair, and global routing leaves no overflow in the pair channels. The one overflow found, at the inner-edge pins under the bucket SRAM, was removed by placing the shard SRAMs at the top of their column.
+     - Runs ``slice-p1`` to ``slice-p4`` (record: slice outline and channel congestion). The placed final revision reads 43.3% with 6% left for the clock tree and hold repair, and global routing leaves no overflow in the pair channels. The one overflow found, at the inner-edge pins under the bucket SRAM, was removed by placing the shard SRAMs at the top of their column. Runs ``slice-c5``, ``slice-c6`` and ``slice-r2`` (record: slice clock tree): each SRAM clock pin has its own driver 30 ps ahead of the registers, the pin channels took no hold buffers, and the crowding moved to the inner edge, where the inputs' hold buffers need up to 60 by 30 um of legalization.
    * - DR-11
      - Balancing only the quarter-point registers to the slice insertion puts that step as skew on over a thousand broadcast paths.
      - high
      - Every ``clk`` register at the top is clocked at the slices' register arrival.
-     - The top's clock tree with flat timing at the fast corner, recording hold buffers and skew between levels.
+     - The top's clock tree (run ``top-c1``, record: top clock tree) and ``make flat-timing``, whose clock window holds every top ``clk`` register and every slice copy within 50 ps of the slices' mean register arrival at SS and FF.
    * - DR-12
      - The chain count follows the flop count, so the final revision's extra flops add a scan pin pair to every slice.
      - medium

@@ -126,7 +126,9 @@ The slices take a synchronous reset from one top register per slice column, so e
 Clock tree plan
 ~~~~~~~~~~~~~~~
 
-The top builds a balanced ``clk`` tree from the west pin along the spine to one tap point for each slice column, which feeds both slices' ``clk`` pins and the nearby top registers. Every ``clk`` register at the top is clocked at the slices' register arrival (tap delay plus the slice's internal insertion delay from its timing view), so no path between two top registers carries the slice insertion as skew. In the slice, the SRAM clock pins hang on the register tree early enough to limit hold buffers at their inputs, which would otherwise crowd the pin channels. Every register group with an enable sits behind an integrated clock gate whose test enable is ``scan_en``.
+The top builds a balanced ``clk`` tree from the west pin along the spine to one tap point for each slice column, which feeds both slices' ``clk`` pins. Every ``clk`` register at the top is clocked at the slices' register arrival (tap delay plus the slice's mean register arrival, which the slice's views record), so no path between two top registers carries the slice insertion as skew. In the flow, the slice pins are set aside while the tree builder clocks the top's registers, a repeated spine then drives one buffer for each column, and a common delay chain ahead of the register tree brings the top's registers to the slices' arrival.
+
+In the slice, the tree builder clocks the registers and clock gates in SLVT buffers, and delay chains ahead of early branches and leaves bring every branch near one arrival. Each SRAM has its own clock buffer beside its pin, clocked 30 ps (SS) ahead of the registers, so that the SRAMs' input hold needs few buffers in the pin channels. Every register group with an enable sits behind an integrated clock gate whose test enable is ``scan_en``.
 
 Port budgets count from the mean clock arrival at the port registers. The chip's clock tree must therefore present ``clk`` to the egress pipes aligned with the engine's register arrival, which the integration notes state.
 
@@ -238,3 +240,8 @@ The reference model (``model/rwe_model.py``) implements the interface document a
      - egress requests around a template write of the same ID
 
 The bench prints ``FIGURE header_rate_pct`` (accepted requests per cycle on every pipe in a window with requests held valid and no port operation, as a percentage), ``FIGURE latency_cycles`` (the largest accept-to-header distance) and ``FIGURE lost_cycles_per_op`` (for each pipe, egress cycles lost divided by port operations on its own replica, the largest over the pipes). A slice unit test in ``tests/shard/`` preloads a reference count near its limit and checks saturation, which no bench run could reach through the APB.
+
+RTL freeze
+----------
+
+The RTL of both revisions is frozen at commit ``663ebe7``. The first full pass through clock trees, routing and sign-off (runs ``slice-r2`` and ``top-c1``) found timing, clock, slew, IR and routing failures that lie in the layout, and none that asks for an RTL change. From the freeze on, coverage runs in CI with the function checks, and any change under ``rtl/`` must name, in its commit message, the report line, review item or failing test that asks for it.

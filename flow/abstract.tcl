@@ -22,6 +22,68 @@ proc publish {path} {
   }
 }
 
+# Open the edge bands that hold pins in the abstract's obstructions
+# The bloated obstructions cover the whole block on every layer, pins
+# included, so the top's detailed router found no access point on them
+# (DRT-0073). Each layer's obstruction is cut back from an edge by the depth
+# of the pins that lie on that edge.
+proc open_pin_bands {path} {
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set south [dict create]
+  set north [dict create]
+  set height ""
+  set in_pin 0
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+      continue
+    }
+    if {[regexp {^\s*PIN\s} $line]} {
+      set in_pin 1
+    } elseif {[regexp {^\s*OBS} $line]} {
+      set in_pin 0
+    }
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      continue
+    }
+    if {$in_pin && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+      if {$y0 == 0} {
+        dict set south $layer [expr {max($y1, [expr {[dict exists $south $layer] ? [dict get $south $layer] : 0}])}]
+      }
+      if {$y1 == $height} {
+        dict set north $layer [expr {max($height - $y0, [expr {[dict exists $north $layer] ? [dict get $north $layer] : 0}])}]
+      }
+    }
+  }
+  set output {}
+  set in_obs 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS} $line]} {
+      set in_obs 1
+    }
+    if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      lappend output $line
+      continue
+    }
+    if {$in_obs && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(.*)$} $line -> lead x0 y0 x1 y1 tail]} {
+      if {[dict exists $south $layer] && $y0 == 0} {
+        set y0 [dict get $south $layer]
+      }
+      if {[dict exists $north $layer] && $y1 == $height} {
+        set y1 [format %.3f [expr {$height - [dict get $north $layer]}]]
+      }
+      set line "$lead$x0 $y0 $x1 $y1$tail"
+    }
+    lappend output $line
+  }
+  set channel [open $path w]
+  puts -nonewline $channel [join $output "\n"]
+  close $channel
+  puts "views: pin bands opened, south [dict keys $south], north [dict keys $north]"
+}
+
 # Parasitics of the stage
 if {[file exists $build_dir/$source_stage.spef]} {
   read_spef $build_dir/$source_stage.spef
@@ -55,6 +117,7 @@ progress "views: $view_dir/${design_name}_$corner.lib"
 # block on M7 only.
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef.new
+  open_pin_bands $view_dir/$design_name.lef.new
   publish $view_dir/$design_name.lef
   progress "views: $view_dir/$design_name.lef"
 }

@@ -128,8 +128,11 @@ unset_dont_use $hold_cells
 foreach round {1 2} {
   estimate_parasitics -placement
   repair_timing -setup
-  if {$repair_hold} {
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  # Hold repair stops at its buffer limit with an error (RSZ-0060), which
+  # leaves its buffers in; the rest stays open for the sign-off run to report.
+  if {$repair_hold && [catch {repair_timing -hold -hold_margin $hold_margin \
+                               -max_buffer_percent $hold_buffer_percent} message]} {
+    puts "cts: hold repair stopped: $message"
   }
   progress "cts: timing repaired, round $round"
 

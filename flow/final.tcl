@@ -1,7 +1,7 @@
 # Final database, netlist, DEF and parasitics
 
 source flow/lib/stage.tcl
-load_stage 6_1_eco
+load_stage $::env(FINAL_SOURCE)
 
 save_stage 6_final
 write_def $build_dir/6_final.def

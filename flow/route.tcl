@@ -8,11 +8,14 @@ read_sdc $sdc_file
 
 # Route globally
 # A 30% reserve on every layer leaves the detailed router room around the
-# pin channels.
+# slice's pin channels. The top keeps 15%, and its overflow is left to the
+# detailed router: at 30% the global router had not removed it after 44
+# extra rounds (run top-r1).
+set adjustment [dict get {rwe_slice 0.3 rwe_top 0.15} $::env(LEVEL)]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
-global_route -congestion_report_file $build_dir/6_congestion.rpt -verbose
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $adjustment
+global_route -congestion_report_file $build_dir/6_congestion.rpt -allow_congestion -verbose
 progress "route: global route done"
 
 # Repair antennas on the global routes

@@ -146,6 +146,56 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - 0 router markers, DRC pass
      - 4,813.7 um2
      - slice-first-signoff
+   * - slice-c5
+     - slice, base
+     - balanced clock tree, hold repair
+     - not kept
+     - not kept
+     - 1,312 endpoints before repair
+     - not run
+     - not run
+     - not kept
+     - slice-clock-tree
+   * - slice-c6
+     - slice, base
+     - balanced clock tree, two repair rounds
+     - -4.4
+     - -4.4
+     - -1.3 (TNS -1.3)
+     - not run
+     - not run
+     - 42.6% (plan reading)
+     - slice-clock-tree
+   * - slice-c6
+     - slice, final
+     - balanced clock tree, two repair rounds
+     - -1.0
+     - -1.0
+     - -3.8 (TNS -3.8)
+     - not run
+     - not run
+     - 45.4% (plan reading)
+     - slice-clock-tree
+   * - slice-r2
+     - slice, base
+     - routed, GDS, full sign-off
+     - -247 (extracted)
+     - -5,027 (flow's extraction)
+     - -117 at SS, -124 at FF
+     - 0
+     - 0 router markers, DRC pass
+     - 4,958.4 um2
+     - slice-clock-tree, slice-first-signoff
+   * - slice-r2
+     - slice, final
+     - routed, GDS, full sign-off
+     - -732 (extracted)
+     - -36,286 (flow's extraction)
+     - -198 at SS, -209 at FF
+     - 0
+     - 2 M3 spacing markers
+     - see record
+     - slice-clock-tree, slice-first-signoff
    * - top-p1
      - top, base
      - placement
@@ -208,3 +258,5 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - top-placement
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
+
+Runs ``slice-c5`` on use SLVT clock buffers with balanced branches, ``slice-c6`` on repair hold in two rounds, and ``slice-r2`` is the routed result of ``slice-c6`` for both revisions, streamed to GDS and run through the full sign-off. ``top-p7`` placed the top on the views of the slice's clock-tree stage, ``top-c1`` built the top's tree on the views of the routed ``slice-r2``, and ``top-r1`` routed it.

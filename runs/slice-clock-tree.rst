@@ -1,7 +1,7 @@
-Slice clock tree, first attempts
-================================
+Slice clock tree
+================
 
-Runs ``slice-c1`` to ``slice-c4`` built the clock tree of the base slice on the placement of ``slice-p5`` with stitched chains. The flow takes the ten SRAM clock pins off the clock net before the tree is built and hangs them on the free-running register tree afterwards, so that the tree builder does not give them a tree of their own. None of these runs closed, and the tree is the main open item of the slice.
+Runs ``slice-c1`` to ``slice-c4`` built the clock tree of the base slice on the placement of ``slice-p5`` with stitched chains. The flow takes the ten SRAM clock pins off the clock net before the tree is built and hangs them on the free-running register tree afterwards, so that the tree builder does not give them a tree of their own. None of these runs closed. Runs ``slice-c5`` and ``slice-c6`` then rebuilt the tree in SLVT, balanced its branches and leaves with delay chains, and gave each SRAM a driver of its own (last section).
 
 SRAM clock point
 ----------------
@@ -61,3 +61,57 @@ The tree builder treats the 14 clock gates as macro sinks and builds them a tree
      - saved, routed for the first full sign-off run
 
 The worst setup path of ``slice-c4`` runs from ``rst_n`` to the enable of a clock gate, whose clock arrives early. The next step is a tree that balances the gated branches against the free-running ones: clock gates on the register tree, with the gated registers' arrival matched, and hold repair with room beside the SRAM pins.
+
+Balanced tree
+-------------
+
+The first full sign-off run (``slice-r1``) read a clock slew of 332 ps and 380 ps at the SRAM clock pins, where a 25 fF memory pin had been added to a leaf that already drove 24 registers. Its branch arrivals, read at SS on placement parasitics with rising edges only, were not as far apart as the latency report suggested: the gated branches' means lay between 478 and 580 ps, but the free-running registers spread from 318 to 593 ps, the late ones on the leaves that also drove SRAMs.
+
+``slice-c5`` changed four things. The tree buffers are SLVT (``BUFx4``, ``BUFx6f``, ``BUFx8``, root ``BUFx12f``), which shortened the tree as built to a mean of 337 to 353 ps in every branch. A delay chain of ``BUFx2`` SLVT cells (about 20 ps each at SS) goes ahead of each branch whose mean lies more than half a cell before the goal, and then ahead of each leaf buffer whose registers do, the goal being the 90th percentile of the leaf means weighted by register count. Each SRAM gets its own ``BUFx8`` beside its clock pin, fed from the free-running net whose arrival comes closest to 30 ps before the goal. Only the slice's one register on the root net had to wait 196 ps for the rest.
+
+.. code-block:: text
+
+   clock: branch balance inserted 19 delay buffers
+   clock: leaf round 1, goal 362.4 ps, 84 of 250 groups delayed
+   clock: leaf balance inserted 128 delay buffers
+   branch u_egress.u_gate_s3.u_icg   registers 1124  mean 361.2  min 351.2  max 375.1 ps
+   branch free_1                     registers   48  mean 387.5  min 372.5  max 393.1 ps
+   memory u_replica.g_bank\[0\].g_word\[0\].u_sram.u_macro/clk  332.8 ps
+
+Hold repair then found 1,312 endpoints and fixed them all before legalization, but 396 of its cells found no site within 50 by 10 um (DPL-0036). All of them lay in the lowest 10 um of the slice, west of x = 120 um, where the slice's 600 inner-edge inputs enter and their capture registers sit. The inputs' hold time counts from the mean register arrival with a minimum input delay of 0, so each input needs a few tens of ps of delay.
+
+``slice-c6`` lets hold repair use the kit's delay cells (``HB1xp67`` to ``HB4xp67``, barred for synthesis), legalizes within 60 by 30 um, and repairs setup and hold a second time after legalization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (slice-c6, base)
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - balanced tree, before repair
+     - not read (14 endpoints)
+     - -67.1 (1,312 endpoints)
+   * - first repair, legalized
+     - -24.0
+     - -24.2
+   * - second repair, legalized
+     - -4.4
+     - -1.3
+
+The final revision's tree came out of the same stage at -1.0 ps setup and -3.8 ps hold, with branch means between 369 and 398 ps. These figures are on placement parasitics; the routed figures are in the run table.
+
+Routed
+------
+
+Routing (``slice-r2``) undid most of that balance on one branch only. Read on the extracted parasitics of the routed base slice, every branch's mean lies between 341 and 378 ps at SS except the broadcast capture branch behind ``u_bc_gate``, whose mean moved from 360 to 416 ps and whose latest register from 403 to 499 ps. Its level-1 net is driven by one ``BUFx8`` and reaches twelve leaves and delay chains across 85 by 85 um:
+
+.. code-block:: text
+
+   Net clknet_1_0_0_bc_clk
+    Wire capacitance: 63.9
+    Number of loads: 12
+   149.1   48.5  182.2 ^ u_bc_gate.u_icg/CLK (ICGx1_ASAP7_75t_R)
+   315.0  104.0  402.5 ^ clkbal_3123263/A (BUFx2_ASAP7_75t_SL)
+                 -125.3   slack (VIOLATED)     bc_data[209] -> bc_data_q[209], hold, SS
+
+The placement estimate put 40 ps less on that wire. The broadcast capture registers (564 of them) are spread over half the slice, next to the SRAM inputs that they feed, and the tree builder gives their branch one long net below the gate. The next tree must repeat that net (a buffer distance for the tree builder, or a split of the branch by region) and be judged on extracted parasitics before routing is repeated.

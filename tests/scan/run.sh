@@ -76,6 +76,11 @@ module TAPCELL_ASAP7_75t_R;
 endmodule
 EOF
 
+# Add empty models for the fill cells of a routed netlist
+for filler in $(grep -oE "^\s*FILLER[A-Za-z0-9_]*" "$netlist" | sort -u); do
+  printf "module %s;\nendmodule\n" "$filler" >> "$work/gate_cells.v"
+done
+
 # Stand in for the hardened slices
 # The stub drives its scan outputs from a register that the testbench sets, so every slice chain port can be
 # followed to the top ports.
