@@ -194,7 +194,7 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - -198 at SS, -209 at FF
      - 0
      - 2 M3 spacing markers
-     - see record
+     - 5,283.0 um2
      - slice-clock-tree, slice-first-signoff
    * - top-p1
      - top, base
@@ -256,7 +256,57 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - not run
      - 4,116.4 um2
      - top-placement
+   * - top-p7
+     - top, base
+     - placement, on the slice's clock-tree views
+     - 0.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 4,121.5 um2
+     - top-clock-tree
+   * - top-c1
+     - top, base
+     - clock tree, two repair rounds
+     - 0.0
+     - 0.0
+     - +5.0
+     - not run
+     - not run
+     - 4,673.6 um2
+     - top-clock-tree
+   * - top-r1
+     - top, base
+     - global route; detailed route stopped (DRT-0073)
+     - not read
+     - not read
+     - not read
+     - 0 at a 15% reserve; not removed at 30%
+     - not reached
+     - 4,673.6 um2
+     - top-clock-tree
+   * - top-r2
+     - top, base
+     - global route; detailed route stopped (DRT-0073)
+     - not read
+     - not read
+     - not read
+     - 0 at a 15% reserve
+     - not reached
+     - 4,673.6 um2
+     - top-clock-tree
+   * - top-c1
+     - top, final
+     - clock tree, hold repair at its limit
+     - -263.9
+     - -3,149.1
+     - -10.7
+     - not run
+     - not run
+     - not kept
+     - top-clock-tree
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 
-Runs ``slice-c5`` on use SLVT clock buffers with balanced branches, ``slice-c6`` on repair hold in two rounds, and ``slice-r2`` is the routed result of ``slice-c6`` for both revisions, streamed to GDS and run through the full sign-off. ``top-p7`` placed the top on the views of the slice's clock-tree stage, ``top-c1`` built the top's tree on the views of the routed ``slice-r2``, and ``top-r1`` routed it.
+Runs ``slice-c5`` on use SLVT clock buffers with balanced branches, ``slice-c6`` on repair hold in two rounds, and ``slice-r2`` is the routed result of ``slice-c6`` for both revisions, streamed to GDS and run through the full sign-off. ``top-p7`` placed the top on the views of the slice's clock-tree stage, ``top-c1`` built the top's tree on the views of the routed ``slice-r2``, and ``top-r1`` and ``top-r2`` routed it, before and after the abstract's pin bands were opened; neither reached detailed routing.

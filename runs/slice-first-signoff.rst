@@ -63,3 +63,26 @@ Timing, clock and slew failures all come from the first clock tree (``runs/slice
 The IR drop is the slice's own share with the feed points of the plan: the top feeds the M6 straps only where its M7 straps cross, every 11.184 um, and the worst point is at the reference SRAM in the east column. Shorter M7 pitch over the slice, or wider M6 straps, are the two levers; both change the top's grid or the slice's interface and are to be decided with the top's own IR run.
 
 Not run: the final revision and the top through these stages, and flat timing.
+
+Second routed pass
+------------------
+
+Run ``slice-r2`` routed both revisions from the balanced trees of ``slice-c6``. Global routing left no overflow. The detailed router ended clean on the base slice after 48 minutes and with two markers on the final one after 64 minutes, both on 7 threads. A first attempt of each stopped after detailed routing at DPL-0050, because the fill step had no filler for the SLVT rows; the stage now fills each threshold's rows with its own filler and saves the routed block before fill.
+
+The full sign-off runs (``signoff run signoff/rwe_slice.toml -D variant=...``) failed these, each now in ``signoff/pending``::
+
+   base   slack        setup/func/SS -0.247 ns, read_bank to pb_data; 76 endpoints
+                       hold/func/FF -0.124 ns, compare_mismatch to bc_data_q SI; 449 endpoints
+          clocks       port_skew 127 to 138 ps at bc_data_q; clock slew 176 ps at TT
+          electrical   slew, 734 pins over 150 ps at SS, worst 0.477 ns at a bc_data_q input
+          ir           drop/VDD 1.487 %, 10.4 mV at u_shard.u_references.u_macro
+   final  slack        setup/func/SS -0.732 ns, bc_data_q to compare_mismatch; 170 endpoints
+                       hold/func/FF -0.209 ns; pulse width -0.114 ns at two read_bank clock pins
+          clocks       port_skew 191 to 208 ps; clock slew 582 ps at TT
+          electrical   slew, 1,187 pins, worst 1.375 ns; capacitance, 3 hold buffer outputs
+          routing      2 M3 spacing markers between bc_data pin wires at the inner edge
+          ir           drop/VDD 1.488 %
+
+Against ``slice-r1``, hold at SS fell from 971 to 48 failing endpoints in the base slice and the SRAM clock pins left the slew list, while port skew grew from 82 to 138 ps: the broadcast capture branch is the one branch that routing made late (slice clock tree record). Both runs passed DRC, LVS, equivalence, gate-level simulation, crossings, coverage, mutants and power. The flow's own checks on the routed databases (``make check-routed``) pass: utilization 42.6% (base) and 45.4% (final) by the plan's reading, SLVT share 1.6% and 1.7%, 20 chains of at most 244 and 252 flops, 725 of 2,109 M6 tracks reserved.
+
+A second full run of each, with these rows in place and ``--record``, gives the verdicts and the figures in ``runs/signoff.csv``.

@@ -16,3 +16,20 @@ The flow sets the eight slice clock pins aside, lets the tree builder clock the 
 The common chain of seven delay buffers ahead of the register tree brings the top's registers to about 720 to 737 ps at SS, against the slices' 750 ps (pin arrival plus their mean register arrival), on placement parasitics. Setup and hold after the stage's two repair rounds read 0.0 and +5.0 ps.
 
 The top's registers and the slices are thus clocked through separate paths of about 750 ps each from the ``clk`` pin, so the 5% derates of sign-off apply to most of that latency on every path between the levels. The flat timing run and the top's sign-off run show what that costs; a spine that also feeds the top's registers from the column taps would share more of the path.
+
+Routing
+-------
+
+Run ``top-r1`` routed the tree of ``top-c1``. With 30% of every layer held back, the global router was still running extra rounds to remove overflow after 44 of them (about 50 minutes); with 15% it ended without overflow in 11 minutes, using at most 34% of any layer (M2). The detailed router then stopped at once:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_slice0/bc_bucket[0] (rwe_slice).
+   [ERROR DRT-0073] No access point for u_slice4/bc_bucket[0] (rwe_slice).
+
+The slice abstract, written with bloated obstructions, covered every layer of the block from edge to edge, the pins included. ``flow/abstract.tcl`` now cuts each layer's obstruction back from an edge by the depth of the pins on that edge (0.24 um on M3 at the south edge and on M5 at the north edge), and the top was placed, clocked and routed again on the new abstract (``top-r2``, same tree figures, global route again without overflow). The detailed router stopped with the same two lines. The router reports one pin for each of the two slice orientations, so every M3 pin is taken to lack access: the pins are 0.24 um long, on the top's M3 tracks, and the abstract still covers M2 and M4 over them, while the routed slice has 3,599 M4 shapes and 33 M2 shapes within 0.3 um of its south edge, so opening those layers in the abstract would hide real metal. The slice must keep a band along each pin edge free of the layers next to its pins (a routing blockage on M2 and M4 at the south edge, on M4 and M6 at the north edge) and lengthen its pins into that band, so that the top can land a via on each pin. That changes the slice's floorplan, and with it every slice stage.
+
+The final revision's top came through its tree stage (``top-c1``, final) with -263.9 ps of setup at the slices' broadcast inputs, which carry the final slice's late capture clock in its timing view, and hold repair stopped at its limit of 10% of the cells (RSZ-0060) with -10.7 ps left. It was not routed.
+
+A short test checked that remedy before any slice run. The router's pin access step alone (``pin_access``) reproduces the failure on the top of ``top-r2`` in two minutes. On a scratch top floorplanned with a hand-edited copy of the slice abstract, with its south M3 pins lengthened to 0.45 um and the M2 and M4 obstructions cut back to 0.45 um from the south edge (M4 and M6 likewise at the north edge), pin access completed for all 2,975 pins and every instance pattern. The abstract was only edited for the test; the slice itself still has metal in that band, which its floorplan must first keep free.
+
