@@ -144,7 +144,7 @@ A pair channel carries the bank mux outputs (128 nets), the write data (128) and
 
 Utilization is standard-cell area, taps excluded, over the row area left beside the SRAMs and their keep-outs. The sign-off figure counts the SRAMs and taps over the whole core, so every figure says which reading it is. The first placement of the final revision held 5,129 um2 of standard cells, a quarter more than synthesis gave, mostly buffers on the splice fan-out. With 6% more for the clock tree and hold repair, 47% needs 11,568 um2 of rows. The SRAM band leaves 2,531 um2 of rows in its channels and below the small SRAMs, and the strip above the band takes the rest: 45.9 um at the slice width, rounded up to an even number of rows. The base revision has less logic in the same outline. The outline is drawn by ``flow/rwe_slice/floorplan.tcl`` from these numbers.
 
-The egress pins are on the outer (north) edge on M5. Header byte i sits over its replica pair, field byte j over the middle of the header bytes that it can reach, and the request controls at the centre of the row. The broadcast data for word w enters the inner (south) edge at its pair channel, and the other inner pins sit at the small SRAMs, all on M3.
+The egress pins are on the outer (north) edge on M5. Header byte i sits over its replica pair, field byte j over the middle of the header bytes that it can reach, and the request controls at the centre of the row. The broadcast data for word w enters the inner (south) edge at its pair channel, and the other inner pins sit at the small SRAMs, all on M3. Every pin reaches 0.45 um into the slice, and a band of that depth along each pin edge is kept free of the layers above and below the pins (M2 and M4 at the south edge, M4 and M6 at the north edge), so that the top can land a via on each pin.
 
 A third of the M6 tracks is kept free for the traffic manager's packet buses: bands of 29 tracks every 5.4 um (84.4 tracks), centred on the slice's mid-height so that the mirrored lower row keeps them at the same place. Between two bands remain 55 tracks for a VDD/VSS strap pair and the slice's own wires. The slice routes M2 to M6, clocks from M4.
 

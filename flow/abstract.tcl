@@ -25,8 +25,9 @@ proc publish {path} {
 # Open the edge bands that hold pins in the abstract's obstructions
 # The bloated obstructions cover the whole block on every layer, pins
 # included, so the top's detailed router found no access point on them
-# (DRT-0073). Each layer's obstruction is cut back from an edge by the depth
-# of the pins that lie on that edge.
+# (DRT-0073). The obstructions of each pin layer and of the layers above and
+# below it, which the floorplan keeps free there, are cut back from an edge
+# by the depth of the pins on that edge.
 proc open_pin_bands {path} {
   set channel [open $path]
   set lines [split [read $channel] "\n"]
@@ -54,6 +55,18 @@ proc open_pin_bands {path} {
       }
       if {$y1 == $height} {
         dict set north $layer [expr {max($height - $y0, [expr {[dict exists $north $layer] ? [dict get $north $layer] : 0}])}]
+      }
+    }
+  }
+  foreach side {south north} {
+    set depths [set $side]
+    dict for {name depth} $depths {
+      set level [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
+      foreach neighbour [list [expr {$level - 1}] [expr {$level + 1}]] {
+        set layer [[ord::get_db_tech] findRoutingLayer $neighbour]
+        if {$layer ne "NULL" && ![dict exists $depths [$layer getName]]} {
+          dict set $side [$layer getName] $depth
+        }
       }
     }
   }

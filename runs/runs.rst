@@ -196,6 +196,26 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - 2 M3 spacing markers
      - 5,283.0 um2
      - slice-clock-tree, slice-first-signoff
+   * - slice-p8
+     - slice, base
+     - placement, pin bands kept free, global route
+     - 0.0
+     - 0.0
+     - not run
+     - 0
+     - not run
+     - 41.2% (plan reading)
+     - top-clock-tree
+   * - slice-c7
+     - slice, base
+     - balanced clock tree on slice-p8
+     - 0.0
+     - 0.0
+     - -0.7 (TNS -0.7)
+     - not run
+     - not run
+     - not kept
+     - top-clock-tree
    * - top-p1
      - top, base
      - placement
@@ -309,4 +329,4 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 
-Runs ``slice-c5`` on use SLVT clock buffers with balanced branches, ``slice-c6`` on repair hold in two rounds, and ``slice-r2`` is the routed result of ``slice-c6`` for both revisions, streamed to GDS and run through the full sign-off. ``top-p7`` placed the top on the views of the slice's clock-tree stage, ``top-c1`` built the top's tree on the views of the routed ``slice-r2``, and ``top-r1`` and ``top-r2`` routed it, before and after the abstract's pin bands were opened; neither reached detailed routing.
+Runs ``slice-c5`` on use SLVT clock buffers with balanced branches, ``slice-c6`` on repair hold in two rounds, and ``slice-r2`` is the routed result of ``slice-c6`` for both revisions, streamed to GDS and run through the full sign-off. ``top-p7`` placed the top on the views of the slice's clock-tree stage, ``top-c1`` built the top's tree on the views of the routed ``slice-r2``, and ``top-r1`` and ``top-r2`` routed it, before and after the abstract's pin bands were opened; neither reached detailed routing. ``slice-p8`` and ``slice-c7`` are the base slice with 0.45 um pins and their bands kept free of the neighbouring layers, taken through the clock tree only; the top's pin access test passed on their views.

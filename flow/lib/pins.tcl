@@ -20,7 +20,7 @@ proc bus_pins {block bus} {
 # Place pins on a north or south edge
 # Each entry of wanted is {pin x}. Pins keep the order of their wanted x and
 # are pushed apart to pitch on the layer's tracks, inside the edge from low to high.
-proc place_edge_pins {edge layer wanted pitch low high} {
+proc place_edge_pins {edge layer wanted pitch low high {length 0.240}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
@@ -28,7 +28,6 @@ proc place_edge_pins {edge layer wanted pitch low high} {
   set track_offset [expr {[lindex $track_xs 0] / double($dbu)}]
   set track_pitch [expr {([lindex $track_xs 1] - [lindex $track_xs 0]) / double($dbu)}]
   set die [$block getDieArea]
-  set length 0.240
   if {$edge eq "north"} {
     set y [expr {[$die yMax] / double($dbu) - $length / 2}]
   } else {

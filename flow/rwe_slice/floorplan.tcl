@@ -156,6 +156,9 @@ for {set k [expr {-int($die_height / $band_pitch) - 1}]} {$k <= int($die_height 
 }
 puts "floorplan: $bands reserved M6 bands"
 
+# Pin depth into the die, for the top's via landing
+set pin_depth 0.450
+
 # Outer edge: egress pins
 # Header byte i sits over its replica pair, 16 bytes to a pair in byte order.
 # Field byte j can land in header bytes j to 63 and sits over their middle.
@@ -184,7 +187,7 @@ foreach bus {eg_req_valid eg_req_ready eg_req_tid eg_req_len eg_hdr_valid eg_hdr
 foreach pin $controls {
   lappend north [list $pin $centre]
 }
-place_edge_pins north M5 $north 0.096 $margin [expr {$die_width - $margin}]
+place_edge_pins north M5 $north 0.096 $margin [expr {$die_width - $margin}] $pin_depth
 
 # Inner edge: broadcast, gather and the rest
 # Broadcast data for word w enters at its pair's channel. The other pins sit
@@ -203,7 +206,20 @@ foreach bus {bc_valid bc_op bc_shard bc_bucket bc_sig bc_tid gt_valid gt_status 
     lappend south [list $pin $east_centre]
   }
 }
-place_edge_pins south M3 $south 0.096 $margin [expr {$die_width - $margin}]
+place_edge_pins south M3 $south 0.096 $margin [expr {$die_width - $margin}] $pin_depth
+
+# Keep the pin bands free of the layers beside the pins
+# The top lands a via on each pin from the layer above or below. With the
+# slice's own M2 and M4 wires beside its 0.24 um pins, the top's router found
+# no access point on any of them (DRT-0073, run top-r2). The abstract opens
+# the same bands.
+foreach {edge layers} {south {M2 M4} north {M4 M6}} {
+  set low [expr {$edge eq "south" ? 0.0 : $die_height - $pin_depth}]
+  foreach name $layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] 0 [expr {round($low * $dbu)}] \
+      [expr {round($die_width * $dbu)}] [expr {round(($low + $pin_depth) * $dbu)}]
+  }
+}
 
 # Every port placed
 set unplaced {}
