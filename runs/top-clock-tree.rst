@@ -31,7 +31,7 @@ The slice abstract, written with bloated obstructions, covered every layer of th
 
 The final revision's top came through its tree stage (``top-c1``, final) with -263.9 ps of setup at the slices' broadcast inputs, which carry the final slice's late capture clock in its timing view, and hold repair stopped at its limit of 10% of the cells (RSZ-0060) with -10.7 ps left. It was not routed.
 
-A short test checked that remedy before any slice run. The router's pin access step alone (``pin_access``) reproduces the failure on the top of ``top-r2`` in two minutes. On a scratch top floorplanned with a hand-edited copy of the slice abstract, with its south M3 pins lengthened to 0.45 um and the M2 and M4 obstructions cut back to 0.45 um from the south edge (M4 and M6 likewise at the north edge), pin access completed for all 2,975 pins and every instance pattern. The abstract was only edited for the test; the slice itself still has metal in that band, which its floorplan must first keep free.
+A short test checked that remedy before any slice run. The router's pin access step alone (``pin_access``) reproduces the failure on the top of ``top-r2`` in two minutes. On a scratch top floorplanned with a hand-edited copy of the slice abstract, with its south M3 pins lengthened to 0.45 um and the M2 and M4 obstructions cut back to 0.45 um from the south edge (M4 and M6 likewise at the north edge), pin access passed all 2,975 pins and its 40 unique instance patterns without DRT-0073 (the step was stopped before its later stages ended, which on a floorplan without placed cells had not finished after several minutes). The abstract was only edited for the test; the slice itself still has metal in that band, which its floorplan must first keep free.
 
-The floorplan change followed: every slice pin now reaches 0.45 um into the die, and routing obstructions keep M2 and M4 free along the south edge and M4 and M6 along the north edge to that depth; the abstract opens the same bands. The base slice placed with it (``slice-p8``) meets timing at placement (WNS 0.0 ps, 41.2%), global routing leaves no overflow, and its tree (``slice-c7``) ends at 0.0 ps setup and -0.7 ps hold on placement parasitics. On a scratch top floorplanned on the views of ``slice-c7``, the router's pin access passed every slice pin and instance pattern, where the same step on ``top-r2`` stops at DRT-0073. The slice and the top are still to be routed with it.
+The floorplan change followed: every slice pin now reaches 0.45 um into the die, and routing obstructions keep M2 and M4 free along the south edge and M4 and M6 along the north edge to that depth; the abstract opens the same bands. The base slice placed with it (``slice-p8``) meets timing at placement (WNS 0.0 ps, 41.2%), global routing leaves no overflow, and its tree (``slice-c7``) ends at 0.0 ps setup and -0.7 ps hold on placement parasitics. On a scratch top floorplanned on the views of ``slice-c7``, the router's pin access passed all 2,975 pins and its instance patterns without DRT-0073 (stopped, as in the first test, before its later stages ended), where the same step on ``top-r2`` stops at DRT-0073 after 1,000 pins. The slice and the top are still to be routed with it.
 

@@ -8,7 +8,7 @@ The engine is eight hardened rewrite slices (`rwe_slice`, each with eight 256x12
 
 ## Targets
 
-Figures come from commit `8779e60` and the runs named beside them (records in `runs/`). Placement and clock-tree timing is at SS with OCV and uncertainty on placement parasitics; routed timing is sign-off's, on extracted parasitics. Both slice revisions are routed, streamed to GDS and through full sign-off runs (SIGNOFF OPEN, every failure in `signoff/pending`). The top has its clock tree and global route; its detailed route is blocked at the slice pins. Nothing is signed off.
+Figures come from the runs named beside them (records in `runs/`): `slice-r2`, `top-c1` and `top-r2` from the flow of commit `8779e60`, `slice-p8` and `slice-c7` from commit `97678ba`. Placement and clock-tree timing is at SS with OCV and uncertainty on placement parasitics; routed timing is sign-off's, on extracted parasitics. Both slice revisions are routed, streamed to GDS and through full sign-off runs (SIGNOFF OPEN, every failure in `signoff/pending`). The top has its clock tree and global route; its detailed route is blocked at the slice pins. Nothing is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,7 +40,7 @@ Open:
 - The routed slices miss timing. The broadcast capture branch's clock, whose level-1 net carries 64 fF on one buffer, comes 96 ps later extracted than estimated, so port skew, hold at the inner-edge inputs and setup from those registers fail (`runs/slice-clock-tree.rst`, each failure in `signoff/pending`). The final revision is worse: hold buffers that legalization moved up to 60 um break slew and capacitance, and two M3 spacing markers remain at the inner edge.
 - The ECO stage (`flow/eco.tcl`) repaired the routed base slice to +0.95 ps setup and -11.7 ps hold, but its incremental global route had not ended after 20 minutes on 3,130 nets, so it is left out of the chain to the final database (`make FINAL_SOURCE=6_1_eco final` takes it in).
 - The slice's IR drop of 1.49% against 1%.
-- The top is not routed. Its global route ends without overflow at a 15% reserve, but the detailed router found no access point on the slice pins (DRT-0073): they were 0.24 um long with the slice's M2 and M4 metal right beside them. The slice floorplan now makes its pins 0.45 um long and keeps a band of that depth free of the neighbouring layers, and the router's pin access on a top built on such a slice passes (`runs/top-clock-tree.rst`, runs `slice-p8` and `slice-c7`). The slice runs `slice-r2` came from the floorplan before that change (commit `ca99162`); neither level has been routed with it yet. The top's GDS, full sign-off run and IR, the flat timing run (`make flat-timing`, written and tested on a two-copy top), and the final revision's top routing are not done.
+- The top is not routed. Its global route ends without overflow at a 15% reserve, but the detailed router found no access point on the slice pins (DRT-0073): they were 0.24 um long with the slice's M2 and M4 metal right beside them. The slice floorplan now makes its pins 0.45 um long and keeps a band of that depth free of the neighbouring layers, and the router's pin access on a top built on such a slice gets past every slice pin (`runs/top-clock-tree.rst`, runs `slice-p8` and `slice-c7`). The slice runs `slice-r2` came from the floorplan before that change; neither level has been routed with it yet. The top's GDS, full sign-off run and IR, the flat timing run (`make flat-timing`, written and tested on a two-copy top), and the final revision's top routing are not done.
 - The top's registers and the slices reach the same arrival through separate paths of about 750 ps each, so sign-off's 5% derates apply to most of it on every path between the levels (`runs/top-clock-tree.rst`).
 
 Known weaknesses:
