@@ -44,6 +44,11 @@ puts $report "Branches as built, slow corner, placement parasitics"
 clock_update
 clock_branch_report $root_net $report
 
+# Split the tree's long nets, where the level sets a span
+if {[info exists clock_split_span]} {
+  clock_split_long_nets $clock_split_buffer $clock_split_span
+}
+
 # Balance the branches, then the leaves
 # The tree builder hangs the clock gates on a tree of their own and builds
 # each gated branch apart. Its branches' means came within 20 ps of one

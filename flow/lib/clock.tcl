@@ -558,3 +558,73 @@ proc clock_spine {root_net iterms repeater driver master pitch column_width} {
   }
   return [lindex $repeaters 0 1]
 }
+
+# Split long clock nets
+# A tree net whose loads span more than the given distance (half-perimeter,
+# um) gets one more level: its loads are cut into groups along the net's
+# longer side, a group for every such distance, and each group gets a buffer
+# at its centre. The broadcast capture branch's level-1 net (13 loads over
+# 85 by 85 um on one BUFx8) was estimated 40 ps short of its routed delay and
+# 96 ps short at its latest register (run slice-r2), since the wire's delay
+# grows with the square of its length.
+proc clock_split_long_nets {master max_span {min_loads 4}} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set split 0
+  set made 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] < $min_loads} {
+      continue
+    }
+    if {!([clock_is_buffer $driver] || [clock_is_gate $driver])} {
+      continue
+    }
+    set points {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y $iterm]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$width + $height <= $max_span} {
+      continue
+    }
+    set count [expr {min([llength $loads] / 2, int(ceil(($width + $height) / $max_span)))}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set size [expr {int(ceil([llength $sorted] / double($count)))}]
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+      set group [lrange $sorted $first [expr {$first + $size - 1}]]
+      set pins {}
+      set sx 0.0
+      set sy 0.0
+      foreach point $group {
+        lassign $point x y iterm
+        lappend pins [sta::find_pin [clock_pin_name $iterm]]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set name clksplit_[incr ::clock_cell_count]
+      insert_buffer -buffer_cell $master -load_pins $pins \
+        -location [list [expr {$sx / [llength $group] / $dbu}] [expr {$sy / [llength $group] / $dbu}]] \
+        -buffer_name $name -net_name ${name}_net
+      incr made
+    }
+    incr split
+  }
+  puts "clock: $split long nets split with $made buffers"
+}

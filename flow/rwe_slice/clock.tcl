@@ -16,6 +16,11 @@ set memory_clock_advance 30
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
+# Long tree nets: a net whose loads span more than this (half-perimeter, um)
+# is split into groups of that span, each behind a buffer of its own
+set clock_split_span 100
+set clock_split_buffer BUFx8_ASAP7_75t_SL
+
 # Branch and leaf balance: the delay buffer, and the quantile of the leaves'
 # mean arrivals, weighted by register count, that the others are brought to
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
