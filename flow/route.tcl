@@ -7,16 +7,28 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 
 # Route globally
-# A 30% reserve on every layer leaves the detailed router room around the
-# slice's pin channels. The top keeps 15%, and its overflow is left to the
-# detailed router: at 30% the global router had not removed it after 44
-# extra rounds (run top-r1).
-set adjustment [dict get {rwe_slice 0.3 rwe_top 0.15} $::env(LEVEL)]
+# The slice keeps 30% of M2 to M4 free for the detailed router around its
+# pin channels, and 10% of M5 and M6: over the memories only those two are
+# open, and a third of M6 is already held for the top's bands. With 30% on
+# every layer, nets across the memory rows took detours of three times their
+# length (a 125 um net got 440 um) and the global-route estimate read
+# -498 ps of setup and 771 slew violations; with 10% on M5 and M6 it read
+# -51 ps and 325 (run slice-c8). The top keeps 15% on every layer, and its
+# overflow is left to the detailed router: at 30% the global router had not
+# removed it after 44 extra rounds (run top-r1).
+set adjustments [dict get {
+  rwe_slice {M2 0.3 M3 0.3 M4 0.3 M5 0.1 M6 0.1}
+  rwe_top {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+} $::env(LEVEL)]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $adjustment
+dict for {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $build_dir/6_congestion.rpt -allow_congestion -verbose
 progress "route: global route done"
+estimate_parasitics -global_routing
+puts "route: global-route estimate, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 
 # Repair antennas on the global routes
 repair_antennas -iterations 5 -ratio_margin 20

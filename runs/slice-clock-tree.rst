@@ -115,3 +115,67 @@ Routing (``slice-r2``) undid most of that balance on one branch only. Read on th
                  -125.3   slack (VIOLATED)     bc_data[209] -> bc_data_q[209], hold, SS
 
 The placement estimate put 40 ps less on that wire. The broadcast capture registers (564 of them) are spread over half the slice, next to the SRAM inputs that they feed, and the tree builder gives their branch one long net below the gate. The next tree must repeat that net (a buffer distance for the tree builder, or a split of the branch by region) and be judged on extracted parasitics before routing is repeated.
+
+Long clock nets and the routing reserve
+---------------------------------------
+
+Three trees were built on the base slice placed with the 0.45 um pins (``slice-p8``) and each was routed globally with the reserve then in use (30% on every layer) in the tree stage's own session. Figures are the slow corner on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Broadcast capture branch, mean / latest (ps)
+     - Other branches' latest (ps)
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - slice-c8a
+     - tree builder, then its clock-net repair at 80 um (8 buffers on 5 nets)
+     - 498.3 / 687.2
+     - up to 717.6 (free-running)
+     - -657.0
+     - -243.9
+   * - slice-c8b
+     - tree builder with a buffer distance of 60 um
+     - 459.9 / 607.1
+     - up to 747.3 (free-running)
+     - -734.8
+     - -261.8
+   * - slice-c8
+     - tree builder, then each net whose loads span more than 100 um split into groups of that span behind a ``BUFx8`` (7 nets, 14 buffers)
+     - 417.9 / 547.0
+     - up to 750.9 (free-running)
+     - -963.1
+     - -227.2
+
+The split tree gave the broadcast capture branch the lowest mean and latest arrival, and it is the one kept (``flow/lib/clock.tcl``, ``clock_split_long_nets``). Its setup figure was the worst of the three, on a path from a ``read_bank`` register (its split buffer drives 100 fF to loads spread over the slice) through a 125 um data net. These global-route figures are not steady between sessions: the ``slice-c8a`` database, routed globally again in a session of its own, read -357.4 ps of setup and a latest broadcast capture register of 504.3 ps.
+
+The data net showed the larger fault. Its two pins lie 125 um apart at the same height across the memory rows; the placement estimate gave it 21.6 fF, and the global route 76.6 fF, a route of about 440 um, with a slew of 1,475 ps at its load. Over the memories only M5 and M6 are open, a third of M6 is held for the top's bands, and the 30% reserve took a further share of both. The same ``slice-c8`` tree routed globally with 30% on M2 to M4 and 10% on M5 and M6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reserve (slice-c8, base, global route)
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Slew and capacitance violations
+     - That net's route (um)
+     - Total wire (um)
+   * - 30% on every layer
+     - -498.7
+     - not read
+     - -140.0
+     - 771
+     - about 440 (from 76.6 fF)
+     - not read
+   * - 30% on M2 to M4, 10% on M5 and M6
+     - -50.9
+     - -425.4
+     - -8.2
+     - 325
+     - 137.9 (125.4 on M6)
+     - 476,750
+
+The routing stage now uses the second reserve. A repair on global-route parasitics was also tried on that tree at the first reserve: ``repair_design`` added 541 buffers on 351 nets, legalizing them moved cells by up to 60 um, and the incremental global route that follows had not ended after ten minutes; in a second try on one thread the repair itself had not ended after 14 minutes. It is not in the flow.
