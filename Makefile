@@ -277,21 +277,23 @@ ci-early-top:
 	$(MAKE) LEVEL=rwe_top VARIANT=base early
 
 # Every level and revision from the sources to GDS, then the sign-off
-# command and the project's own checks on the routed databases
+# command and the project's own checks on the routed databases. Each check
+# runs even when one before it fails; the target fails at the end if any did.
 SIGNOFF_VARIANTS ?= base final
 signoff:
 	mkdir -p build
+	failed=0; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 	  $(MAKE) LEVEL=rwe_slice VARIANT=$$variant final views && \
-	  $(MAKE) LEVEL=rwe_top VARIANT=$$variant final && \
-	  $(MAKE) LEVEL=rwe_slice VARIANT=$$variant SCAN_STAGE=6_final check-routed scan-shift && \
-	  $(MAKE) LEVEL=rwe_top VARIANT=$$variant SCAN_STAGE=6_final check-routed scan-shift && \
-	  $(MAKE) VARIANT=$$variant flat-timing && \
-	  signoff run signoff/rwe_slice.toml -D variant=$$variant --out build/signoff/rwe_slice-$$variant && \
-	  signoff run signoff/rwe_top.toml -D variant=$$variant --out build/signoff/rwe_top-$$variant \
-	  || exit 1; \
-	done
-	$(MAKE) reset-sim
+	  $(MAKE) LEVEL=rwe_top VARIANT=$$variant final || exit 1; \
+	  $(MAKE) LEVEL=rwe_slice VARIANT=$$variant SCAN_STAGE=6_final check-routed scan-shift || failed=1; \
+	  $(MAKE) LEVEL=rwe_top VARIANT=$$variant SCAN_STAGE=6_final check-routed scan-shift || failed=1; \
+	  $(MAKE) VARIANT=$$variant flat-timing || failed=1; \
+	  signoff run signoff/rwe_slice.toml -D variant=$$variant --out build/signoff/rwe_slice-$$variant || failed=1; \
+	  signoff run signoff/rwe_top.toml -D variant=$$variant --out build/signoff/rwe_top-$$variant || failed=1; \
+	done; \
+	$(MAKE) reset-sim || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi
 	@echo "signoff: every level and revision built and checked"
 
 clean-flow:

@@ -35,7 +35,10 @@ repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 
 # Route in detail
-detailed_route -output_drc $build_dir/6_route_drc.rpt -verbose 1
+# The router's markers stopped falling after its eighth round on the base
+# slice (89, then 67), while each third round took about seven minutes
+# (run slice-r4), so the rounds end at ten; what is left is reported.
+detailed_route -output_drc $build_dir/6_route_drc.rpt -verbose 1 -droute_end_iter 10
 progress "route: detailed route done"
 save_stage 6_route_unfilled
 

@@ -326,6 +326,56 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - not run
      - not kept
      - top-clock-tree
+   * - slice-c8a
+     - slice, base
+     - clock tree with the tree builder's clock-net repair at 80 um, global route at 30%
+     - -657.0 (global route)
+     - not read
+     - -243.9 (global route)
+     - not read
+     - not run
+     - not kept
+     - slice-clock-tree
+   * - slice-c8b
+     - slice, base
+     - clock tree with a buffer distance of 60 um, global route at 30%
+     - -734.8 (global route)
+     - not read
+     - -261.8 (global route)
+     - not read
+     - not run
+     - not kept
+     - slice-clock-tree
+   * - slice-c8
+     - slice, base
+     - clock tree with long nets split, global route at 30% on M2 to M4 and 10% on M5 and M6
+     - 0.0 (tree); -50.9 (global route)
+     - 0.0 (tree); -425.4 (global route)
+     - +5.0 (tree); -8.2 (global route)
+     - 0
+     - not run
+     - 5,007.3 um2
+     - slice-clock-tree
+   * - slice-c8
+     - slice, final
+     - clock tree with long nets split, global route as the base
+     - -0.6 (tree); -58.9 (global route)
+     - -0.6 (tree)
+     - +1.3 (tree); -20.7 (global route)
+     - 0
+     - not run
+     - 5,287.3 um2
+     - slice-clock-tree
+   * - slice-r3
+     - slice, base and final
+     - detailed route of slice-c8, stopped after 13 and 11 rounds
+     - not read
+     - not read
+     - not read
+     - 0
+     - about 2,110 markers, 2,031 of them M3 rectangle rules at the 0.024 um pins
+     - not kept
+     - top-clock-tree
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 

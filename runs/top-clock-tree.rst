@@ -35,3 +35,17 @@ A short test checked that remedy before any slice run. The router's pin access s
 
 The floorplan change followed: every slice pin now reaches 0.45 um into the die, and routing obstructions keep M2 and M4 free along the south edge and M4 and M6 along the north edge to that depth; the abstract opens the same bands. The base slice placed with it (``slice-p8``) meets timing at placement (WNS 0.0 ps, 41.2%), global routing leaves no overflow, and its tree (``slice-c7``) ends at 0.0 ps setup and -0.7 ps hold on placement parasitics. On a scratch top floorplanned on the views of ``slice-c7``, the router's pin access passed all 2,975 pins and its instance patterns without DRT-0073 (stopped, as in the first test, before its later stages ended), where the same step on ``top-r2`` stops at DRT-0073 after 1,000 pins. The slice and the top are still to be routed with it.
 
+
+The first detailed route of the slice with these pins (``slice-r3``, both revisions, on the trees of ``slice-c8``) did not converge. After 13 optimization rounds on the base (11 on the final) the router still held about 2,110 markers, and stood there from round 8 on:
+
+.. code-block:: text
+
+   Viol/Layer          M3     V3     M4     V4     M5     M6
+   CutSpcTbl            0     11      0     12      0      0
+   EOL                  0      0      0      0     10      0
+   Metal Spacing       13      0     11      0     24      0
+   Rect Only         2031      0      0      0      0      0
+   Short                1      0      0      0      2      4
+   eolKeepOut           0      0      0      0      4      0
+
+M3 allows rectangles only, and only the widths of its width table (0.018, 0.09 um and wider). The south pins were 0.024 um wide, and with M2 and M4 now kept out of the band, the router reaches each one by an M3 wire of 0.018 um that overlaps it, which leaves a shape that is not a rectangle. With 0.24 um pins it had landed vias from M2 or M4 on them. The runs were stopped, and ``place_edge_pins`` now makes each pin as wide as its layer's wire (0.018 um on M3, 0.024 um on M5); every slice stage runs again.

@@ -20,10 +20,14 @@ proc bus_pins {block bus} {
 # Place pins on a north or south edge
 # Each entry of wanted is {pin x}. Pins keep the order of their wanted x and
 # are pushed apart to pitch on the layer's tracks, inside the edge from low to high.
+# A pin is as wide as the layer's wire: M3 allows only rectangles of the
+# widths in its width table, so a 0.024 um pin joined by a 0.018 um wire gave
+# the detailed router about 2,000 markers it could not remove (run slice-r3).
 proc place_edge_pins {edge layer wanted pitch low high {length 0.240}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
   set track_xs [$grid getGridX]
   set track_offset [expr {[lindex $track_xs 0] / double($dbu)}]
   set track_pitch [expr {([lindex $track_xs 1] - [lindex $track_xs 0]) / double($dbu)}]
@@ -64,7 +68,7 @@ proc place_edge_pins {edge layer wanted pitch low high {length 0.240}} {
       set x [expr {$previous + $track_pitch}]
     }
     place_pin -pin_name [lindex $entry 0] -layer $layer -location [list $x $y] \
-      -pin_size [list 0.024 $length] -force_to_die_boundary
+      -pin_size [list $width $length] -force_to_die_boundary
     set previous $x
   }
   puts "pins: [llength $wanted] on the $edge edge ($layer)"
