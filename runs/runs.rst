@@ -376,7 +376,87 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - about 2,110 markers, 2,031 of them M3 rectangle rules at the 0.024 um pins
      - not kept
      - top-clock-tree
+   * - slice-c9
+     - slice, base and final
+     - clock tree of slice-c8 on 0.018 um M3 pins
+     - base 0.0, final -0.6 (tree); base -50.6, final -59.0 (global route)
+     - base 0.0, final -0.6 (tree)
+     - base +5.0, final +1.3 (tree); base -8.2, final -20.7 (global route)
+     - 0
+     - not run
+     - base 5,007.3 um2, final 5,287.3 um2
+     - slice-clock-tree
+   * - slice-r4
+     - slice, base and final
+     - detailed route of slice-c9, stopped in round 11
+     - not read
+     - not read
+     - not read
+     - 0
+     - 67 markers from round 8 on, base
+     - not kept
+     - top-clock-tree
+   * - slice-r5
+     - slice, base
+     - routed in ten rounds, GDS, full sign-off
+     - -62.6 (sign-off, SS)
+     - not read
+     - met at SS; -8.3 at FF
+     - 0
+     - 67 router markers, 59 of them at the north M5 pins beside VSS
+     - 5,007.3 um2 at the tree stage; 43.0% (plan reading)
+     - slice-first-signoff
+   * - slice-r5
+     - slice, final
+     - routed in ten rounds, GDS, full sign-off
+     - -55.3 (sign-off, SS)
+     - not read
+     - -11.3 at SS; -16.4 at FF
+     - 0
+     - 67 router markers, all in the pin bands
+     - 5,287.3 um2 at the tree stage; 45.4% (plan reading)
+     - slice-first-signoff
+   * - top-p8
+     - top, base and final
+     - placement on the views of slice-c9
+     - 0.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - base 4,102.1 um2, final 4,157.7 um2
+     - top-clock-tree
+   * - top-c2
+     - top, base
+     - clock tree on the views of slice-r5, hold repair left misses (RSZ-0064)
+     - -4.8
+     - -4.8
+     - -67.7 (TNS -403.0), at the egress inputs into the slices
+     - not run
+     - not run
+     - 4,574.1 um2
+     - top-clock-tree
+   * - top-c2
+     - top, final
+     - clock tree on the views of slice-r5
+     - -11.2
+     - -20.0
+     - -47.3 (TNS -234.9)
+     - not run
+     - not run
+     - 4,587.1 um2
+     - top-clock-tree
+   * - top-r3
+     - top, base and final
+     - global route at 15%; detailed route started, not finished in this record
+     - base -103.7, final -90.5 (global route)
+     - not read
+     - base -74.9, final -25.4 (global route)
+     - 0 (both)
+     - not reached
+     - as top-c2
+     - top-clock-tree
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 
-Runs ``slice-c5`` on use SLVT clock buffers with balanced branches, ``slice-c6`` on repair hold in two rounds, and ``slice-r2`` is the routed result of ``slice-c6`` for both revisions, streamed to GDS and run through the full sign-off. ``top-p7`` placed the top on the views of the slice's clock-tree stage, ``top-c1`` built the top's tree on the views of the routed ``slice-r2``, and ``top-r1`` and ``top-r2`` routed it, before and after the abstract's pin bands were opened; neither reached detailed routing. ``slice-p8`` and ``slice-c7`` are the base slice with 0.45 um pins and their bands kept free of the neighbouring layers, taken through the clock tree only; the top's pin access test passed on their views.
+Runs ``slice-c5`` on use SLVT clock buffers with balanced branches, ``slice-c6`` on repair hold in two rounds, and ``slice-r2`` is the routed result of ``slice-c6`` for both revisions, streamed to GDS and run through the full sign-off. ``top-p7`` placed the top on the views of the slice's clock-tree stage, ``top-c1`` built the top's tree on the views of the routed ``slice-r2``, and ``top-r1`` and ``top-r2`` routed it, before and after the abstract's pin bands were opened; neither reached detailed routing. ``slice-p8`` and ``slice-c7`` are the base slice with 0.45 um pins and their bands kept free of the neighbouring layers, taken through the clock tree only; the top's pin access test passed on their views. ``slice-c8a``, ``slice-c8b`` and ``slice-c8`` compare three ways of repeating the slice tree's long nets, and ``slice-c8`` the reserve on M5 and M6; ``slice-c9`` is the kept tree on pins as wide as their layer's wire. ``slice-r3`` and ``slice-r4`` are detailed routes that were stopped, ``slice-r5`` the routed result with its sign-off runs. ``top-p8``, ``top-c2`` and ``top-r3`` took the top of both revisions through placement, tree and global route on the views of ``slice-c9`` and ``slice-r5``.

@@ -86,3 +86,35 @@ The full sign-off runs (``signoff run signoff/rwe_slice.toml -D variant=...``) f
 Against ``slice-r1``, hold at SS fell from 971 to 48 failing endpoints in the base slice and the SRAM clock pins left the slew list, while port skew grew from 82 to 138 ps: the broadcast capture branch is the one branch that routing made late (slice clock tree record). Both runs passed DRC, LVS, equivalence, gate-level simulation, crossings, coverage, mutants and power. The flow's own checks on the routed databases (``make check-routed``) pass: utilization 42.6% (base) and 45.4% (final) by the plan's reading, SLVT share 1.6% and 1.7%, 20 chains of at most 244 and 252 flops, 725 of 2,109 M6 tracks reserved.
 
 A second full run of each, with these rows in place and ``--record``, gives the verdicts and the figures in ``runs/signoff.csv``.
+
+Second routed pass (slice-r5)
+-----------------------------
+
+Run ``slice-r5`` routed both revisions with the 0.018 um M3 pins, the split clock nets of ``slice-c9`` and the 10% reserve on M5 and M6, with detailed routing ended after ten rounds (about 57 minutes on 7 threads each, 67 markers left on each). The full sign-off runs (``signoff run signoff/rwe_slice.toml -D variant=... --record -j 2``) read, against ``slice-r2``::
+
+   base   slack        setup/func/SS -0.063 ns (was -0.247), read_bank to pb_data; 12 endpoints (76)
+                       hold met at SS (was -0.117); hold/func/FF -0.008 ns (-0.124), 22 endpoints
+          clocks       port_skew 55 ps (138), 9 of 1,380 registers; clock slew 69 ps at TT (176), 19 pins
+          electrical   slew, 491 pins over 150 ps at SS (734), worst 0.427 ns at an inner-edge input buffer
+          routing      54 spacing and cut markers, 14 shorts (3 to VSS), all in the pin bands
+          lvs          shorts: VSS to eg_hdr_data[261], eg_hdr_data[298] and gt_status[2]
+          ir           drop/VDD 1.487 %, unchanged
+   final  slack        setup/func/SS -0.055 ns (was -0.732), 23 endpoints; hold -0.011 ns at SS, -0.016 ns at FF (-0.209)
+          clocks       port skew met (208 ps); clock slew 122 ps at TT (582), 47 pins
+          electrical   slew, 620 pins over at SS (1,187); capacitance met (3 pins)
+          routing      56 spacing and cut markers, 11 shorts (3 to VSS), all in the pin bands
+          lvs          the same three shorts
+          ir           drop/VDD 1.487 %
+
+The worst setup path starts at a ``read_bank`` register of the free-running tree, clocked at 389 ps at SS (the branches' means lie near 325 ps on extracted parasitics), behind eleven ``BUFx12f`` delay buffers that the tree builder put ahead of the register tree (``delaybuf_24_clk`` to ``delaybuf_34_clk``, 170 ps) and a split buffer:
+
+.. code-block:: text
+
+     2   18.7324    0.0854    0.0313    0.0313 ^ clk (in)
+     1    3.6912    0.0138    0.0236    0.0549 ^ delaybuf_24_clk/Y (BUFx12f_ASAP7_75t_SL)
+     ...
+     2   12.4703    0.0176    0.0176    0.2217 ^ delaybuf_34_clk/Y (BUFx12f_ASAP7_75t_SL)
+     4   21.1166    0.0393    0.0509    0.3886 ^ clksplit_1222610/Y (BUFx8_ASAP7_75t_SL)
+     3    2.4631    0.0515    0.1072    0.5008 v u_replica.g_select[3].read_bank$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+
+Every router marker lies within 0.55 um of the north or south edge: north M5 pins and south M3 pins beside the grid's VSS shapes at the edge rows, and M6 wires against the M6 band obstruction at the north edge. Three of them are shorts, which LVS reports as well. The pins and bands must keep clear of those grid shapes before the next route.

@@ -49,3 +49,15 @@ The first detailed route of the slice with these pins (``slice-r3``, both revisi
    eolKeepOut           0      0      0      0      4      0
 
 M3 allows rectangles only, and only the widths of its width table (0.018, 0.09 um and wider). The south pins were 0.024 um wide, and with M2 and M4 now kept out of the band, the router reaches each one by an M3 wire of 0.018 um that overlaps it, which leaves a shape that is not a rectangle. With 0.24 um pins it had landed vias from M2 or M4 on them. The runs were stopped, and ``place_edge_pins`` now makes each pin as wide as its layer's wire (0.018 um on M3, 0.024 um on M5); every slice stage runs again.
+
+Second pass on the routed slice with 0.018 um pins
+--------------------------------------------------
+
+The top was placed again on the views of the slice's tree stage (``top-p8``, both revisions, WNS 0.0 ps) and its tree built on the views of the routed slice (``top-c2``). The routed base slice's mean register arrival is 292.1 ps at SS (final 312.2 ps), against 295.7 ps in ``slice-r2``:
+
+.. code-block:: text
+
+   cts: blocks' pins at 456.3 ps, their registers at 748.4 ps, the top's at 652.3 ps, 5 delay buffers   (base)
+   cts: blocks' pins at 466.0 ps, their registers at 778.2 ps, the top's at 615.9 ps, 8 delay buffers   (final)
+
+After the two repair rounds the base top reads -4.8 ps of setup and -67.7 ps of hold (TNS -403.0 ps), the final -11.2 and -47.3 ps. Hold repair added 2,923 buffers in its first round on the base and then stopped short of its margin (RSZ-0064); the worst misses are the egress inputs that run from a top port straight into a slice pin (``eg3_req_valid`` into ``u_slice3``), where the slice's view asks for hold time against an input delay of 0. Global routing at 15% ended without overflow on both revisions (50 s on the final, 796,018 um of wire, at most 31% of M2), with an estimate of -103.7 ps setup and -74.9 ps hold on the base and -90.5 and -25.4 ps on the final (``top-r3``). Their detailed routes were started from these databases and had not finished when this record was written.

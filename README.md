@@ -4,32 +4,32 @@ Springhare-RWE is the encapsulation-template rewrite engine of a router ASIC, bu
 
 The engine is eight hardened rewrite slices (`rwe_slice`, each with eight 256x128 replica SRAMs, a 128x64 bucket SRAM and a 64x28 reference SRAM) around a shared top (`rwe_top`). Two revisions come from one source tree: `base`, and `final`, which adds outer IPv4 total-length and checksum fill in the same outlines and pins.
 
-![Routed base slice, run slice-r2](runs/images/rwe_slice-base-route.png)
+![Routed base slice, run slice-r5](runs/images/rwe_slice-base-route.png)
 
 ## Targets
 
-Figures come from the runs named beside them (records in `runs/`): `slice-r2`, `top-c1` and `top-r2` from the flow of commit `8779e60`, `slice-p8` and `slice-c7` from commit `97678ba`. Placement and clock-tree timing is at SS with OCV and uncertainty on placement parasitics; routed timing is sign-off's, on extracted parasitics. Both slice revisions are routed, streamed to GDS and through full sign-off runs (SIGNOFF OPEN, every failure in `signoff/pending`). The top has its clock tree and global route; its detailed route is blocked at the slice pins. Nothing is signed off.
+Figures come from the runs named beside them (records in `runs/`): `slice-r5`, `top-c2` and `top-r3` from the flow of commit `64be7b5`, `top-p7` from commit `8779e60`. Placement and clock-tree timing is at SS with OCV and uncertainty on placement parasitics; routed slice timing is sign-off's, on extracted parasitics. Both slice revisions are routed with the 0.45 um pins, streamed to GDS and through full sign-off runs (SIGNOFF OPEN, every failure in `signoff/pending`). The top of both revisions has its clock tree and global route; its detailed route had not finished when these figures were taken. Nothing is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed slice, sign-off | 1.0 GHz, hold at SS and FF | base: setup -247 ps, hold -117 ps (SS) and -124 ps (FF); final: setup -732 ps, hold -198 ps and -209 ps | slice-r2 |
-| Core clock, top after its clock tree | 1.0 GHz | setup 0.0 ps, hold +5.0 ps (placement parasitics) | top-c1 |
-| Port register skew, routed slice | at most 50 ps from the mean | base 138 ps, final 208 ps, at the broadcast capture registers | slice-r2 |
-| Clock slew at clock pins, routed slice | at most 60 ps at TT | base 176 ps, final 582 ps | slice-r2 |
-| Slice insertion delay and skew, routed | recorded | mean register arrival 329 ps (SS), 250 ps (TT), 208 ps (FF) in the base slice, skew 161 ps; final 353 ps (SS), skew 249 ps | slice-r2 |
+| Core clock, routed slice, sign-off | 1.0 GHz, hold at SS and FF | base: setup -63 ps (12 endpoints), hold met at SS, -8 ps at FF; final: setup -55 ps (23 endpoints), hold -11 ps (SS) and -16 ps (FF) | slice-r5 |
+| Core clock, top after its clock tree | 1.0 GHz | base: setup -4.8 ps, hold -67.7 ps at the egress inputs into the slices; final: -11.2 ps and -47.3 ps (placement parasitics); global route estimate base -103.7 ps and -74.9 ps | top-c2, top-r3 |
+| Port register skew, routed slice | at most 50 ps from the mean | base 55 ps (9 of 1,380 registers over), final met | slice-r5 |
+| Clock slew at clock pins, routed slice | at most 60 ps at TT | base 69 ps (19 pins over), final 122 ps (47 pins over) | slice-r5 |
+| Slice insertion delay, routed | recorded | mean register arrival 292.1 ps (SS) and 190.0 ps (FF) in the base slice, 312.2 ps (SS) in the final, from the timing views | slice-r5 |
 | Header rate, sustained | 100% | 100% | bench, both revisions |
 | Latency, request to header | at most 7 cycles | 7 | bench, both revisions |
 | Cycles lost per port operation | at most 1.0 | 1.0 | bench, both revisions |
-| Slice utilization, plan reading | 47% final, about 44% base | 45.4% final, 42.6% base (routed) | slice-r2, `make check-routed` |
+| Slice utilization, plan reading | 47% final, about 44% base | 45.4% final, 43.0% base (routed) | slice-r5, `make check-routed` |
 | Plain channels between slices | at most 12 um | 4.212 um | top-p7 |
-| Scan chains | at most 400 flops each | slice 20 chains of at most 244 (base) and 252 (final); top 11 of 334 to 335 and one of 86 | slice-r2, top-p7 |
-| Slice routing layers, M6 reserved | M1 to M6, a third of M6 | M2 to M6, 725 of 2,109 M6 tracks reserved | slice-r2 |
+| Scan chains | at most 400 flops each | slice 20 chains of at most 244 (base) and 252 (final); top 11 of 334 to 335 and one of 86 | slice-r5, top-p7 |
+| Slice routing layers, M6 reserved | M1 to M6, a third of M6 | M2 to M6, 731 of 2,109 M6 tracks reserved (34.7%) | slice-r5 |
 | Top routing and power layers | signals to M7, power on M8 and M9 | M2 to M7 for signals, M7 to M9 straps | top-p7 |
-| SLVT share | at most 32% at each level | slice 1.6% (base) and 1.7% (final), routed | slice-r2 |
-| Top registers at the slices' register arrival | within 50 ps (plan) | about 720 to 737 ps against 750 ps at SS, placement parasitics; flat timing not run yet | top-c1 |
-| Static IR drop | at most 3% per rail, 1% inside the slice | slice 1.49% (VDD), 1.35% (VSS) from its feed points; top not run | slice-r2 |
+| SLVT share | at most 32% at each level | slice 1.5% (base) and 1.8% (final), routed | slice-r5 |
+| Top registers at the slices' register arrival | within 50 ps (plan) | branch means 728.4 to 750.3 ps against 748.4 ps at SS in the base, placement parasitics; flat timing not run yet | top-c2 |
+| Static IR drop | at most 3% per rail, 1% inside the slice | slice 1.49% (VDD), 1.35% (VSS) from its feed points; top not run | slice-r5 |
 | Coverage | 90% of lines and branches | 98.4% and 95.1% or more at both levels and revisions | coverage |
-| Sign-off | SIGNOFF PASS at both levels | both slice revisions: full runs with slack, clocks, electrical and IR open (final also routing); top: `--early` only | slice-r2, CI |
+| Sign-off | SIGNOFF PASS at both levels | both slice revisions: full runs with slack, clocks, electrical, IR, routing and LVS shorts open; top: `--early` only | slice-r5, CI |
 
 ## Status
 
@@ -37,14 +37,15 @@ Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the 
 
 Open:
 
-- The routed slices miss timing. The broadcast capture branch's clock, whose level-1 net carries 64 fF on one buffer, comes 96 ps later extracted than estimated, so port skew, hold at the inner-edge inputs and setup from those registers fail (`runs/slice-clock-tree.rst`, each failure in `signoff/pending`). The final revision is worse: hold buffers that legalization moved up to 60 um break slew and capacitance, and two M3 spacing markers remain at the inner edge.
-- The ECO stage (`flow/eco.tcl`) repaired the routed base slice to +0.95 ps setup and -11.7 ps hold, but its incremental global route had not ended after 20 minutes on 3,130 nets, so it is left out of the chain to the final database (`make FINAL_SOURCE=6_1_eco final` takes it in).
+- The top is not routed in detail. On the slice of `slice-r5` its tree (`top-c2`) reads -4.8 ps setup and -67.7 ps hold on the base, where hold repair stopped short of its margin at the egress inputs that run from a top port straight into a slice pin, and global routing at 15% ends without overflow on both revisions (`top-r3`). The top's GDS, full sign-off run, IR and the flat timing run (`make flat-timing`, written and tested on a two-copy top) are not done.
+- The routed slices miss timing by a little: setup -63 ps (base) and -55 ps (final) on read-select paths across the memory rows, hold -8 to -16 ps, 491 and 620 pins over the slew limit at the inner-edge inputs, clock slew 69 and 122 ps against 60, and port skew 55 ps on the base (`signoff/pending`). There is no repair after routing: a repair on global-route parasitics and the ECO stage (`flow/eco.tcl`) both stall in the incremental global route (`runs/slice-clock-tree.rst`), so the ECO stays out of the chain (`make FINAL_SOURCE=6_1_eco final` takes it in). The worst setup path starts at a `read_bank` register clocked 60 ps after the branch means, behind eleven delay buffers that the tree builder puts ahead of the register tree (`runs/slice-first-signoff.rst`).
+- Detailed routing of the slice ends after ten rounds with 67 markers, all in the pin bands: north M5 pins and south M3 pins beside the grid's VSS shapes at the edges, and M6 wires against the band obstructions. Three of them are shorts to VSS, which sign-off's LVS also reports. The pins must keep clear of the grid's edge shapes.
 - The slice's IR drop of 1.49% against 1%.
-- The top is not routed. Its global route ends without overflow at a 15% reserve, but the detailed router found no access point on the slice pins (DRT-0073): they were 0.24 um long with the slice's M2 and M4 metal right beside them. The slice floorplan now makes its pins 0.45 um long and keeps a band of that depth free of the neighbouring layers, and the router's pin access on a top built on such a slice gets past every slice pin (`runs/top-clock-tree.rst`, runs `slice-p8` and `slice-c7`). The slice runs `slice-r2` came from the floorplan before that change; neither level has been routed with it yet. The top's GDS, full sign-off run and IR, the flat timing run (`make flat-timing`, written and tested on a two-copy top), and the final revision's top routing are not done.
 - The top's registers and the slices reach the same arrival through separate paths of about 750 ps each, so sign-off's 5% derates apply to most of it on every path between the levels (`runs/top-clock-tree.rst`).
 
 Known weaknesses:
 
+- Global-route timing estimates of the same slice database differed between sessions (-657 ps and -357 ps of setup for `slice-c8a`), so the tree trials in `runs/slice-clock-tree.rst` compare only within one session.
 - The flow reads the constraints once the tree is built but before the timer has updated, so the reference pin that `at_mean_arrival` picks in the flow can lie off the mean (206 ps read for 335 ps on the slice). The views and sign-off read it after an update.
 - The stage reports of routed blocks count fill cells in their utilization line; `make check-routed` reads the plan's figure without them.
 - The bench checks request slots only in the mixed windows of the `workload` case, and the `staging` case relies on the duration of a command at a `pclk` period of 2.5 ns to land its staging writes during it.
