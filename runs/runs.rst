@@ -448,12 +448,12 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - top-clock-tree
    * - top-r3
      - top, base and final
-     - global route at 15%; detailed route started, not finished in this record
+     - global route at 15%; detailed route past pin access, stopped in its second round
      - base -103.7, final -90.5 (global route)
      - not read
      - base -74.9, final -25.4 (global route)
      - 0 (both)
-     - not reached
+     - 13,947 (base) and 13,287 (final) after the first round
      - as top-c2
      - top-clock-tree
 

@@ -60,4 +60,4 @@ The top was placed again on the views of the slice's tree stage (``top-p8``, bot
    cts: blocks' pins at 456.3 ps, their registers at 748.4 ps, the top's at 652.3 ps, 5 delay buffers   (base)
    cts: blocks' pins at 466.0 ps, their registers at 778.2 ps, the top's at 615.9 ps, 8 delay buffers   (final)
 
-After the two repair rounds the base top reads -4.8 ps of setup and -67.7 ps of hold (TNS -403.0 ps), the final -11.2 and -47.3 ps. Hold repair added 2,923 buffers in its first round on the base and then stopped short of its margin (RSZ-0064); the worst misses are the egress inputs that run from a top port straight into a slice pin (``eg3_req_valid`` into ``u_slice3``), where the slice's view asks for hold time against an input delay of 0. Global routing at 15% ended without overflow on both revisions (50 s on the final, 796,018 um of wire, at most 31% of M2), with an estimate of -103.7 ps setup and -74.9 ps hold on the base and -90.5 and -25.4 ps on the final (``top-r3``). Their detailed routes were started from these databases and had not finished when this record was written.
+After the two repair rounds the base top reads -4.8 ps of setup and -67.7 ps of hold (TNS -403.0 ps), the final -11.2 and -47.3 ps. Hold repair added 2,923 buffers in its first round on the base and then stopped short of its margin (RSZ-0064); the worst misses are the egress inputs that run from a top port straight into a slice pin (``eg3_req_valid`` into ``u_slice3``), where the slice's view asks for hold time against an input delay of 0. Global routing at 15% ended without overflow on both revisions (50 s on the final, 796,018 um of wire, at most 31% of M2), with an estimate of -103.7 ps setup and -74.9 ps hold on the base and -90.5 and -25.4 ps on the final (``top-r3``). Their detailed routes passed pin access on every slice pin, with no DRT-0073, and ended their first round after 23 minutes (base, 13,947 markers, 738,066 um of wire) and 21 minutes (final, 13,287 markers) on 7 threads each; both were stopped early in the second round, since the top's detailed route would not have ended within the session, and the top has no routed database yet.
