@@ -117,4 +117,6 @@ The worst setup path starts at a ``read_bank`` register of the free-running tree
      4   21.1166    0.0393    0.0509    0.3886 ^ clksplit_1222610/Y (BUFx8_ASAP7_75t_SL)
      3    2.4631    0.0515    0.1072    0.5008 v u_replica.g_select[3].read_bank$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
 
+Verdicts: SIGNOFF FAIL on both, for routing, DRC and LVS (the final run also failed three pending rows that no longer fail, since removed); slack, clocks, electrical and IR open. The deck found 19 markers in the 56 of 280 windows it ran, all at the north pin band (M5.S.2 16, M5.AUX.3 2, V4.S.1-2-3 1). Both passed equivalence, gate-level simulation, crossings, coverage, mutants and power. Figures are in ``runs/signoff.csv``.
+
 Every router marker lies within 0.55 um of the north or south edge: north M5 pins and south M3 pins beside the grid's VSS shapes at the edge rows, and M6 wires against the M6 band obstruction at the north edge. Three of them are shorts, which LVS reports as well. The pins and bands must keep clear of those grid shapes before the next route.

@@ -8,7 +8,7 @@ The engine is eight hardened rewrite slices (`rwe_slice`, each with eight 256x12
 
 ## Targets
 
-Figures come from the runs named beside them (records in `runs/`): `slice-r5`, `top-c2` and `top-r3` from the flow of commit `64be7b5`, `top-p7` from commit `8779e60`. Placement and clock-tree timing is at SS with OCV and uncertainty on placement parasitics; routed slice timing is sign-off's, on extracted parasitics. Both slice revisions are routed with the 0.45 um pins, streamed to GDS and through full sign-off runs (SIGNOFF OPEN, every failure in `signoff/pending`). The top of both revisions has its clock tree and global route; its detailed route passes pin access and was stopped in its second round. Nothing is signed off.
+Figures come from the runs named beside them (records in `runs/`): `slice-r5`, `top-c2` and `top-r3` from the flow of commit `64be7b5`, `top-p7` from commit `8779e60`. Placement and clock-tree timing is at SS with OCV and uncertainty on placement parasitics; routed slice timing is sign-off's, on extracted parasitics. Both slice revisions are routed with the 0.45 um pins, streamed to GDS and through full sign-off runs (SIGNOFF FAIL, every failure in `signoff/pending`). The top of both revisions has its clock tree and global route; its detailed route passes pin access and was stopped in its second round. Nothing is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,7 +29,7 @@ Figures come from the runs named beside them (records in `runs/`): `slice-r5`, `
 | Top registers at the slices' register arrival | within 50 ps (plan) | branch means 728.4 to 750.3 ps against 748.4 ps at SS in the base, placement parasitics; flat timing not run yet | top-c2 |
 | Static IR drop | at most 3% per rail, 1% inside the slice | slice 1.49% (VDD), 1.35% (VSS) from its feed points; top not run | slice-r5 |
 | Coverage | 90% of lines and branches | 98.4% and 95.1% or more at both levels and revisions | coverage |
-| Sign-off | SIGNOFF PASS at both levels | both slice revisions: full runs with slack, clocks, electrical, IR, routing and LVS shorts open; top: `--early` only | slice-r5, CI |
+| Sign-off | SIGNOFF PASS at both levels | both slice revisions: SIGNOFF FAIL on routing, DRC and LVS shorts at the pin bands, with slack, clocks, electrical and IR open; top: `--early` only | slice-r5, CI |
 
 ## Status
 
@@ -39,7 +39,7 @@ Open:
 
 - The top is not routed in detail. On the slice of `slice-r5` its tree (`top-c2`) reads -4.8 ps setup and -67.7 ps hold on the base, where hold repair stopped short of its margin at the egress inputs that run from a top port straight into a slice pin, and global routing at 15% ends without overflow on both revisions (`top-r3`). Its detailed router now reaches every slice pin (no DRT-0073) and ended its first round with about 14,000 markers after 23 minutes; it was stopped in the second round, as the whole route would not have ended within the session. The top's GDS, full sign-off run, IR and the flat timing run (`make flat-timing`, written and tested on a two-copy top) are not done.
 - The routed slices miss timing by a little: setup -63 ps (base) and -55 ps (final) on read-select paths across the memory rows, hold -8 to -16 ps, 491 and 620 pins over the slew limit at the inner-edge inputs, clock slew 69 and 122 ps against 60, and port skew 55 ps on the base (`signoff/pending`). There is no repair after routing: a repair on global-route parasitics and the ECO stage (`flow/eco.tcl`) both stall in the incremental global route (`runs/slice-clock-tree.rst`), so the ECO stays out of the chain (`make FINAL_SOURCE=6_1_eco final` takes it in). The worst setup path starts at a `read_bank` register clocked 60 ps after the branch means, behind eleven delay buffers that the tree builder puts ahead of the register tree (`runs/slice-first-signoff.rst`).
-- Detailed routing of the slice ends after ten rounds with 67 markers, all in the pin bands: north M5 pins and south M3 pins beside the grid's VSS shapes at the edges, and M6 wires against the band obstructions. Three of them are shorts to VSS, which sign-off's LVS also reports. The pins must keep clear of the grid's edge shapes.
+- Detailed routing of the slice ends after ten rounds with 67 markers, all in the pin bands: north M5 pins and south M3 pins beside the grid's VSS shapes at the edges, and M6 wires against the band obstructions. Three of them are shorts to VSS, which sign-off's LVS also reports, and sign-off's DRC finds 19 markers at the north band. The pins must keep clear of the grid's edge shapes.
 - The slice's IR drop of 1.49% against 1%.
 - The top's registers and the slices reach the same arrival through separate paths of about 750 ps each, so sign-off's 5% derates apply to most of it on every path between the levels (`runs/top-clock-tree.rst`).
 
