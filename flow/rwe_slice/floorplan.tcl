@@ -25,9 +25,17 @@ set macro_grid_x 0.054
 set margin 2.160
 set gap 2.160
 
-# Rows stop two rows short of the pin edges, so the pins on M3 and M5 leave
-# room for the rail vias and the strap ends.
+# Rows stop short of the pin edges, so that the 0.45 um pins on M3 and M5
+# leave room for the rail vias and the strap ends. The outline was sized below
+# with two rows (0.54 um) at each edge and stays as it is. The rows themselves
+# stop four rows short (1.08 um): with two, the edge rail's VSS straps ended
+# 0.067 um below the north pins and its via stacks 0.07 um above the south
+# pins, and the detailed router left 67 markers there, 3 of them shorts to VSS
+# (run slice-r5). Four rows leave about 0.6 um, twelve M4 tracks, between the
+# pin ends and the grid, for 213 um2 of rows. The edge rails stay on VSS,
+# since four rows is an even number.
 set pin_clearance 0.540
+set row_clearance 1.080
 
 # Pin channel width
 # A pair channel carries the bank mux outputs (128), the write data (128) and
@@ -84,7 +92,7 @@ puts [format "floorplan: slice %.3f x %.3f um" $die_width $die_height]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $pin_clearance $die_width [expr {$die_height - $pin_clearance}]]
+  -core_area [list 0 $row_clearance $die_width [expr {$die_height - $row_clearance}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Memories by query
