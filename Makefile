@@ -20,7 +20,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -exit -no_init
 PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
 
-.PHONY: help signoff check-routed synth floorplan pdn place cts route eco final views congestion feed-points scan-shift reset-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
+.PHONY: help signoff clock-corners check-routed synth floorplan pdn place cts route eco final views congestion feed-points scan-shift reset-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
   flat-timing flat-timing-fault
 
 help:
@@ -196,6 +196,17 @@ flat-timing-fault:
 	  --timeout $(FLAT_TIMEOUT) --extra-sdc $(FLAT_FAULT_SDC) > $(FLAT_DIR)/fault_clock.log 2>&1
 	grep -q "flat: func-ss: FAIL slice means spread .* $(FLAT_FAULT_COPY) latest" $(FLAT_DIR)/fault_clock.log
 	@echo "flat: the flat timing fails without a copy's parasitics and on a late copy clock, as it must"
+
+# Clock arrivals of the top's registers and the slices, one session for
+# each corner, on a stage of the top that is already built (a report, not
+# a check)
+CLOCK_STAGE ?= 5_1_cts_tree
+clock-corners:
+	test -s $(BUILD_DIR)/$(CLOCK_STAGE).odb
+	for corner in ss ff; do \
+	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner $(OPENROAD) flow/clock_corners.tcl 2>&1 \
+	    | grep -E '^clock corners:|^FAIL|ERROR' || exit 1; \
+	done
 
 # Global-route congestion of the placed block
 congestion: $(BUILD_DIR)/4_place.odb

@@ -72,17 +72,25 @@ if {$memory_clock_mode eq "drivers"} {
 } else {
   # Give the blocks a spine of their own from the clock port
   # The tree builder stops on a second call for the blocks alone (CTS-0065),
-  # so the spine is built here. The blocks' registers come their own
-  # insertion delay after the block's clock pin, so the top's registers are
-  # then delayed by a common chain to that arrival (the blocks' pin arrival
-  # plus their mean register arrival).
+  # so the spine is built here.
   set port_iterms {}
   foreach iterm [$root_net getITerms] {
     lappend port_iterms $iterm
   }
   set block_root [clock_spine $root_net $memory_clocks $spine_repeater $spine_driver \
     $clock_delay_buffer $spine_pitch $column_width]
-  set port_box [[lindex [[lindex [$root_net getBTerms] 0] getBPins] 0] getBBox]
+
+  # Feed the register tree from the spine
+  # Fed from the clock port, through a chain of wire buffers to its root and
+  # a common delay chain, the register tree's latency fell from 748 ps at SS
+  # to 396 ps at FF, by 0.53, while the blocks' registers, behind the spine's
+  # long wires, fell from 748 to 519 ps, by 0.69: the top's registers came
+  # 123 ps ahead of the blocks' at FF, and hold repair at FF added 2,923
+  # buffers on the paths into the blocks (run top-c2). The register tree now
+  # hangs on a driver of its own beside the column driver nearest to it, on
+  # that driver's input, so that the two share the spine and its balance
+  # chain.
+  set tap [clock_register_tap $port_iterms $memory_clocks $spine_driver]
   clock_update
   set block_arrivals {}
   foreach iterm $memory_clocks {
@@ -90,27 +98,31 @@ if {$memory_clock_mode eq "drivers"} {
   }
   set block_mean [clock_mean $block_arrivals]
   set goal [expr {$block_mean + $block_clock_latency * 1e-12}]
-  set count [expr {int(round(($goal - $target) / $::clock_step))}]
+  set top_mean [clock_register_mean [clock_out_iterm $tap]]
+  set count [expr {int(round(($goal - $top_mean) / $::clock_step))}]
   puts [format "cts: blocks' pins at %.1f ps, their registers at %.1f ps, the top's at %.1f ps, %d delay buffers" \
-    [expr {$block_mean * 1e12}] [expr {$goal * 1e12}] [expr {$target * 1e12}] $count]
+    [expr {$block_mean * 1e12}] [expr {$goal * 1e12}] [expr {$top_mean * 1e12}] $count]
 
-  # Delay the register tree, or the blocks' tree, by a common chain
+  # Delay the register tree, or every column, by a chain of its own
   if {$count > 0} {
-    set pins {}
-    foreach iterm $port_iterms {
-      lappend pins [sta::find_pin [clock_pin_name $iterm]]
-    }
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set anchor_xy [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMin] / double($dbu)}]]
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins \
-        -location $anchor_xy -buffer_name clkcommon -net_name clkcommon_net
+      clock_insert_ahead [$tap findITerm A] $clock_delay_buffer clkcommon
     }
   } elseif {$count < 0} {
-    for {set i 0} {$i < -$count} {incr i} {
-      clock_insert_ahead [$block_root findITerm A] $clock_delay_buffer clkcommon
+    foreach driver [clock_column_drivers $memory_clocks] {
+      for {set i 0} {$i < -$count} {incr i} {
+        clock_insert_ahead [$driver findITerm A] $clock_delay_buffer clkcommon
+      }
     }
   }
+  clock_update
+  set block_arrivals {}
+  foreach iterm $memory_clocks {
+    lappend block_arrivals [clock_arrival $iterm]
+  }
+  puts [format "cts: after the chain, blocks' registers at %.1f ps, the top's at %.1f ps" \
+    [expr {([clock_mean $block_arrivals] + $block_clock_latency * 1e-12) * 1e12}] \
+    [expr {[clock_register_mean [clock_out_iterm $tap]] * 1e12}]]
 }
 
 puts $report "\nBranches balanced, slow corner, placement parasitics"

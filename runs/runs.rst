@@ -456,6 +456,76 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - 13,947 (base) and 13,287 (final) after the first round
      - as top-c2
      - top-clock-tree
+   * - top-r4
+     - top, base and final
+     - global route as in top-r3; detailed route stopped 13 minutes into its first round
+     - base -103.7, final -90.5 (global route)
+     - not read
+     - base -74.9, final -25.4 (global route)
+     - 0 (both)
+     - not reached
+     - as top-c2
+     - top-clock-tree
+   * - top-c3a
+     - top, base
+     - trial of the register tree on the spine, on the placement of top-p8 and the views of slice-r5
+     - -4.6
+     - -4.9
+     - -36.2 (TNS -162.0), 1,969 hold buffers against 2,931 in top-c2
+     - not run
+     - not run
+     - not read
+     - top-clock-tree
+   * - slice-r6
+     - slice, base
+     - rows 1.08 um from the pin edges; placed, tree, routed with no marker in 41 minutes, GDS
+     - -38.4 (routed, extracted); -39.1 (global route)
+     - -333.1
+     - -0.4 (routed, extracted)
+     - 0
+     - 0 router markers
+     - 43.5% (plan reading, routed)
+     - slice-first-signoff
+   * - slice-r6
+     - slice, final
+     - as the base; routed with no marker in 48 minutes, GDS
+     - -511.0 (routed, extracted); -531.7 (global route)
+     - -12,142.7
+     - -111.3 (routed, extracted)
+     - 0
+     - 0 router markers
+     - 46.6% (plan reading, routed)
+     - slice-first-signoff
+   * - top-p9
+     - top, base and final
+     - placement on the views of slice-r6's tree stage
+     - 0.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 10.5% and 10.7% (plan reading)
+     - top-clock-tree
+   * - top-c3
+     - top, base
+     - register tree on the spine, on the views of slice-r6
+     - 0.0
+     - 0.0
+     - -11.6 (TNS -28.5), 1,493 hold buffers
+     - not run
+     - not run
+     - 4,456.1 um2
+     - top-clock-tree
+   * - top-c3
+     - top, final
+     - as the base
+     - -90.7 at the broadcast inputs of the final slice
+     - -600.1
+     - +3.6, 2,079 hold buffers
+     - not run
+     - not run
+     - 4,576.9 um2
+     - top-clock-tree
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 

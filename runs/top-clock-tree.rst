@@ -61,3 +61,45 @@ The top was placed again on the views of the slice's tree stage (``top-p8``, bot
    cts: blocks' pins at 466.0 ps, their registers at 778.2 ps, the top's at 615.9 ps, 8 delay buffers   (final)
 
 After the two repair rounds the base top reads -4.8 ps of setup and -67.7 ps of hold (TNS -403.0 ps), the final -11.2 and -47.3 ps. Hold repair added 2,923 buffers in its first round on the base and then stopped short of its margin (RSZ-0064); the worst misses are the egress inputs that run from a top port straight into a slice pin (``eg3_req_valid`` into ``u_slice3``), where the slice's view asks for hold time against an input delay of 0. Global routing at 15% ended without overflow on both revisions (50 s on the final, 796,018 um of wire, at most 31% of M2), with an estimate of -103.7 ps setup and -74.9 ps hold on the base and -90.5 and -25.4 ps on the final (``top-r3``). Their detailed routes passed pin access on every slice pin, with no DRT-0073, and ended their first round after 23 minutes (base, 13,947 markers, 738,066 um of wire) and 21 minutes (final, 13,287 markers) on 7 threads each; both were stopped early in the second round, since the top's detailed route would not have ended within the session, and the top has no routed database yet.
+
+Register tree on the spine
+--------------------------
+
+The detailed routes of ``top-r3`` were run again on the same trees (``top-r4``, both revisions, 7 threads each); their global routes gave the same estimates as in ``top-r3`` (-103.7 and -74.9 ps on the base, -90.5 and -25.4 ps on the final). They were stopped 13 minutes into their first round: the top's hold misses had been traced to its tree (below), and the slice was to be routed again with its rows further from the pin edges (``slice-r6``).
+
+Hold at the egress inputs is measured from the mean register arrival, which sign-off takes one corner at a time. ``make LEVEL=rwe_top clock-corners`` (``flow/clock_corners.tcl``) loads one corner per session and prints the slices' pin arrival, that plus the slices' own mean register arrival from their views, and the top's registers on the core clock. On the tree of ``top-c2`` (base):
+
+.. code-block:: text
+
+   clock corners: 5_1_cts_tree SS at base, slice pins 458.6 ps, slice registers 750.7 ps, top registers 739.0 ps (3794, 705.4 to 806.8 ps)
+   clock corners: 5_1_cts_tree FF at base, slice pins 311.2 ps, slice registers 501.1 ps, top registers 454.9 ps (3794, 440.8 to 521.7 ps)
+
+Balanced at SS, the top's registers come 46 ps ahead of the slices' at FF. Their path ran from the ``clk`` pin through seven wire buffers along the channel to the tree's root, a common chain of five delay buffers and the tree, cell delays that fall by about half from SS to FF, while the slices' path runs through the spine's 80 um wires, whose delay does not change with the corner, and through the slice's own tree (190.0 ps at FF against 292.1 ps at SS). On the worst path, ``eg3_req_valid`` into ``u_slice3``, the input's reference register was clocked at 396.0 ps at FF while ``u_slice3``'s clock pin was at 328.7 ps with 141.8 ps of hold time from its view.
+
+The top's register tree now hangs on a driver of its own beside the column driver nearest to it (``clkcolumn_14``, 13.6 um from the roots' mean x), on that driver's input, after the column's balance chain. The seven wire buffers from the port to the roots are removed, and the chain that balances the two levels at SS goes ahead of each column driver when the top's registers are the later, as now (four delay buffers), or ahead of the register tree's driver otherwise (``clock_register_tap`` in ``flow/lib/clock.tcl``). A trial on the placement of ``top-p8`` (``top-c3a``, base, tree stage only):
+
+.. code-block:: text
+
+   clock: 2 register tree roots fed beside clkcolumn_14 at x 413.8 um, 13.6 um from their mean x, 7 wire buffers removed
+   cts: blocks' pins at 452.7 ps, their registers at 744.7 ps, the top's at 817.0 ps, -4 delay buffers
+   cts: after the chain, blocks' registers at 807.0 ps, the top's at 815.8 ps
+   clock corners: 5_1_cts_tree SS at base, slice pins 523.1 ps, slice registers 815.2 ps, top registers 827.2 ps (3794, 793.1 to 894.6 ps)
+   clock corners: 5_1_cts_tree FF at base, slice pins 349.9 ps, slice registers 539.9 ps, top registers 534.6 ps (3794, 520.4 to 600.9 ps)
+
+The gap between the levels is now 12.0 ps at SS and -5.3 ps at FF, against -11.7 and -46.2 ps; the two paths share the spine up to the column's input. The cost is 65 ps more insertion delay at SS (815 ps against 751 ps at the slices' registers), from the four delay buffers ahead of the columns. The spread of the top's registers (about 100 ps between earliest and latest at SS) is unchanged: it lies in the register tree itself.
+
+After the stage's two repair rounds the trial reads -4.6 ps of setup and -36.2 ps of hold (TNS -162.0 ps), where ``top-c2`` read -4.8 and -67.7 ps (TNS -403.0 ps), and hold repair added 1,958 and 11 buffers in its two rounds against 2,923 and 8. The worst hold path is still ``eg3_req_valid`` into ``u_slice3`` at FF. Its reference register, which ``at_mean_arrival`` picks as the one nearest the mean at every corner, was clocked at 465.2 ps at FF in the flow's two-corner session, 69 ps before the FF mean that ``clock-corners`` reads with FF alone; sign-off loads one corner at a time. The trial ran at one thread, and its database was then overwritten by a scratch rebuild, so only its log figures remain.
+
+The flow then took both revisions through placement (``top-p9``) and the tree with the register tap (``top-c3``) on the views of ``slice-r6``:
+
+.. code-block:: text
+
+   clock: 2 register tree roots fed beside clkcolumn_14 at x 413.8 um, 12.2 um from their mean x, 7 wire buffers removed     (base)
+   cts: blocks' pins at 453.0 ps, their registers at 757.1 ps, the top's at 815.7 ps, -3 delay buffers
+   cts: after the chain, blocks' registers at 803.8 ps, the top's at 814.4 ps
+   clock corners: 5_1_cts_tree SS at base, slice pins 506.7 ps, slice registers 810.8 ps, top registers 823.3 ps (3798, 789.0 to 879.2 ps)
+   clock corners: 5_1_cts_tree FF at base, slice pins 339.9 ps, slice registers 539.1 ps, top registers 532.6 ps (3798, 518.7 to 601.2 ps)
+   clock corners: 5_1_cts_tree SS at final, slice pins 506.3 ps, slice registers 825.5 ps, top registers 843.5 ps (3803, 820.5 to 909.6 ps)
+   clock corners: 5_1_cts_tree FF at final, slice pins 339.6 ps, slice registers 550.6 ps, top registers 545.5 ps (3803, 533.3 to 612.6 ps)
+
+After its two repair rounds the base reads 0.0 ps of setup and -11.6 ps of hold (TNS -28.5 ps) with 1,493 hold buffers, where ``top-c2`` read -4.8 and -67.7 ps with 2,931. The final reads +3.6 ps of hold with 2,079 buffers, and -90.7 ps of setup (TNS -600.1 ps) on the broadcast data into the slices (``bc_east_data[291]`` into ``u_slice3``), whose setup time in the final slice's view follows from that slice's routed capture clock (``slice-r6``, final: the broadcast capture branch reaches its registers through clock nets of up to 55 fF with 70 ps of wire delay). Global routing at 15% ended without overflow on both, with estimates of -82.7 ps setup and -20.1 ps hold on the base and -105.0 and -29.5 ps on the final.

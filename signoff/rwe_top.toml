@@ -1,6 +1,9 @@
 include = "signoff/rwe_top.limits.toml"
 name = "rwe_top-$variant"
 design = "designs/rwe_top-$variant.json"
+# The top holds eight slices, about 220,000 cells in all: each tool gets four
+# times its time-out
+patience = 4
 
 [vars]
 variant = "base"

@@ -628,3 +628,122 @@ proc clock_split_long_nets {master max_span {min_loads 4}} {
   }
   puts "clock: $split long nets split with $made buffers"
 }
+
+# Mean arrival over the registers below a net, through buffers and gates
+proc clock_register_mean {iterm} {
+  set arrivals {}
+  foreach group [clock_leaf_groups [$iterm getNet]] {
+    foreach sink [lindex $group 2] {
+      lappend arrivals [clock_arrival $sink]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    fail "clock: no registers below [clock_pin_name $iterm]"
+  }
+  return [clock_mean $arrivals]
+}
+
+# Drivers of the nets that reach the given block clock pins
+proc clock_column_drivers {block_iterms} {
+  set drivers {}
+  foreach iterm $block_iterms {
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getIoType] eq "OUTPUT" && [lsearch -exact $drivers [$other getInst]] < 0} {
+        lappend drivers [$other getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
+# Remove the buffers upstream of a net that drives nothing
+proc clock_remove_dangling {net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![clock_is_buffer $driver]} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $next
+  }
+  return $removed
+}
+
+# Hang the register tree on a driver of its own
+# The clock port's loads from before the spine, followed through the wire
+# buffers that the tree builder put after the port, move to a driver that
+# stands beside the column driver nearest to them and shares its input,
+# after the column's balance chain. The wire buffers left driving nothing
+# are removed.
+proc clock_register_tap {port_iterms block_iterms master} {
+  set block [ord::get_db_block]
+  set loads {}
+  set pending $port_iterms
+  while {[llength $pending] > 0} {
+    set iterm [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set inst [$iterm getInst]
+    if {[clock_is_buffer $inst] && [string match wire* [$inst getName]]} {
+      foreach next [[[clock_out_iterm $inst] getNet] getITerms] {
+        if {[$next getIoType] eq "INPUT"} {
+          lappend pending $next
+        }
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    fail "clock: no register tree on the clock port"
+  }
+  set sum_x 0
+  foreach iterm $loads {
+    incr sum_x [lindex [[$iterm getInst] getLocation] 0]
+  }
+  set load_x [expr {$sum_x / [llength $loads]}]
+  set nearest ""
+  foreach driver [clock_column_drivers $block_iterms] {
+    set distance [expr {abs([lindex [$driver getLocation] 0] - $load_x)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    fail "clock: no column driver for the register tree"
+  }
+  lassign [$nearest getLocation] x y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkregtap]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [[$nearest findITerm A] getNet]
+  set net [odb::dbNet_create $block clkregtap_net]
+  $net setSigType CLOCK
+  [clock_out_iterm $inst] connect $net
+  set old_nets {}
+  foreach iterm $loads {
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set removed 0
+  foreach old_net [lsort -unique $old_nets] {
+    incr removed [clock_remove_dangling $old_net]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "clock: %d register tree roots fed beside %s at x %.1f um, %.1f um from their mean x, %d wire buffers removed" \
+    [llength $loads] [$nearest getName] [expr {$x / double($dbu)}] [expr {$nearest_distance / double($dbu)}] $removed]
+  return $inst
+}
