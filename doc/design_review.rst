@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
      - Balancing only the quarter-point registers to the slice insertion puts that step as skew on over a thousand broadcast paths.
      - high
      - Every ``clk`` register at the top is clocked at the slices' register arrival.
-     - The top's clock tree (run ``top-c1``, record: top clock tree) and ``make flat-timing``, whose clock window holds every top ``clk`` register and every slice copy within 50 ps of the slices' mean register arrival at SS and FF.
+     - The top's clock tree (runs ``top-c1`` and ``top-c3``, record: top clock tree) and ``make flat-timing``, whose clock window holds every top ``clk`` register and every slice copy within 50 ps of the slices' mean register arrival at SS and FF. Since ``top-c3`` the register tree hangs on the spine beside the nearest column driver, so that both levels scale alike between corners; ``make LEVEL=rwe_top clock-corners`` reads the top's mean 12.5 ps after the slices' at SS and 6.5 ps before it at FF on placement parasitics (base), where the tree fed from the port read 11.7 ps before at SS and 46.2 ps before at FF.
    * - DR-12
      - The chain count follows the flop count, so the final revision's extra flops add a scan pin pair to every slice.
      - medium

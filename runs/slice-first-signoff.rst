@@ -120,3 +120,29 @@ The worst setup path starts at a ``read_bank`` register of the free-running tree
 Verdicts: SIGNOFF FAIL on both, for routing, DRC and LVS (the final run also failed three pending rows that no longer fail, since removed); slack, clocks, electrical and IR open. The deck found 19 markers in the 56 of 280 windows it ran, all at the north pin band (M5.S.2 16, M5.AUX.3 2, V4.S.1-2-3 1). Both passed equivalence, gate-level simulation, crossings, coverage, mutants and power. Figures are in ``runs/signoff.csv``.
 
 Every router marker lies within 0.55 um of the north or south edge: north M5 pins and south M3 pins beside the grid's VSS shapes at the edge rows, and M6 wires against the M6 band obstruction at the north edge. Three of them are shorts, which LVS reports as well. The pins and bands must keep clear of those grid shapes before the next route.
+
+Third routed pass (slice-r6)
+----------------------------
+
+The floorplan now stops the rows 1.08 um from the north and south edges, in the same outline (197.1 x 135.0 um) and pins. The edge rail is then VSS at y = 1.08 and 133.92 um, its M5 straps end at 133.943 um, and about 0.6 um, twelve M4 tracks, lie between them and the pin ends at 134.55 um; at 0.54 um the straps had ended 0.067 um below the pins. The rows lose 213 um2.
+
+Both revisions went through every stage again (``slice-r6``, 7 threads each). Detailed routing ended with no marker on both, the base after six optimization rounds in 41 minutes and the final after nine in 48 minutes, where ``slice-r5`` had left 67 markers after ten rounds in 57 minutes:
+
+.. code-block:: text
+
+   base   [INFO DRT-0199]   Number of violations = 22064, 5180, 4525, 224, 7, 0
+   final  [INFO DRT-0199]   Number of violations = 25388, 6143, 5569, 251, 16, 6, 5, 5, 0
+
+The base's timing on extracted parasitics improved: setup -38.4 ps (TNS -333.1 ps), from a ``read_bank`` register to ``pb_data[9]``, and hold -0.4 ps. The final revision's went the other way, already at global routing (estimate -531.7 ps setup and -127.9 ps hold, against -59.0 and -20.7 ps for ``slice-c9``); once routed and extracted it reads -511.0 ps setup (TNS -12,142.7 ps) and -111.3 ps hold (TNS -8,624.8 ps). Both worst paths lie in its clock tree:
+
+.. code-block:: text
+
+   setup  u_replica.g_select[3].read_bank/CLK at 575.5 ps (mean register arrival 319.3 ps): 11 delaybuf_*_clk, then
+          clknet_3_4_0_clk_regs, a 121 um net with two loads, then a split buffer whose 3-load net arrives with 288 ps of slew
+   hold   bc_sig_q[2]/CLK at 527.5 ps: clksplit_424714 drives 55 fF with 71.1 ps of wire delay and 217.8 ps of slew
+
+On placement parasitics the same tree had read -3.1 ps setup and +2.3 ps hold after repair, with the ``compare_clk`` branch 100 ps after the mean and the ``read_bank`` registers 67 to 84 ps after it. Clock nets that span the memory rows with two or three loads are left whole by the long-net split (which needs four loads), and their routed wire is far slower than the placement estimate. The final revision's rows are also fuller: 46.6% of the plan's reading against 45.4% in ``slice-r5``, within the 47% goal. The slice tree needs its long nets split whatever their load count and the tree builder's delay chain ahead of the register tree removed; that means every stage of both levels again.
+
+Two tree-builder options were tried on the base slice's placement, tree stage only, at one thread: ``-delay_buffer_derate 0.0`` and ``0.01`` left the tree exactly as it was (the same 34 ``delaybuf`` cells and arrivals), and ``-no_insertion_delay`` needed 679 branch delay buffers against 27 to reach a goal of 426.3 ps against 370.0 ps. Neither was kept.
+
+A third trial (``slice-c10a``, final revision, on the placement of ``slice-r6``, one thread) removed the tree builder's 32 ``delaybuf`` cells after the tree was built and split every clock net of two loads or more that spans over 60 um (42 nets, 80 buffers). The branch goal rose from 386.5 to 478.5 ps, with 158 branch and 205 leaf delay buffers against 47 and 125, and the tree stage ended at -79.4 ps setup and -5.1 ps hold. Its global-route estimate read -374.0 ps setup and -69.6 ps hold, against -531.7 and -127.9 ps for the tree of ``slice-r6`` in the same session; the worst setup paths (``read_bank`` to ``pb_data``, ``compare_mismatch``, ``bc_data_q``) then lie in the data nets, which cross the memory rows through buffers sized on placement parasitics (a ``BUFx2`` driving 72 um and 33 fF arrives with 193 ps of slew once routed). Not kept: the final slice needs its data nets across the memory rows buffered for their routed length as well, before its tree is worth changing again.
