@@ -536,6 +536,26 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - not run
      - 47.3% (plan reading, tree)
      - slice-first-signoff
+   * - top-r5
+     - top, base
+     - routed in ten rounds (2 h 2 min on 7 threads), GDS, flat timing; full sign-off started
+     - -100.8 (flow extraction); -195.9 flat; -82.7 (global route)
+     - -13,192.4 (flow extraction)
+     - -28.0 at FF (flow extraction and flat)
+     - 0
+     - 35 router markers, in the centre of the channel
+     - 4,456.1 um2 at the tree stage
+     - top-clock-tree
+   * - top-r5
+     - top, final
+     - routed in ten rounds (2 h 11 min), GDS, flat timing; full sign-off started
+     - -91.3 (flow extraction); -509.9 flat, inside the final slice; -105.0 (global route)
+     - -12,144.9 (flow extraction)
+     - -21.2 (flow extraction); -110.3 flat
+     - 0
+     - 7 router markers, in the centre of the channel
+     - 4,576.9 um2 at the tree stage
+     - top-clock-tree
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 

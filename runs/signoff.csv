@@ -2,32 +2,32 @@ name,figure,value
 rwe_slice-base,bench_header_rate_pct,100
 rwe_slice-base,bench_latency_cycles,7
 rwe_slice-base,bench_lost_cycles_per_op,1
-rwe_slice-base,cell_area_um2,5007.31
-rwe_slice-base,core_area_um2,26395.6
+rwe_slice-base,cell_area_um2,5005.97
+rwe_slice-base,core_area_um2,26182.8
 rwe_slice-base,die_area_um2,26608.5
 rwe_slice-base,excepted_endpoints,76
 rwe_slice-base,exceptions,4
-rwe_slice-base,hold_slack_ns,-0.008345
+rwe_slice-base,hold_slack_ns,-0.0004
 rwe_slice-base,max_delays_ns,1
 rwe_slice-base,period_ns,1
-rwe_slice-base,power_mw,64.5098
-rwe_slice-base,setup_slack_ns,-0.062589
+rwe_slice-base,power_mw,64.5387
+rwe_slice-base,setup_slack_ns,-0.038442
 rwe_slice-base,synth_cells,24590
 rwe_slice-base,timed_endpoints,23214
-rwe_slice-base,wire_length_um,399820
+rwe_slice-base,wire_length_um,401552
 rwe_slice-final,bench_header_rate_pct,100
 rwe_slice-final,bench_latency_cycles,7
 rwe_slice-final,bench_lost_cycles_per_op,1
-rwe_slice-final,cell_area_um2,5287.35
-rwe_slice-final,core_area_um2,26395.6
+rwe_slice-final,cell_area_um2,5365.96
+rwe_slice-final,core_area_um2,26182.8
 rwe_slice-final,die_area_um2,26608.5
 rwe_slice-final,excepted_endpoints,76
 rwe_slice-final,exceptions,4
-rwe_slice-final,hold_slack_ns,-0.016379
+rwe_slice-final,hold_slack_ns,-0.111324
 rwe_slice-final,max_delays_ns,1
 rwe_slice-final,period_ns,1
-rwe_slice-final,power_mw,65.2264
-rwe_slice-final,setup_slack_ns,-0.055345
+rwe_slice-final,power_mw,65.3098
+rwe_slice-final,setup_slack_ns,-0.511007
 rwe_slice-final,synth_cells,26282
 rwe_slice-final,timed_endpoints,23842
-rwe_slice-final,wire_length_um,426660
+rwe_slice-final,wire_length_um,462763

@@ -103,3 +103,19 @@ The flow then took both revisions through placement (``top-p9``) and the tree wi
    clock corners: 5_1_cts_tree FF at final, slice pins 339.6 ps, slice registers 550.6 ps, top registers 545.5 ps (3803, 533.3 to 612.6 ps)
 
 After its two repair rounds the base reads 0.0 ps of setup and -11.6 ps of hold (TNS -28.5 ps) with 1,493 hold buffers, where ``top-c2`` read -4.8 and -67.7 ps with 2,931. The final reads +3.6 ps of hold with 2,079 buffers, and -90.7 ps of setup (TNS -600.1 ps) on the broadcast data into the slices (``bc_east_data[291]`` into ``u_slice3``), whose setup time in the final slice's view follows from that slice's routed capture clock (``slice-r6``, final: the broadcast capture branch reaches its registers through clock nets of up to 55 fF with 70 ps of wire delay). Global routing at 15% ended without overflow on both, with estimates of -82.7 ps setup and -20.1 ps hold on the base and -105.0 and -29.5 ps on the final.
+
+First routed top (top-r5)
+-------------------------
+
+Both revisions were routed on the trees of ``top-c3`` (7 threads each). Detailed routing ended after its ten rounds with 35 markers on the base (2 h 2 min; 13,749 after the first round, 3,080 after the third, 122 after the tenth) and 7 on the final (2 h 11 min), all in the centre of the channel between x = 368 and 385 um, where the staging and broadcast logic is densest. The flow's extraction after the final stage reads, at SS and FF:
+
+.. code-block:: text
+
+   base   report: wns max -100.8 tns max -13192.4     report: worst slack min -28.0 tns min -735.3
+   final  report: wns max -91.3 tns max -12144.9      report: worst slack min -21.2 tns min -462.6
+
+The base's worst setup path runs from ``stage_word[0]`` to ``response_data[2]``, launched at 839.2 ps through the register tap, with an ``AND4x1`` and an ``OA211x2`` each driving about 15 fF at 140 ps. Its worst hold paths run from ``bc_west_data`` to ``bc_east_data`` at FF.
+
+``make VARIANT=base flat-timing`` on the routed levels (all eight slice copies with their SPEF) fails, as it should with these misses: setup -195.9 ps at SS (780 endpoints), hold -9.0 ps at SS and -28.0 ps at FF; the top's mean register arrival is 791.5 ps against the slices' 780.2 ps at SS and 517.7 against 521.7 ps at FF, but six top registers lie more than 50 ps from the slice mean at FF and the eight copies' means spread 52.8 ps at FF (488.4 ps in the west column, 541.1 ps in the east), since the spine's column balance chains are cell delays. The final revision's flat run reads -509.9 ps setup and -110.3 ps hold, inside the final slice.
+
+Both tops' full sign-off runs were started on the routed GDS. Before this record was written they had passed lock, design, bench, placement, coverage, grid, macros and mutants, and failed LVS (3 shorts on the base, one to VDD; 1 on the final) and routing (the router's markers above), which ``signoff/pending`` now lists.

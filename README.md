@@ -4,50 +4,56 @@ Springhare-RWE is the encapsulation-template rewrite engine of a router ASIC, bu
 
 The engine is eight hardened rewrite slices (`rwe_slice`, each with eight 256x128 replica SRAMs, a 128x64 bucket SRAM and a 64x28 reference SRAM) around a shared top (`rwe_top`). Two revisions come from one source tree: `base`, and `final`, which adds outer IPv4 total-length and checksum fill in the same outlines and pins.
 
-![Routed base slice, run slice-r5](runs/images/rwe_slice-base-route.png)
+![Routed base slice, run slice-r6](runs/images/rwe_slice-base-route.png)
+
+![Routed base top, run top-r5](runs/images/rwe_top-base-route.png)
 
 ## Targets
 
-Figures come from the runs named beside them (records in `runs/`): `slice-r5`, `top-c2` and `top-r3` from the flow of commit `64be7b5`, `top-p7` from commit `8779e60`. Placement and clock-tree timing is at SS with OCV and uncertainty on placement parasitics; routed slice timing is sign-off's, on extracted parasitics. Both slice revisions are routed with the 0.45 um pins, streamed to GDS and through full sign-off runs (SIGNOFF FAIL, every failure in `signoff/pending`). The top of both revisions has its clock tree and global route; its detailed route passes pin access and was stopped in its second round. Nothing is signed off.
+Figures come from the runs named beside them (records in `runs/`): `slice-r6`, `top-p9`, `top-c3` and `top-r5` from the flow of commit `d67ec39`, `top-p7` from commit `8779e60`. Placement and clock-tree timing is at SS with OCV and uncertainty on placement parasitics; routed slice timing is sign-off's, on extracted parasitics; routed top timing is the flow's own extraction and `make flat-timing`. Both levels of both revisions are routed and streamed to GDS in the same outlines and pins. Full sign-off runs: both slices (base SIGNOFF FAIL only on four pending rows that no longer failed and were then removed, final SIGNOFF FAIL on port skew and capacitance, since listed); the tops' runs were started on the routed GDS and had not ended when these figures were written (see Status). Nothing is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed slice, sign-off | 1.0 GHz, hold at SS and FF | base: setup -63 ps (12 endpoints), hold met at SS, -8 ps at FF; final: setup -55 ps (23 endpoints), hold -11 ps (SS) and -16 ps (FF) | slice-r5 |
-| Core clock, top after its clock tree | 1.0 GHz | base: setup -4.8 ps, hold -67.7 ps at the egress inputs into the slices; final: -11.2 ps and -47.3 ps (placement parasitics); global route estimate base -103.7 ps and -74.9 ps | top-c2, top-r3 |
-| Port register skew, routed slice | at most 50 ps from the mean | base 55 ps (9 of 1,380 registers over), final met | slice-r5 |
-| Clock slew at clock pins, routed slice | at most 60 ps at TT | base 69 ps (19 pins over), final 122 ps (47 pins over) | slice-r5 |
-| Slice insertion delay, routed | recorded | mean register arrival 292.1 ps (SS) and 190.0 ps (FF) in the base slice, 312.2 ps (SS) in the final, from the timing views | slice-r5 |
+| Core clock, routed slice, sign-off | 1.0 GHz, hold at SS and FF | base: setup -38 ps (20 endpoints), hold -0.4 ps at FF; final: setup -511 ps (107 endpoints), hold -111 ps (SS) and -106 ps (FF) | slice-r6 |
+| Core clock, routed top | 1.0 GHz | flow extraction: base setup -100.8 ps, hold -28.0 ps; final -91.3 ps and -21.2 ps | top-r5 |
+| Core clock, flat across both levels | 1.0 GHz | base: setup -195.9 ps (780 endpoints), hold -9.0 ps (SS) and -28.0 ps (FF); final: -509.9 ps, hold -110.3 ps and -107.0 ps | top-r5, `make flat-timing` |
+| Port register skew, routed slice | at most 50 ps from the mean | base 54 ps (1 of 1,378 registers over), final 194 ps (221 over) | slice-r6 |
+| Clock slew at clock pins, routed slice | at most 60 ps at TT | base 71 ps (9 pins over), final 280 ps (82 pins over) | slice-r6 |
+| Slice insertion delay, routed | recorded | mean register arrival 304.1 ps (SS) and 199.3 ps (FF) in the base slice, 319.3 ps and 211.0 ps in the final, from the timing views | slice-r6 |
+| Top registers at the slices' register arrival | within 50 ps (plan) | flat, base: top mean 791.5 ps against the slices' 780.2 ps at SS, 517.7 against 521.7 ps at FF; 6 top registers over 50 ps at FF, and the slice copies spread 52.8 ps at FF | top-r5, `make flat-timing` |
 | Header rate, sustained | 100% | 100% | bench, both revisions |
 | Latency, request to header | at most 7 cycles | 7 | bench, both revisions |
 | Cycles lost per port operation | at most 1.0 | 1.0 | bench, both revisions |
-| Slice utilization, plan reading | 47% final, about 44% base | 45.4% final, 43.0% base (routed) | slice-r5, `make check-routed` |
+| Slice utilization, plan reading | 47% final, about 44% base | 46.6% final, 43.5% base (routed) | slice-r6, `make check-routed` |
 | Plain channels between slices | at most 12 um | 4.212 um | top-p7 |
-| Scan chains | at most 400 flops each | slice 20 chains of at most 244 (base) and 252 (final); top 11 of 334 to 335 and one of 86 | slice-r5, top-p7 |
-| Slice routing layers, M6 reserved | M1 to M6, a third of M6 | M2 to M6, 731 of 2,109 M6 tracks reserved (34.7%) | slice-r5 |
+| Scan chains | at most 400 flops each | slice 20 chains of at most 244 (base) and 252 (final); top 11 of 334 to 335 and one of 86 | slice-r6, top-p7 |
+| Slice routing layers, M6 reserved | M1 to M6, a third of M6 | M2 to M6, 731 of 2,109 M6 tracks reserved (34.7%) | slice-r6 |
 | Top routing and power layers | signals to M7, power on M8 and M9 | M2 to M7 for signals, M7 to M9 straps | top-p7 |
-| SLVT share | at most 32% at each level | slice 1.5% (base) and 1.8% (final), routed | slice-r5 |
-| Top registers at the slices' register arrival | within 50 ps (plan) | branch means 728.4 to 750.3 ps against 748.4 ps at SS in the base, placement parasitics; flat timing not run yet | top-c2 |
-| Static IR drop | at most 3% per rail, 1% inside the slice | slice 1.49% (VDD), 1.35% (VSS) from its feed points; top not run | slice-r5 |
+| SLVT share | at most 32% at each level | slice 1.7% (base) and 1.6% (final), routed | slice-r6 |
+| Static IR drop | at most 3% per rail, 1% inside the slice | slice 1.49% (VDD), 1.35% (VSS) from its feed points; top not yet read | slice-r6 |
 | Coverage | 90% of lines and branches | 98.4% and 95.1% or more at both levels and revisions | coverage |
-| Sign-off | SIGNOFF PASS at both levels | both slice revisions: SIGNOFF FAIL on routing, DRC and LVS shorts at the pin bands, with slack, clocks, electrical and IR open; top: `--early` only | slice-r5, CI |
+| Routing | no marker | slices 0 (both revisions); top 35 (base) and 7 (final) after ten rounds, all in the centre of the channel | slice-r6, top-r5 |
+| Sign-off | SIGNOFF PASS at both levels | slices: DRC, LVS and routing pass on both; slack, clocks, electrical and IR open; tops: LVS shorts and routing markers at the channel's centre, run unfinished | slice-r6, top-r5 |
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the integration notes, the reference model, the RTL of both revisions at full size, frozen at commit `663ebe7` (`doc/plan.rst`, RTL freeze), the testbench with its three goals met at both levels and both revisions, the mutant bars at both levels, coverage in CI, constraints for both modes, placement of both levels on the designed floorplan within the timing goal, scan chains stitched by placement with a shift simulation that now also runs on routed netlists, a four-state reset simulation in Icarus, the slice's supply feed points for IR, a balanced slice clock tree on placement parasitics with each SRAM on its own driver, and both slice revisions routed to GDS in the same outline and pins.
+Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the integration notes, the reference model, the RTL of both revisions at full size, frozen at commit `663ebe7` (`doc/plan.rst`, RTL freeze), the testbench with its three goals met at both levels and both revisions, the mutant bars at both levels, coverage in CI, constraints for both modes, placement of both levels on the designed floorplan within the timing goal, scan chains stitched by placement with a shift simulation that also runs on routed netlists, a four-state reset simulation in Icarus, the slice's supply feed points for IR, both slice revisions routed with no marker and clean DRC and LVS, and both levels of both revisions routed to GDS in the same outlines and pins.
 
 Open:
 
-- The top is not routed in detail. On the slice of `slice-r5` its tree (`top-c2`) reads -4.8 ps setup and -67.7 ps hold on the base, where hold repair stopped short of its margin at the egress inputs that run from a top port straight into a slice pin, and global routing at 15% ends without overflow on both revisions (`top-r3`). Its detailed router now reaches every slice pin (no DRT-0073) and ended its first round with about 14,000 markers after 23 minutes; it was stopped in the second round, as the whole route would not have ended within the session. The top's GDS, full sign-off run, IR and the flat timing run (`make flat-timing`, written and tested on a two-copy top) are not done.
-- The routed slices miss timing by a little: setup -63 ps (base) and -55 ps (final) on read-select paths across the memory rows, hold -8 to -16 ps, 491 and 620 pins over the slew limit at the inner-edge inputs, clock slew 69 and 122 ps against 60, and port skew 55 ps on the base (`signoff/pending`). There is no repair after routing: a repair on global-route parasitics and the ECO stage (`flow/eco.tcl`) both stall in the incremental global route (`runs/slice-clock-tree.rst`), so the ECO stays out of the chain (`make FINAL_SOURCE=6_1_eco final` takes it in). The worst setup path starts at a `read_bank` register clocked 60 ps after the branch means, behind eleven delay buffers that the tree builder puts ahead of the register tree (`runs/slice-first-signoff.rst`).
-- Detailed routing of the slice ends after ten rounds with 67 markers, all in the pin bands: north M5 pins and south M3 pins beside the grid's VSS shapes at the edges, and M6 wires against the band obstructions. Three of them are shorts to VSS, which sign-off's LVS also reports, and sign-off's DRC finds 19 markers at the north band. The pins must keep clear of the grid's edge shapes.
-- The slice's IR drop of 1.49% against 1%.
-- The top's registers and the slices reach the same arrival through separate paths of about 750 ps each, so sign-off's 5% derates apply to most of it on every path between the levels (`runs/top-clock-tree.rst`).
+- The tops' full sign-off runs were started on the routed GDS of both revisions and had reached LVS, routing, coverage and mutants (passed except LVS and routing, now in `signoff/pending`) when this revision landed; their timing, DRC, IR and level checks are not yet read. The top's `levels` check cannot pass while the slices do not.
+- The top's router left 35 markers (base) and 7 (final) after ten rounds, all in the crowded centre of the channel where the staging and broadcast logic sits, with 3 and 1 shorts that LVS reports.
+- The final slice's routed timing: -511 ps setup and -111 ps hold, with port skew 194 ps and clock slew 280 ps. Clock and data nets across the memory rows were buffered on placement parasitics and route far slower; the read_bank registers sit behind the tree builder's delay chain (`runs/slice-first-signoff.rst`, third pass). Through the final slice's views this also gives the final top -91 ps at the broadcast inputs.
+- The base slice misses by a little: setup -38 ps, hold -0.4 ps, port skew 54 ps, clock slew 71 ps, 425 pins over the slew limit. There is no repair after routing: the ECO stage (`flow/eco.tcl`) stalls in the incremental global route, so it stays out of the chain.
+- Flat timing fails on both revisions: setup -196 ps (base) in paths between the levels and -510 ps (final) inside the final slice, hold -28 ps at FF (base), and the slice copies' means spread 52.8 ps at FF, from the column balance chains of the spine.
+- The slice's IR drop of 1.49% against 1%, and the top's IR run.
 
 Known weaknesses:
 
 - Global-route timing estimates of the same slice database differed between sessions (-657 ps and -357 ps of setup for `slice-c8a`), so the tree trials in `runs/slice-clock-tree.rst` compare only within one session.
 - The flow reads the constraints once the tree is built but before the timer has updated, so the reference pin that `at_mean_arrival` picks in the flow can lie off the mean (206 ps read for 335 ps on the slice). The views and sign-off read it after an update.
-- The stage reports of routed blocks count fill cells in their utilization line; `make check-routed` reads the plan's figure without them.
+- Rows now stop 1.08 um from the slice's pin edges, which cost 213 um2 of rows; the final revision's plan reading is 46.6% against its 47% goal.
+- The stage reports of routed blocks count fill cells in their utilization line; `make check-routed` reads the plan's figure without them. Its line "timing setup clean" is OpenSTA's `check_setup` on the constraints, not slack.
 - The bench checks request slots only in the mixed windows of the `workload` case, and the `staging` case relies on the duration of a command at a `pclk` period of 2.5 ns to land its staging writes during it.
 - The sequencer turns any unexpected status from a slice into code 9 (bucket full), which would hide a slice fault from software.
 - Five mutants survive that no port sequence reaches: records past their header length, which no insert stores, and clock inversions on registers whose inputs do not change in that cycle.
@@ -70,6 +76,7 @@ Flow stages, each saved in `build/LEVEL-VARIANT/` and rerun when the content of 
     make LEVEL=rwe_slice feed-points           # the slice's IR sources for sign-off
     make LEVEL=rwe_top VARIANT=base final      # builds the slice and its views first
     make VARIANT=base flat-timing              # both levels flat, func and shift, SS and FF
+    make LEVEL=rwe_top clock-corners           # both levels' clock arrivals, one corner per session
     make signoff                               # every level and revision to GDS, sign-off and own checks
 
 The top places on views written from the slice's clock-tree stage (`views_cts/`) and builds its tree, routes and signs off on those of the routed slice (`views/`), which also record the slice's mean register arrival. `build/` is a link to a folder outside the checkout on the development machine; a fresh checkout creates it as a folder.
