@@ -116,6 +116,8 @@ Both revisions were routed on the trees of ``top-c3`` (7 threads each). Detailed
 
 The base's worst setup path runs from ``stage_word[0]`` to ``response_data[2]``, launched at 839.2 ps through the register tap, with an ``AND4x1`` and an ``OA211x2`` each driving about 15 fF at 140 ps. Its worst hold paths run from ``bc_west_data`` to ``bc_east_data`` at FF.
 
-``make VARIANT=base flat-timing`` on the routed levels (all eight slice copies with their SPEF) fails, as it should with these misses: setup -195.9 ps at SS (780 endpoints), hold -9.0 ps at SS and -28.0 ps at FF; the top's mean register arrival is 791.5 ps against the slices' 780.2 ps at SS and 517.7 against 521.7 ps at FF, but six top registers lie more than 50 ps from the slice mean at FF and the eight copies' means spread 52.8 ps at FF (488.4 ps in the west column, 541.1 ps in the east), since the spine's column balance chains are cell delays. The final revision's flat run reads -509.9 ps setup and -110.3 ps hold, inside the final slice.
+``make VARIANT=base flat-timing`` on the routed levels (all eight slice copies with their SPEF) fails, as it should with these misses: setup -195.9 ps at SS (780 endpoints), hold -9.0 ps at SS and -28.0 ps at FF; the top's mean register arrival is 791.5 ps against the slices' 780.2 ps at SS and 517.7 against 521.7 ps at FF, but six top registers lie more than 50 ps from the slice mean at FF and the eight copies' means spread 52.8 ps at FF (488.4 ps in the west column, 541.1 ps in the east), since the spine's column balance chains are cell delays. ``make VARIANT=base flat-timing-fault`` then failed the flat run, as it must, once without one copy's parasitics and once with a late clock into ``u_slice5``, on these routed inputs. The final revision's flat run reads -509.9 ps setup and -110.3 ps hold, inside the final slice.
 
 Both tops' full sign-off runs were started on the routed GDS. Before this record was written they had passed lock, design, bench, placement, coverage, grid, macros and mutants, and failed LVS (3 shorts on the base, one to VDD; 1 on the final) and routing (the router's markers above), which ``signoff/pending`` now lists.
+
+Not run yet on the routed tops: the scan shift simulation (``make LEVEL=rwe_top SCAN_STAGE=6_final scan-shift``), ``make check-routed`` and the top's IR.
