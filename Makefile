@@ -167,7 +167,7 @@ feed-points: $(BUILD_DIR)/3_pdn.odb flow/feed_points.tcl flow/rwe_top/setup.tcl
 # Abstract and timing views of a hardened block, one session for each corner
 VIEW_STAGE ?= 6_final
 VIEW_DIR ?= views
-views: $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_ff.lib
+views: $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_ff.lib $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_tt.lib
 $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_ss.lib $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_ss.clock: \
   $(BUILD_DIR)/$(VIEW_STAGE).odb flow/abstract.tcl
 	VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=ss $(OPENROAD) flow/abstract.tcl 2>&1 \
@@ -175,6 +175,11 @@ $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_ss.lib $
 $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_ff.lib: $(BUILD_DIR)/$(VIEW_STAGE).odb flow/abstract.tcl
 	VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=ff $(OPENROAD) flow/abstract.tcl 2>&1 \
 	  | tee $(BUILD_DIR)/$(VIEW_DIR)_ff.log | $(PROGRESS)
+# The typical view serves sign-off's typical corner at the top; the top's
+# flow times at SS and FF only, so its stages do not read it.
+$(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_tt.lib: $(BUILD_DIR)/$(VIEW_STAGE).odb flow/abstract.tcl
+	VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=tt $(OPENROAD) flow/abstract.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/$(VIEW_DIR)_tt.log | $(PROGRESS)
 
 # Flat timing of the routed top over every slice copy, in one sta session
 # for each mode and corner, four at a time

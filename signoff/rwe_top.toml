@@ -18,7 +18,7 @@ gds = "build/rwe_top-$variant/6_final.gds"
 name = "rwe_slice"
 lef = "build/rwe_slice-$variant/views/rwe_slice.lef"
 gds = "build/rwe_slice-$variant/6_final.gds"
-lib = { slow = "build/rwe_slice-$variant/views/rwe_slice_ss.lib", fast = "build/rwe_slice-$variant/views/rwe_slice_ff.lib" }
+lib = { slow = "build/rwe_slice-$variant/views/rwe_slice_ss.lib", fast = "build/rwe_slice-$variant/views/rwe_slice_ff.lib", typical = "build/rwe_slice-$variant/views/rwe_slice_tt.lib" }
 
 # Memories inside the slice
 [[macro]]
@@ -68,6 +68,11 @@ output_ns = [0.0, 4.5]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "every APB register is a 32-bit word, so the byte address bits 1 and 0 are not decoded; the slave grants every access whatever its protection type, as the APB4 protocol allows a slave to"
 
 [[crossing]]
 scheme = "reset"
