@@ -1,12 +1,112 @@
 # Timing ECO on the routed block
+#
+# The routed block is timed on its extracted parasitics, its clock drivers
+# are upsized where the routed wire made a clock edge slow, slew, setup and
+# hold are repaired, and the block is routed again from a fresh global
+# route. An incremental global route over the repair's nets had not ended
+# after 20 minutes on 3,130 nets, so every signal net is routed again; the
+# detailed route of the whole slice takes about as long as the routing stage.
 
 source flow/lib/stage.tcl
 source flow/$::env(LEVEL)/clock.tcl
+
+# A clock net whose slowest load sees a slower edge than this at SS (ps)
+# gets a larger driver, and setup is repaired to this margin (ps)
+set eco_clock_slew_ps 62
+set eco_setup_margin 10
 load_stage 6_route
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# Time on extracted parasitics
+# The placement estimate is then named as the source for the nets that the
+# repair changes. (Estimating every net first and reading the extracted
+# parasitics over it stops the repair with EST-0104.)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_1_eco_input.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/6_1_eco_input.spef
+}
+est::set_parasitics_src placement
+report_setup $build_dir/6_1_eco_before_timing.rpt
+report_hold $build_dir/6_1_eco_before_hold.rpt
+
+# Upsize clock drivers whose routed net gives a slow edge
+# Sign-off holds register clock pins to 60 ps at TT; the slow corner's edge
+# is about 1.1 to 1.3 times the typical one on these nets (base slice of run
+# slice-r6: 77.6 ps at SS for 70.8 ps at TT at gt_valid, 92.3 for 82.9 at a
+# bc_clk leaf buffer), so a clock net whose slowest load sees more than
+# $eco_clock_slew_ps at SS gets the next larger buffer of the ladder.
+set ladder {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+proc clock_net_edge {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+set upsized 0
+foreach round {1 2} {
+  report_worst_slack -max > /dev/null
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [clock_net_edge $net] <= $eco_clock_slew_ps} {
+      continue
+    }
+    set index [lsearch -exact $ladder [[$driver getMaster] getName]]
+    if {$index < 0 || $index == [llength $ladder] - 1} {
+      puts "eco: clock net [$net getName] has a slow edge, and its driver [[$driver getMaster] getName] is not on the ladder or at its top"
+      continue
+    }
+    set master [lindex $ladder [expr {$index + 1}]]
+    puts "eco: clock net [$net getName], [format %.1f [clock_net_edge $net]] ps at SS: [$driver getName] to $master"
+    replace_cell [$driver getName] $master
+    incr upsized
+  }
+}
+puts "eco: $upsized clock drivers upsized"
+
+# Repair slew, setup and hold on the extracted parasitics
+remove_fillers
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $hold_cells
+# Hold repair stops at its buffer limit with an error (RSZ-0060), which
+# leaves its buffers in; the rest stays open for the sign-off run to report.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+set_dont_use $hold_cells
+puts "eco: after repair, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps (routed parasitics, placement estimate on changed nets)"
+
+# Legalize the new and resized cells
+detailed_placement -max_displacement $legalize_displacement
+check_placement -verbose
+
+# Route every signal net again
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets unrouted"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_layer-$max_routing_layer
 # The routing stage's reserves
@@ -16,87 +116,16 @@ dict for {layer adjustment} [dict get {
 } $::env(LEVEL)] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# Time on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_route.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/6_route.spef
-}
-report_setup $build_dir/6_1_eco_before_timing.rpt
-report_hold $build_dir/6_1_eco_before_hold.rpt
-
-# Note every net's pins and every instance's place, to find what the repair touches
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
-  }
-  return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before [$net getName] [net_signature $net]
-  }
-}
-
-# Repair slew, setup and hold, with unchanged cells held in place
-remove_fillers
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap
-unset_dont_use $hold_cells
-# Hold repair stops at its buffer limit with an error (RSZ-0060), which
-# leaves its buffers in; the rest stays open for the sign-off run to report.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3} message]} {
-  puts "eco: hold repair stopped: $message"
-}
-set_dont_use $hold_cells
-
-# Legalize the new and resized cells, and move their neighbours only where
-# that fails (57 of 524 new cells found no site beside locked ones in the
-# base slice)
-set status [catch {detailed_placement -max_displacement {60 30}} message]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-if {$status} {
-  puts "eco: legalizing with neighbours free ($message)"
-  detailed_placement -max_displacement {100 40}
-}
-check_placement -verbose
-
-# Unroute every net whose pins changed or moved
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr touched
-  }
-}
-puts "eco: $touched nets to route again"
-global_route -end_incremental
+global_route -congestion_report_file $build_dir/6_1_eco_congestion.rpt -allow_congestion -verbose
 progress "eco: global route done"
+estimate_parasitics -global_routing
+puts "eco: global-route estimate, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+detailed_route -output_drc $build_dir/6_1_eco_drc.rpt -verbose 1 -droute_end_iter 10
+progress "eco: detailed route done"
 
-# Route the changes and fill again
-detailed_route -output_drc $build_dir/6_1_eco_drc.rpt -verbose 1
+# Fill the rows again, with each threshold's own filler
 set fillers {}
 foreach vt $vt_list {
   lappend fillers FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
