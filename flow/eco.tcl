@@ -27,10 +27,13 @@ read_sdc $sdc_file
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_1_eco_input.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/6_1_eco_input.spef
+proc read_extracted {} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::build_dir/6_1_eco_input.spef
+  }
+  est::set_parasitics_src placement
 }
-est::set_parasitics_src placement
+read_extracted
 report_setup $build_dir/6_1_eco_before_timing.rpt
 report_hold $build_dir/6_1_eco_before_hold.rpt
 
@@ -78,6 +81,9 @@ foreach round {1 2} {
     replace_cell [$driver getName] $master
     incr upsized
   }
+  # A new driver leaves its net's wire as it was, but the timer estimates
+  # the net again from placement: read the extracted parasitics back.
+  read_extracted
 }
 puts "eco: $upsized clock drivers upsized"
 
@@ -95,7 +101,13 @@ set_dont_use $hold_cells
 puts "eco: after repair, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps (routed parasitics, placement estimate on changed nets)"
 
 # Legalize the new and resized cells
-detailed_placement -max_displacement $legalize_displacement
+# Where a cell finds no site within the usual displacement (the final slice
+# left some hold buffers without one), the whole legalization runs again
+# without a bound.
+if {[catch {detailed_placement -max_displacement $legalize_displacement} message]} {
+  puts "eco: legalizing again without a displacement bound ($message)"
+  detailed_placement
+}
 check_placement -verbose
 
 # Route every signal net again
