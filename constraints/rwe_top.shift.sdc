@@ -16,11 +16,6 @@ set_case_analysis 1 [get_ports scan_en]
 source $constraints_dir/rwe_top.margins.sdc
 source $constraints_dir/rwe_top.ports.sdc
 
-# Budget the scan chains
-# The tester drives clk and pclk in phase while shifting, so every chain is budgeted against clk.
-set_input_delay {*}$core_outside -max 4000 [get_ports scan_in]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
-set_output_delay {*}$core_outside -max 4500 [get_ports scan_out]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
+source $constraints_dir/rwe_top.scan.sdc
 
 source $constraints_dir/rwe_top.crossings.sdc

@@ -38,3 +38,10 @@ set hold_margin 5
 set hold_buffer_percent 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set legalize_displacement {60 30}
+
+# Long tree nets: a net whose loads span more than this (half-perimeter, um)
+# is split into groups of that span, each behind a buffer of its own. A leaf
+# of the register tree served registers 175 um apart in run top-r5, which
+# read 271 ps of clock slew at TT at u_sequencer.written[3].
+set clock_split_span 100
+set clock_split_buffer BUFx8_ASAP7_75t_SL

@@ -206,3 +206,20 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced] > 0} {
   fail "floorplan: unplaced pins [lrange $unplaced 0 9]"
 }
+
+# One tie cell for each constant load
+# Shared tie cells drove long nets in run top-r5: the slices' cfg_shard_id
+# pins, the set and reset pins of the reset synchronizers and the clock
+# gates' test enables read up to 1.09 ns of slew at SS. Each load now gets a
+# tie of its own, which placement puts beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+# The new ties stand where their loads were in the netlist, most of them
+# unplaced at the origin: leave them to global placement like the other cells.
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}

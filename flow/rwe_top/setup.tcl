@@ -53,5 +53,14 @@ set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
 set block_grid_connects {{M6 M7 0.078}}
 set grid_pin_layer M9
 
-# Global placement target density
-set place_density 0.50
+# Global placement target density and cell padding
+# In run top-r5 the staging and broadcast logic in the centre of the spine
+# filled about 60% of its area after the tree and hold repair, and the
+# detailed router left its 35 markers there. A lower density spreads it
+# along the spine, and one site of padding on each side of every cell keeps
+# the pins of neighbouring cells apart. The padding is set for each stage
+# that legalizes; synthesis, which also reads this file, has no placer.
+set place_density 0.40
+if {[info commands set_placement_padding] ne ""} {
+  set_placement_padding -global -left 1 -right 1
+}
