@@ -556,6 +556,26 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - 7 router markers, in the centre of the channel
      - 4,576.9 um2 at the tree stage
      - top-clock-tree
+   * - slice-e1
+     - slice, base
+     - trial of the ECO stage on the routed slice-r6: 8 clock drivers upsized, 99 slew and 123 hold buffers, global route; detailed route stopped by the machine's shutdown
+     - +10.0 (after repair, extracted parasitics); -16.0 (global route)
+     - not read
+     - +5.0 (after repair); -2.0 (global route)
+     - 0
+     - not run
+     - not read
+     - top-first-signoff
+   * - top-p10
+     - top, base
+     - trial: one tie cell for each constant load, density 0.40 with one site of padding; placement only
+     - 0.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - centre bins of the spine 40 to 56% of cell area (50 to 61% in top-r5)
+     - top-first-signoff
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 
