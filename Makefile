@@ -114,6 +114,11 @@ $(addprefix build/rwe_slice-%/views/,$(SLICE_VIEWS_FILES)): FORCE
 $(addprefix build/rwe_slice-%/views_cts/,$(SLICE_VIEWS_FILES)): FORCE
 	$(MAKE) LEVEL=rwe_slice VARIANT=$* THREADS=$(BLOCK_THREADS) VIEW_STAGE=5_cts VIEW_DIR=views_cts views
 
+# The slice's GDS, which the top's stream takes in
+BLOCK_GDS_rwe_top := build/rwe_slice-$(VARIANT)/6_final.gds
+build/rwe_slice-%/6_final.gds: FORCE
+	$(MAKE) LEVEL=rwe_slice VARIANT=$* THREADS=$(BLOCK_THREADS) final
+
 FORCE:
 
 # Global and detailed placement, with a layout picture
@@ -147,7 +152,7 @@ $(BUILD_DIR)/6_1_eco.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/eco.stamp
 final: $(BUILD_DIR)/6_final.gds
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/$(FINAL_SOURCE).odb flow/final.tcl
 	FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_DIR)/6_final.log | $(PROGRESS)
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BLOCK_GDS_$(LEVEL))
 	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BUILD_DIR)/klayout_tech.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(BUILD_DIR)/klayout_tech.lef $(KLAYOUT_LEFS) \
