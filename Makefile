@@ -20,7 +20,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -exit -no_init
 PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
 
-.PHONY: help signoff clock-corners check-routed synth floorplan pdn place cts route eco final views congestion feed-points scan-shift reset-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
+.PHONY: route-image help signoff clock-corners check-routed synth floorplan pdn place cts route eco final views congestion feed-points scan-shift reset-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
   flat-timing flat-timing-fault
 
 help:
@@ -162,6 +162,12 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BLOCK_GDS_$(LEVEL))
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/6_gds.log | grep -E "ERROR|Writing" || true
 	test -s $@
+
+# Layout picture of the routed block (make LEVEL=rwe_top VARIANT=base route-image)
+route-image: $(BUILD_DIR)/6_final.png
+$(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb flow/layout_image.py
+	klayout -zz -rd layout_def=$(BUILD_DIR)/6_final.def -rd png=$@ \
+	  -rd extra_lefs=$(EXTRA_LEFS_$(LEVEL)) -rd size=$(IMAGE_SIZE_$(LEVEL)) -r flow/layout_image.py
 
 # Slice supply feed points for sign-off's IR run, where the top's M7 straps
 # cross the slice's M6 straps

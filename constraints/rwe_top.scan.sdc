@@ -17,8 +17,10 @@ proc scan_chain_source {port} {
       return ""
     }
     set cell [get_cells -of_objects $driver]
-    set lib_cell [get_lib_cells -quiet -of_objects $cell]
-    if {$lib_cell eq "" || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+    # A buffer or inverter of the kit, by its cell name; anything else, a slice
+    # instance among them (a macro in the flow, a hierarchical cell in flat
+    # timing), is the source
+    if {![regexp {^(BUF|INV|HB[0-9])} [get_property $cell ref_name]]} {
       return [get_full_name $cell]
     }
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
