@@ -139,8 +139,9 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/route.stamp
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/6_route.log | $(PROGRESS)
 
 # Timing ECO on the routed database: repair, then route what changed
-# It is left out of the chain to the final database for now, since its
-# incremental global route had not ended after 20 minutes on 3,130 nets.
+# It times on the extracted parasitics, upsizes slow clock drivers, repairs,
+# and routes again in full. It is left out of the chain to the final
+# database until a routed result shows it gains (run slice-e1 has none yet).
 # make FINAL_SOURCE=6_1_eco final takes it in.
 FINAL_SOURCE ?= 6_route
 eco: $(BUILD_DIR)/6_1_eco.odb

@@ -172,12 +172,12 @@ Exceptions
      - both, flow only
      - scan_en changes only between shift cycles
 
-The crossings are bounded and never cut, and no clock groups are used. The register lists come from ``all_registers -clock``, so they follow the netlist without instance names. They leave out the scan ports, which are timed against ``clk`` for every chain, also for a chain of ``pclk`` registers. The ``-hold -end`` form keeps the hold check of such a chain at the launching edge in ``func``.
+The crossings are bounded and never cut, and no clock groups are used. The register lists come from ``all_registers -clock``, so they follow the netlist without instance names. They leave out the scan ports. At the top each chain's ports are budgeted against the clock of the register that drives its ``scan_out`` (``constraints/rwe_top.scan.sdc``, read by both modes): the ``pclk`` chain against ``pclk`` and the others against ``clk``, since the two trees have different insertion delays. The ``-hold -end`` form keeps the hold check of the core chains at the launching edge in ``func``. The multicycles on the scan ports rest on the argument in the table (a scan flop takes ``SI`` only while ``scan_en`` is high); no formal proof or testbench assertion covers them yet.
 
 Scan shift mode
 ---------------
 
-In ``shift`` both levels run every clock at 10 ns and hold ``scan_en`` high. The scan ports take the budgets in the tables above. The test program must drive ``clk`` and ``pclk`` from the same edge while shifting, because a chain of ``pclk`` registers is budgeted against ``clk``. The functional ports keep their functional budgets in picoseconds. At 10 ns they cost nothing, and with ``-min`` at 0 their hold checks are the same as in ``func``. The crossing and reset bounds stay as in ``func``.
+In ``shift`` both levels run every clock at 10 ns and hold ``scan_en`` high. The scan ports take the budgets in the tables above. The test program must drive ``clk`` and ``pclk`` from the same edge while shifting, because the chains of both clocks shift together. The functional ports keep their functional budgets in picoseconds. At 10 ns they cost nothing, and with ``-min`` at 0 their hold checks are the same as in ``func``. The crossing and reset bounds stay as in ``func``.
 
 In ``func`` the slice times its scan ports like the rest of its inner edge and with no exception, because its Liberty view is written from the functional constraints and must keep the scan arcs for the top's ``shift`` mode. A false path on an input would remove that pin's arcs from the view.
 

@@ -576,6 +576,26 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - not run
      - centre bins of the spine 40 to 56% of cell area (50 to 61% in top-r5)
      - top-first-signoff
+   * - top-r6
+     - top, base
+     - every stage again on a new machine, flow of d2a414c (ties, split leaves, density 0.40); routed with no marker in ten rounds (1 h 53 min), GDS; sign-off without DRC
+     - -134.4 (flow extraction); -156.7 flat; -95.8 (global route)
+     - -10,386.1 (flow extraction)
+     - -50.7 at FF (flow extraction and flat)
+     - 0 (after extra rounds)
+     - 0 router markers; deck not read
+     - 30,380 cells (flow check)
+     - top-first-signoff
+   * - top-r6
+     - top, final
+     - as the base; routed with no marker (2 h 7 min), GDS; sign-off without DRC
+     - -156.8 (flow extraction), -157 (sign-off); -510.1 flat, inside the final slice; -175.8 (global route)
+     - -16,866.2 (flow extraction)
+     - -36.1 (flow extraction and sign-off, FF); -110.5 flat
+     - 0 (after extra rounds)
+     - 0 router markers; deck not read
+     - not read
+     - top-first-signoff
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 
