@@ -118,4 +118,4 @@ Sign-off of top-r6
      - not reported
      - not reported
 
-Against ``top-r5``, the tie cells took the slew on the slices' ``cfg_shard_id`` pins away (1,092 pins over to 166, base), the split leaves cut the worst clock slew from 271 to 118 ps, and LVS and routing are clean; what is left of the slew is the APB side's enable nets, one driver of which is also over its capacitance limit. Setup and hold got worse, as the flow's extraction said. The final top's IR drop of 3.47% on VSS is local to one place: its VDD reads 0.46% and the base top's VSS 0.34%, so one cell's VSS feed in the centre of the spine is at fault; its cause is not yet analysed. Every failure that reported is in ``signoff/pending`` with its figure.
+Against ``top-r5``, the tie cells took the slew on the slices' ``cfg_shard_id`` pins away (1,092 pins over to 166, base), the split leaves cut the worst clock slew from 271 to 118 ps, and LVS and routing are clean; what is left of the slew is the APB side's enable nets, one driver of which is also over its capacitance limit. Setup and hold got worse, as the flow's extraction said. The final top's IR drop of 3.47% on VSS is local to one place: its VDD reads 0.46% and the base top's VSS 0.34%, and every VSS pin of the M1 rail at y = 141.48 um from x = 253.7 to 741.5 um reads over 10 mV (1,479 pins, from ``VSS.voltage.csv``), A count of the VSS special wiring in the routed databases (an OpenROAD probe of ``6_final.odb``) finds that rail joined to the straps by only two via stacks between x = 250 and 745 um, the same in both revisions: the grid leaves that row of the spine fed only near its ends, and the final top's register-tree buffers on it draw enough to show it. The grid in the spine needs straps or vias on that row. Every failure that reported is in ``signoff/pending`` with its figure.

@@ -43,7 +43,7 @@ Open:
 
 - The tops' sign-off (run `top-r6`): the deck (DRC) of the top had not ended when the session's time ran out. It checks the top's GDS in 532 windows, about one a minute on each core, so it needs about 40 minutes on 14 cores, and was stopped with the runs at 116 of 532 windows (final). The level check (`levels`) had not reported either; it cannot pass while the slices do not.
 - The base top: setup -134 ps at SS (260 endpoints, a centre register into the enable of the broadcast stage's clock gate) and hold -51 ps at FF (636 endpoints, scan shift paths between the broadcast registers), 166 pins over the slew limit and one over its capacitance limit (the APB side's enable nets), clock slew 118 ps at TT (50 pins). LVS, routing and IR (0.40% and 0.34%) pass.
-- The final top: setup -157 ps at SS (455 endpoints, broadcast data into the slices, whose final view asks for up to 383 ps of setup at `bc_data`) and hold -36 ps at FF (97 endpoints), 165 pins over the slew limit (worst 0.90 ns at an APB clock gate's enable), clock slew 131 ps at TT (48 pins), and 3.47% of IR drop on VSS at one clock buffer in the centre of the spine (VDD 0.46%, the base's VSS 0.34%), a local fault in its feed not yet analysed. LVS and routing pass.
+- The final top: setup -157 ps at SS (455 endpoints, broadcast data into the slices, whose final view asks for up to 383 ps of setup at `bc_data`) and hold -36 ps at FF (97 endpoints), 165 pins over the slew limit (worst 0.90 ns at an APB clock gate's enable), clock slew 131 ps at TT (48 pins), and 3.47% of IR drop on VSS at one clock buffer in the centre of the spine (VDD 0.46%, the base's VSS 0.34%), on an M1 VSS rail (y = 141.48 um) that reaches the straps through only two via stacks over 490 um in both revisions, and reads over 10 mV along that length once the final top's register-tree buffers sit on it. LVS and routing pass.
 - The top's timing got worse with the spread placement of `top-r6` (base -134 ps against -101 ps in `top-r5`) while its routing got clean: the global router needed extra rounds, the register tree's leaves routed up to 185 ps late, and the centre's control registers lie further from the clock gates they enable (`runs/top-first-signoff.rst`).
 - The final slice's routed timing: -511 ps setup and -111 ps hold, with port skew 194 ps and clock slew 280 ps. Clock and data nets across the memory rows were buffered on placement parasitics and route far slower; the read_bank registers sit behind the tree builder's delay chain (`runs/slice-first-signoff.rst`, third pass).
 - The base slice misses by a little: setup -38 ps, hold -0.4 ps, port skew 54 ps, clock slew 71 ps, 425 pins over the slew limit. There is no repair after routing in the chain: the ECO stage (`flow/eco.tcl`) now times on the extracted parasitics, repairs and routes again in full; on the base slice it read +10.0 ps setup after repair and -16.0 ps at global route, but its detailed route has not yet ended in a session (`runs/top-first-signoff.rst`, run `slice-e1`), so `FINAL_SOURCE` stays at the routed database.
