@@ -66,9 +66,11 @@ if {[llength $macro_names] > 0} {
 
 # Hardened block grids
 # The blocks carry their supplies on M6 straps, reached from the M7 straps.
+# The core straps stop this far from a block: within the placement keep-out,
+# so that the rails of the first rows beside a block still meet the straps.
 if {[llength $hard_blocks] > 0} {
   define_pdn_grid -name blocks -voltage_domains Core -macro -cells $hard_blocks \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $grid_block_halo $grid_block_halo $grid_block_halo $grid_block_halo]
   connect_layers blocks $block_grid_connects
 }
 

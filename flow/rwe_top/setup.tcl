@@ -33,6 +33,14 @@ set clock_min_layer M4
 # Placement keep-out around the slices
 set macro_halo 1.08
 
+# Distance at which the core grid's straps stop beside a slice (um)
+# At the keep-out's own width the M5 straps ended on the centre line of the
+# rail of the first row beside each slice, so that pdngen put no via on it:
+# the VSS rail at y = 141.48 um met the straps through only two via stacks
+# between x = 250 and 745 um (run top-r6), and the final top read 3.47% of
+# IR drop there. Half the keep-out takes the straps across that rail.
+set grid_block_halo 0.54
+
 # West edge of the slice rows
 set slice_row_x 21.600
 
