@@ -67,8 +67,8 @@ PDN_INPUTS := flow/pdn.tcl $(SETUP_FILES) $(SDC_FILES)
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/$(LEVEL)/targets.tcl flow/layout_image.py \
   $(SETUP_FILES) $(SDC_FILES)
 CTS_INPUTS := flow/cts.tcl flow/lib/clock.tcl flow/$(LEVEL)/clock.tcl $(SETUP_FILES) $(SDC_FILES)
-ROUTE_INPUTS := flow/route.tcl $(SETUP_FILES) $(SDC_FILES)
-ECO_INPUTS := flow/eco.tcl flow/$(LEVEL)/clock.tcl $(SETUP_FILES) $(SDC_FILES)
+ROUTE_INPUTS := flow/route.tcl flow/repair.tcl flow/$(LEVEL)/clock.tcl $(SETUP_FILES) $(SDC_FILES)
+ECO_INPUTS := flow/eco.tcl flow/repair.tcl flow/$(LEVEL)/clock.tcl $(SETUP_FILES) $(SDC_FILES)
 
 # Content stamps
 # A stage reruns when the hash of its inputs and settings changes. File dates

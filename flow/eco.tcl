@@ -9,10 +9,9 @@
 
 source flow/lib/stage.tcl
 source flow/$::env(LEVEL)/clock.tcl
+source flow/repair.tcl
 
-# A clock net whose slowest load sees a slower edge than this at SS (ps)
-# gets a larger driver, and setup is repaired to this margin (ps)
-set eco_clock_slew_ps 62
+# Setup is repaired to this margin (ps)
 set eco_setup_margin 10
 load_stage 6_route
 set block [ord::get_db_block]
@@ -37,68 +36,13 @@ read_extracted
 report_setup $build_dir/6_1_eco_before_timing.rpt
 report_hold $build_dir/6_1_eco_before_hold.rpt
 
-# Upsize clock drivers whose routed net gives a slow edge
-# Sign-off holds register clock pins to 60 ps at TT; the slow corner's edge
-# is about 1.1 to 1.3 times the typical one on these nets (base slice of run
-# slice-r6: 77.6 ps at SS for 70.8 ps at TT at gt_valid, 92.3 for 82.9 at a
-# bc_clk leaf buffer), so a clock net whose slowest load sees more than
-# $eco_clock_slew_ps at SS gets the next larger buffer of the ladder.
-set ladder {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
-  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-proc clock_net_edge {net} {
-  set worst 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  return $worst
-}
-set upsized 0
-foreach round {1 2} {
-  report_worst_slack -max > /dev/null
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [clock_net_edge $net] <= $eco_clock_slew_ps} {
-      continue
-    }
-    set index [lsearch -exact $ladder [[$driver getMaster] getName]]
-    if {$index < 0 || $index == [llength $ladder] - 1} {
-      puts "eco: clock net [$net getName] has a slow edge, and its driver [[$driver getMaster] getName] is not on the ladder or at its top"
-      continue
-    }
-    set master [lindex $ladder [expr {$index + 1}]]
-    puts "eco: clock net [$net getName], [format %.1f [clock_net_edge $net]] ps at SS: [$driver getName] to $master"
-    replace_cell [$driver getName] $master
-    incr upsized
-  }
-  # A new driver leaves its net's wire as it was, but the timer estimates
-  # the net again from placement: read the extracted parasitics back.
-  read_extracted
-}
-puts "eco: $upsized clock drivers upsized"
-
-# Repair slew, setup and hold on the extracted parasitics
+# Upsize clock drivers whose routed net gives a slow edge, then repair slew,
+# setup and hold on the extracted parasitics (flow/repair.tcl). With the
+# extracted parasitics read back after the swaps, the repair ran after them
+# without EST-0104 (run slice-e1).
+upsize_slow_clock_drivers eco read_extracted
 remove_fillers
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-unset_dont_use $hold_cells
-# Hold repair stops at its buffer limit with an error (RSZ-0060), which
-# leaves its buffers in; the rest stays open for the sign-off run to report.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3} message]} {
-  puts "eco: hold repair stopped: $message"
-}
-set_dont_use $hold_cells
-puts "eco: after repair, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps (routed parasitics, placement estimate on changed nets)"
+repair_routed eco $eco_setup_margin
 
 # Legalize the new and resized cells
 # Where a cell finds no site within the usual displacement (the final slice

@@ -1,6 +1,8 @@
 # Routing stage
 
 source flow/lib/stage.tcl
+source flow/$::env(LEVEL)/clock.tcl
+source flow/repair.tcl
 load_stage 5_cts
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -28,7 +30,32 @@ dict for {layer adjustment} $adjustments {
 global_route -congestion_report_file $build_dir/6_congestion.rpt -allow_congestion -verbose
 progress "route: global route done"
 estimate_parasitics -global_routing
-puts "route: global-route estimate, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+puts "route: global-route estimate before repair, [slack_summary]"
+report_setup $build_dir/6_route_grt_timing.rpt
+report_hold $build_dir/6_route_grt_hold.rpt
+
+# Repair on the global routes
+# Every timing and slew miss of the sign-off runs after top-r6 lay on nets
+# whose global route outgrew the placement estimate that the tree stage
+# repaired on. Slew, setup and hold are repaired on the global-route
+# parasitics, the new and resized cells are legalized, and their nets are
+# routed again incrementally, as the platform's own flow does after global
+# routing. On the base slice this took the estimate from -39.1 ps of setup
+# and -9.9 ps of hold to -4.6 and -1.6 ps. A second round read +1.1 and
+# +5.1 ps after its repair but -164.8 ps once legalized: the inner-edge
+# inputs' hold buffers fill the rows beside their ports, and legalizing
+# the second round's cells there moved a resized hold buffer 30 um away
+# from the one that drives it (hold23061, from y = 7.29 to 37.26 um).
+# Legalizing with the unchanged cells held in place read -131.4 ps after
+# the first round, for the same reason. One round is kept.
+repair_routed route 0
+global_route -start_incremental
+legalize route
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build_dir/6_congestion_repaired.rpt
+estimate_parasitics -global_routing
+progress "route: global-route estimate after repair, [slack_summary]"
+report_check_types -max_slew -max_capacitance -violators > $build_dir/6_route_grt_electrical.rpt
 
 # Repair antennas on the global routes
 repair_antennas -iterations 5 -ratio_margin 20
