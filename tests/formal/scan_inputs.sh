@@ -1,0 +1,156 @@
+#!/bin/bash
+# Scan input proof of the top
+set -euo pipefail
+
+caller=$PWD
+cd "$(dirname "$0")/../.."
+
+usage="usage: $0 [NETLIST] [--fault register|gate] [--fault-port PORT] [--work DIR] [--slice-view LIB] [--timeout S]"
+netlist=""
+fault=""
+fault_port="scan_in[0]"
+work=""
+slice_view=""
+sat_timeout=1800
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --fault) fault="$2"; shift 2 ;;
+    --fault-port) fault_port="$2"; shift 2 ;;
+    --work) work="$2"; shift 2 ;;
+    --slice-view) slice_view="$2"; shift 2 ;;
+    --timeout) sat_timeout="$2"; shift 2 ;;
+    -*) echo "$usage" >&2; exit 2 ;;
+    *) [ -z "$netlist" ] || { echo "$usage" >&2; exit 2; }; netlist="$1"; shift ;;
+  esac
+done
+
+# Take the given paths from the calling folder
+for name in netlist work slice_view; do
+  if [ -n "${!name}" ] && [[ "${!name}" != /* ]]; then
+    printf -v "$name" '%s' "$caller/${!name}"
+  fi
+done
+netlist=${netlist:-build/rwe_top-base/4_place.v}
+formal_dir=tests/formal
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+
+# Report a failure on any exit before the verdict
+verdict=""
+finish() {
+  status=$?
+  if [ -z "$verdict" ]; then
+    echo "scan inputs: FAIL (stopped with status $status, see the lines above)"
+  fi
+}
+trap finish EXIT
+
+fail() {
+  verdict=fail
+  echo "scan inputs: FAIL: $1"
+  exit 1
+}
+
+progress() {
+  echo "scan inputs: $1"
+}
+
+# Check the inputs
+[ -f "$netlist" ] || fail "$netlist missing"
+if [[ "$netlist" =~ rwe_top-([A-Za-z0-9_]+)/ ]]; then
+  variant=${BASH_REMATCH[1]}
+else
+  variant=${VARIANT:-base}
+fi
+export VARIANT=$variant
+if [ -z "$slice_view" ]; then
+  for candidate in build/rwe_slice-$variant/views/rwe_slice_ss.lib build/rwe_slice-$variant/views_cts/rwe_slice_ss.lib; do
+    if [ -f "$candidate" ]; then
+      slice_view=$candidate
+      break
+    fi
+  done
+fi
+[ -n "$slice_view" ] && [ -f "$slice_view" ] || fail "no rwe_slice view for $variant, give one with --slice-view"
+chains=$(dirname "$netlist")/scan_chains.txt
+[ -f "$chains" ] || chains=""
+if [ -z "$work" ]; then
+  work=$(mktemp -d "${TMPDIR:-/tmp}/scan_inputs.XXXXXX")
+fi
+mkdir -p "$work"
+start=$(date +%s)
+progress "netlist $netlist, slice view $slice_view, work folder $work"
+
+# List the Liberty files of the top
+libraries=$(tclsh <<EOF
+source flow/lib/platform.tcl
+source flow/rwe_top/setup.tcl
+puts [cell_libs \$vt_list SS]
+EOF
+) || fail "no Liberty list for rwe_top"
+for library in $libraries; do
+  [ -f "$library" ] || fail "$library missing"
+done
+
+# Make the faulty copy
+if [ -n "$fault" ]; then
+  python3 $formal_dir/make_fault.py --kind "$fault" --port "$fault_port" "$netlist" "$work/fault.v" \
+    || fail "no $fault fault made"
+  netlist=$work/fault.v
+  progress "checking the faulty copy $netlist, expected to fail"
+fi
+
+# Read the netlist structure
+# Only the port directions of the cells are needed here, so the Liberty files are read as black boxes.
+progress "reading the netlist structure"
+reads=""
+for library in $libraries $slice_view; do
+  reads="$reads read_liberty -lib $library;"
+done
+yosys -q -l "$work/structure.log" \
+  -p "$reads read_verilog -noautowire $netlist; hierarchy -top rwe_top; write_json -selected $work/netlist.json" \
+  > /dev/null || fail "Yosys could not read $netlist, see $work/structure.log"
+
+# Sort the scan ports and the cells
+python3 $formal_dir/scan_ports.py --netlist "$work/netlist.json" --sdc constraints/rwe_top.func.sdc \
+  ${chains:+--chains "$chains"} --clock-gates $formal_dir/clock_gate.v --settings "$work/settings.tcl" \
+  --physical "$work/physical.v" --coverage "$work/coverage.txt" $libraries || fail "scan port sorting"
+
+# Run the proof
+# The clock gate models and the reference with set and reset draw two expected Yosys warnings, which are shown as
+# messages. Any other warning fails the check.
+cat > "$work/run.tcl" <<EOF
+set netlist $netlist
+set slice_view $slice_view
+set slice_type rwe_slice
+set liberty_files {$libraries}
+set formal_dir $formal_dir
+set work $work
+set sat_timeout $sat_timeout
+EOF
+rm -f "$work/counterexample.vcd"
+set +e
+timeout $((2 * sat_timeout + 900)) yosys -q -l "$work/proof.log" -w 'Latch inferred for signal .*ICGx' \
+  -w 'Complex async reset for dff .\\QN' \
+  -p "tcl $formal_dir/scan_inputs.tcl $work/run.tcl" 2>&1 | tee "$work/proof.out"
+status=${PIPESTATUS[0]}
+set -e
+warnings=$(grep -c '^Warning:' "$work/proof.log" || true)
+if [ "$status" -ne 0 ]; then
+  [ "$status" -eq 124 ] && fail "Yosys ran out of time, see $work/proof.log"
+  if [ -f "$work/counterexample.vcd" ]; then
+    python3 $formal_dir/counterexample.py "$work/counterexample.vcd" || true
+    fail "with scan_en low a core scan input changes the top, counterexample in $work/counterexample.vcd"
+  fi
+  fail "proof not completed (Yosys status $status), see $work/proof.log"
+fi
+if [ "$warnings" -ne 0 ]; then
+  grep '^Warning:' "$work/proof.log" | head -5
+  fail "$warnings Yosys warnings, see $work/proof.log"
+fi
+grep -q '^scan inputs: proof SUCCESS$' "$work/proof.out" || fail "no proof result in $work/proof.out"
+
+verdict=pass
+progress "checked in $(( $(date +%s) - start )) s"
+progress "covered: $(cat "$work/coverage.txt")"
+echo "scan inputs: PASS, with scan_en low no core scan input reaches a top register, clock gate or output port," \
+  "or a slice pin other than scan_in"

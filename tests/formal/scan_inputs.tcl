@@ -1,0 +1,129 @@
+# Scan input proof of the top
+
+yosys -import
+source [lindex $argv 0]
+source $work/settings.tcl
+
+proc progress {message} {
+  puts "scan inputs: $message"
+  flush stdout
+}
+
+proc count {selection} {
+  if {![regexp {(\d+) objects} [tee -q -s result.string select -count {*}$selection] -> number]} {
+    error "cannot count $selection"
+  }
+  return $number
+}
+
+proc held_values {scan_enable} {
+  global held_ports
+  set values {}
+  foreach held $held_ports {
+    lassign $held port value
+    if {$port eq "scan_en"} {
+      set value $scan_enable
+    }
+    lappend values -set in_$port $value
+  }
+  return $values
+}
+
+# Read the cell models
+progress "reading [llength $liberty_files] Liberty files"
+foreach library $liberty_files {
+  read_liberty -ignore_miss_func $library
+}
+read_verilog -sv $formal_dir/clock_gate.v
+read_verilog $formal_dir/flop_reference.v
+read_verilog -lib $formal_dir/state_cut.v
+read_verilog $work/physical.v
+read_liberty -lib $slice_view
+procs
+design -save cells
+
+# Check the flop models against their references
+# Both start from any state, and the outputs are compared after one clock, so the next-state functions must agree.
+foreach check $flop_checks {
+  lassign $check cell reference
+  design -load cells
+  miter -equiv -flatten -make_assert $reference $cell flop_check
+  hierarchy -top flop_check
+  async2sync
+  sat -verify -prove-asserts -seq 2 -prove-skip 1 -timeout 60 flop_check
+  progress "model of $cell matches $reference"
+}
+
+# Read the netlist
+design -load cells
+read_verilog -noautowire $netlist
+hierarchy -check -top rwe_top
+foreach type $physical_types {
+  delete rwe_top/t:$type
+}
+flatten -noscopeinfo
+opt_clean
+techmap
+opt_clean
+check -assert
+progress "netlist flattened, [count t:*] cells"
+
+# Cut the state elements
+techmap -map $formal_dir/state_cut_map.v
+set flops [count t:state_cut_flop]
+set async_flops [count t:state_cut_async_flop]
+set latches [count t:state_cut_latch]
+renames -wire -suffix .state t:state_cut_*
+expose -evert t:state_cut_* t:$slice_type
+set gates {$_BUF_ $_NOT_ $_AND_ $_NAND_ $_OR_ $_NOR_ $_XOR_ $_XNOR_ $_ANDNOT_ $_ORNOT_ $_MUX_ $_NMUX_
+  $_AOI3_ $_OAI3_ $_AOI4_ $_OAI4_}
+set others [list t:*]
+foreach gate $gates {
+  lappend others t:$gate %d
+}
+if {[count $others] != 0} {
+  select -list {*}$others
+  error "[count $others] cells left that are not plain gates"
+}
+progress "cut $flops flops, $async_flops flops with set or reset and $latches latches; [llength $slice_cells]\
+  slices opened to ports"
+
+# Leave the slices' scan inputs out of the comparison
+foreach cell $slice_cells {
+  select -assert-count 1 w:$cell.scan_in
+  delete -port w:$cell.scan_in
+}
+
+# Give the core scan inputs a free copy
+# Both copies get every port, so that the miter matches them. In the second copy the names are swapped, and its logic
+# reads scan_free_N where the first reads scan_in_N.
+splitnets -ports -format _ w:scan_in
+foreach bit $core_scan_bits {
+  select -assert-count 1 w:scan_in_$bit
+  add -input scan_free_$bit 1
+}
+copy rwe_top rwe_top_free
+yosys cd rwe_top_free
+foreach bit $core_scan_bits {
+  renames scan_in_$bit scan_swap_$bit
+  renames scan_free_$bit scan_in_$bit
+  renames scan_swap_$bit scan_free_$bit
+}
+yosys cd ..
+miter -equiv -flatten -make_outputs rwe_top rwe_top_free scan_miter
+hierarchy -top scan_miter
+progress "miter of two copies, [count t:*] cells, [llength $core_scan_bits] scan inputs free in each"
+
+# Check that the miter can see a scan input
+# With scan_en high the scan inputs reach the first flops of the top chains, so the copies must be able to differ.
+set start [clock seconds]
+sat -falsify -prove trigger 0 {*}[held_values 1] -timeout $sat_timeout scan_miter
+progress "with scan_en high the copies differ, found in [expr {[clock seconds] - $start}] s"
+
+# Prove the copies equal with scan_en low
+set start [clock seconds]
+progress "proving with [join [lmap held $held_ports {join $held =}] {, }], time-out $sat_timeout s"
+sat -verify -prove trigger 0 {*}[held_values 0] -timeout $sat_timeout -show-ports -dump_vcd $work/counterexample.vcd \
+  scan_miter
+progress "proof done in [expr {[clock seconds] - $start}] s"
+puts "scan inputs: proof SUCCESS"
