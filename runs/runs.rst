@@ -596,6 +596,46 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - 0 router markers; deck not read
      - not read
      - top-first-signoff
+   * - slice-g1 to slice-g4
+     - slice, base
+     - trials: the routing stage's repair on the global routes, from the tree stage of ``slice-r6``, up to the repaired global route
+     - -4.6 to -164.8 (global route, after repair)
+     - not read
+     - -27.4 to +4.7 (global route)
+     - 0
+     - not run
+     - not read
+     - route-repair
+   * - slice-r7
+     - slice, base
+     - every stage again on a new machine; routing stage with one round of repair on the global routes; routed with no marker (48 min on 7 threads), GDS, full sign-off
+     - -39.1 before repair, -4.6 after (global route); -65.8 (flow extraction); -66 sign-off (7 endpoints)
+     - -106.7 (flow extraction)
+     - +0.6 (sign-off, FF)
+     - 0
+     - deck clean, LVS clean
+     - 5,029.4 um2 (sign-off)
+     - route-repair
+   * - slice-r7
+     - slice, final
+     - as the base; the repair on the global routes took about an hour, and its incremental global route had written nothing for 23 minutes when it was stopped
+     - -531.7 before repair, -500.1 after repair, before legalization (global route)
+     - -14,140.8 before repair (global route)
+     - -127.9 before repair, -5.3 after (global route)
+     - not read
+     - not run
+     - not read
+     - route-repair
+   * - top-r7
+     - top, base
+     - every stage again on the views of ``slice-r7``, with the core straps stopped 0.54 um from the slices and one round of repair on the global routes; routed with no marker in ten rounds (2 h 14 min), GDS, full sign-off
+     - -94.3 before repair, -45.3 after (global route); -84.7 (flow extraction)
+     - -5,479.1 (flow extraction)
+     - -29.5 (global route, after repair); -18.1 at FF (flow extraction)
+     - 0 (after extra rounds)
+     - 0 router markers
+     - not read
+     - route-repair
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 

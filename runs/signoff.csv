@@ -2,19 +2,19 @@ name,figure,value
 rwe_slice-base,bench_header_rate_pct,100
 rwe_slice-base,bench_latency_cycles,7
 rwe_slice-base,bench_lost_cycles_per_op,1
-rwe_slice-base,cell_area_um2,5005.97
+rwe_slice-base,cell_area_um2,5029.37
 rwe_slice-base,core_area_um2,26182.8
 rwe_slice-base,die_area_um2,26608.5
 rwe_slice-base,excepted_endpoints,76
 rwe_slice-base,exceptions,4
-rwe_slice-base,hold_slack_ns,-0.0004
+rwe_slice-base,hold_slack_ns,0.000639
 rwe_slice-base,max_delays_ns,1
 rwe_slice-base,period_ns,1
-rwe_slice-base,power_mw,64.5387
-rwe_slice-base,setup_slack_ns,-0.038442
+rwe_slice-base,power_mw,64.5673
+rwe_slice-base,setup_slack_ns,-0.066149
 rwe_slice-base,synth_cells,24590
 rwe_slice-base,timed_endpoints,23214
-rwe_slice-base,wire_length_um,401552
+rwe_slice-base,wire_length_um,412863
 rwe_slice-final,bench_header_rate_pct,100
 rwe_slice-final,bench_latency_cycles,7
 rwe_slice-final,bench_lost_cycles_per_op,1
@@ -31,3 +31,20 @@ rwe_slice-final,setup_slack_ns,-0.511007
 rwe_slice-final,synth_cells,26282
 rwe_slice-final,timed_endpoints,23842
 rwe_slice-final,wire_length_um,462763
+rwe_top-base,bench_header_rate_pct,100
+rwe_top-base,bench_latency_cycles,7
+rwe_top-base,bench_lost_cycles_per_op,1
+rwe_top-base,cell_area_um2,3917.14
+rwe_top-base,core_area_um2,258110
+rwe_top-base,die_area_um2,259003
+rwe_top-base,excepted_endpoints,1052
+rwe_top-base,exceptions,12
+rwe_top-base,hold_slack_ns,-0.037269
+rwe_top-base,max_delays_ns,1
+rwe_top-base,multicycles,19
+rwe_top-base,period_ns,1
+rwe_top-base,power_mw,521.655
+rwe_top-base,setup_slack_ns,-0.084687
+rwe_top-base,synth_cells,10649
+rwe_top-base,timed_endpoints,36094
+rwe_top-base,wire_length_um,767011
