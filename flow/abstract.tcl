@@ -104,7 +104,12 @@ if {[file exists $build_dir/$source_stage.spef]} {
   estimate_parasitics -placement
 }
 if {$source_stage ne "4_place"} {
-  set_propagated_clock [all_clocks]
+  read_budgeted_constraints views
+  if {[file exists $build_dir/$source_stage.spef]} {
+    read_spef $build_dir/$source_stage.spef
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 # Record the registers' mean clock arrival, which the top's tree adds to

@@ -32,11 +32,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 progress "cts: tree built"
 
 # Time with the built tree
-# Port budgets count from the mean register arrival, which the constraints
-# find once the tree is marked built.
 set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $sdc_file
 set root_net [$block findNet $memory_clock_net]
 
 set report [open $build_dir/5_cts_branches.rpt w]
@@ -135,6 +131,10 @@ close $report
 detailed_placement
 save_stage 5_1_cts_tree
 
+# Read the port budgets on the balanced tree
+estimate_parasitics -placement
+read_budgeted_constraints cts
+
 # Repair setup, then hold at both corners, in two rounds
 # Hold repair may use the kit's delay cells, which the synthesis list bars,
 # for fewer cells at the south edge where the slice's inputs enter. The
@@ -162,6 +162,9 @@ foreach round {1 2} {
 set_dont_use $hold_cells
 check_placement -verbose
 global_connect
+estimate_parasitics -placement
+check_budget_reference cts
+report_hold_buffers
 
 save_stage 5_cts
 

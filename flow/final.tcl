@@ -17,9 +17,10 @@ write_spef $build_dir/6_final.spef
 progress "final: parasitics written"
 
 # Report timing on the extracted parasitics
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $sdc_file
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+read_budgeted_constraints final
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_final.spef
 }

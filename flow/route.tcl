@@ -4,9 +4,6 @@ source flow/lib/stage.tcl
 source flow/$::env(LEVEL)/clock.tcl
 source flow/repair.tcl
 load_stage 5_cts
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $sdc_file
 
 # Route globally
 # The slice keeps 30% of M2 to M4 free for the detailed router around its
@@ -29,6 +26,8 @@ dict for {layer adjustment} $adjustments {
 }
 global_route -congestion_report_file $build_dir/6_congestion.rpt -allow_congestion -verbose
 progress "route: global route done"
+estimate_parasitics -global_routing
+read_budgeted_constraints route
 estimate_parasitics -global_routing
 puts "route: global-route estimate before repair, [slack_summary]"
 report_setup $build_dir/6_route_grt_timing.rpt
@@ -93,6 +92,9 @@ check_placement -verbose
 
 # Check antennas
 check_antennas -report_file $build_dir/6_antenna.rpt
+estimate_parasitics -global_routing
+check_budget_reference route
+report_hold_buffers
 
 save_stage 6_route
 

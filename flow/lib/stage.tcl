@@ -86,6 +86,85 @@ proc set_timing_context {} {
   set_dont_use $dont_use_cells
 }
 
+# Read the constraints with the tree built
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read. Read before the stage's
+# parasitics were in place, they chose a register at 206 ps against a mean
+# of 335 ps once routed, which moved every port budget by 130 ps. Each stage
+# therefore reads them once, after its own parasitics, and checks the
+# choice.
+set budget_reference_tolerance_ps 10.0
+proc read_budgeted_constraints {label} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  if {[namespace exists ::clock_arrival]} {
+    array unset ::clock_arrival::chosen
+  }
+  sta::redirect_string_begin
+  set status [catch {read_sdc $::sdc_file} message]
+  set warnings [sta::redirect_string_end]
+  puts -nonewline $warnings
+  if {$status != 0} {
+    fail "constraints: $message"
+  }
+  if {[regexp {\[(WARNING|ERROR) STA-} $warnings]} {
+    fail "constraints: warnings while reading $::sdc_file"
+  }
+  check_budget_reference $label
+}
+
+# Compare each budget reference register with the mean arrival, per corner
+proc check_budget_reference {label} {
+  report_worst_slack -max > /dev/null
+  if {![namespace exists ::clock_arrival] || ![array exists ::clock_arrival::chosen]
+      || [array size ::clock_arrival::chosen] == 0} {
+    fail "$label: the constraints chose no budget reference register"
+  }
+  set worst 0.0
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock [lindex [split $key ,] 0]
+    set name [join [lrange [split $key ,] 1 end] ,]
+    set arrivals [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+    set means [lindex [::clock_arrival::measure $clock] 2]
+    if {[dict size $means] == 0} {
+      fail "$label: $clock has no propagated register arrivals"
+    }
+    dict for {corner mean} $means {
+      if {![dict exists $arrivals $clock $corner]} {
+        fail "$label: no arrival of $clock at budget reference $name at $corner"
+      }
+      set arrival [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+      set mean [sta::time_sta_ui $mean]
+      set off [expr {abs($arrival - $mean)}]
+      set worst [expr {max($worst, $off)}]
+      puts [format "%s: %s budgets count from %s at %.1f ps, mean %.1f ps, at %s" \
+        $label $clock $name $arrival $mean $corner]
+    }
+  }
+  if {$worst > $::budget_reference_tolerance_ps} {
+    fail [format "%s: a budget reference register is %.1f ps from the mean, over %.1f ps" \
+      $label $worst $::budget_reference_tolerance_ps]
+  }
+}
+
+# Count the hold buffers, and those in the rows along the south edge
+proc report_hold_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set edge [expr {[[$block getDieArea] yMin] + 15 * $dbu}]
+  set total 0
+  set south 0
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr total
+      if {[lindex [$inst getLocation] 1] < $edge} {
+        incr south
+      }
+    }
+  }
+  puts "hold buffers: $total, $south of them within 15 um of the south edge"
+}
+
 proc load_stage {name {corners {ss ff}}} {
   puts "load: $name"
   read_timing_views $corners
