@@ -58,10 +58,31 @@ connect_layers core $grid_connects
 
 # Memory grids
 # The memories carry their supplies on M4, reached from the M5 straps above.
-if {[llength $macro_names] > 0} {
-  define_pdn_grid -name memories -voltage_domains Core -macro -cells $macro_names \
+set dense_cells [expr {[info exists dense_memory_grid] ? [dict get $dense_memory_grid cells] : {}}]
+set plain_cells {}
+foreach macro $macro_names {
+  if {$macro ni $dense_cells} {
+    lappend plain_cells $macro
+  }
+}
+if {[llength $plain_cells] > 0} {
+  define_pdn_grid -name memories -voltage_domains Core -macro -cells $plain_cells \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
   add_pdn_connect -grid memories -layers {M4 M5}
+}
+
+# Give the small memories M5 straps of their own
+# Each small memory draws its whole current through the few M4-M5 and M5-M6
+# via stacks where the core's M5 straps cross it, and those cuts held most
+# of the slice's IR drop at the reference memory.
+if {[llength $dense_cells] > 0} {
+  define_pdn_grid -name small_memories -voltage_domains Core -macro -cells $dense_cells \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_stripe -grid small_memories -layer M5 -width [dict get $dense_memory_grid width] \
+    -spacing [dict get $dense_memory_grid spacing] -pitch [dict get $dense_memory_grid pitch] \
+    -offset [dict get $dense_memory_grid offset]
+  add_pdn_connect -grid small_memories -layers {M4 M5}
+  add_pdn_connect -grid small_memories -layers {M5 M6}
 }
 
 # Hardened block grids

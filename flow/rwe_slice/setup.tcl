@@ -39,6 +39,12 @@ set grid_straps {
   {M6 0.288 0.096 5.400 0.000}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
+
+# Denser M5 over the small memories: cells, width, spacing, pitch, offset
+set dense_memory_grid {
+  cells {fakeram7_128x64 fakeram7_64x28}
+  width 0.120 spacing 0.072 pitch 1.350 offset 0.600
+}
 set block_grid_connects {}
 set grid_pin_layer M6
 
