@@ -140,10 +140,9 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/route.stamp
 
 # Timing ECO on the routed database: repair, then route what changed
 # It times on the extracted parasitics, upsizes slow clock drivers, repairs,
-# and routes again in full. It is left out of the chain to the final
-# database until a routed result shows it gains (run slice-e1 has none yet).
-# make FINAL_SOURCE=6_1_eco final takes it in.
-FINAL_SOURCE ?= 6_route
+# and routes again only the nets that the repair touched. The final database
+# is taken from it; make FINAL_SOURCE=6_route final leaves it out.
+FINAL_SOURCE ?= 6_1_eco
 eco: $(BUILD_DIR)/6_1_eco.odb
 $(BUILD_DIR)/6_1_eco.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/eco.stamp
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/6_1_eco.log | $(PROGRESS)

@@ -1,11 +1,4 @@
 # Timing ECO on the routed block
-#
-# The routed block is timed on its extracted parasitics, its clock drivers
-# are upsized where the routed wire made a clock edge slow, slew, setup and
-# hold are repaired, and the block is routed again from a fresh global
-# route. An incremental global route over the repair's nets had not ended
-# after 20 minutes on 3,130 nets, so every signal net is routed again; the
-# detailed route of the whole slice takes about as long as the routing stage.
 
 source flow/lib/stage.tcl
 source flow/$::env(LEVEL)/clock.tcl
@@ -13,81 +6,150 @@ source flow/repair.tcl
 
 # Setup is repaired to this margin (ps)
 set eco_setup_margin 10
+# Each round ends in a detailed route of the whole block (about an hour on
+# the slice), so one round is run.
+set eco_rounds 1
 load_stage 6_route
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $sdc_file
 
-# Time on extracted parasitics
+# Extract the routed nets and time on them
 # The placement estimate is then named as the source for the nets that the
 # repair changes. (Estimating every net first and reading the extracted
 # parasitics over it stops the repair with EST-0104.)
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_1_eco_input.spef
 proc read_extracted {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::build_dir/6_1_eco.spef
   foreach corner {ss ff} {
-    read_spef -corner $corner $::build_dir/6_1_eco_input.spef
+    read_spef -corner $corner $::build_dir/6_1_eco.spef
+  }
+  est::set_parasitics_src placement
+}
+proc reread_extracted {} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::build_dir/6_1_eco.spef
   }
   est::set_parasitics_src placement
 }
 read_extracted
+read_budgeted_constraints eco
+reread_extracted
 report_setup $build_dir/6_1_eco_before_timing.rpt
 report_hold $build_dir/6_1_eco_before_hold.rpt
 
-# Upsize clock drivers whose routed net gives a slow edge, then repair slew,
-# setup and hold on the extracted parasitics (flow/repair.tcl). With the
-# extracted parasitics read back after the swaps, the repair ran after them
-# without EST-0104 (run slice-e1).
-upsize_slow_clock_drivers eco read_extracted
-remove_fillers
-repair_routed eco $eco_setup_margin
-
-# Legalize the new and resized cells
-# Where a cell finds no site within the usual displacement (the final slice
-# left some hold buffers without one), the whole legalization runs again
-# without a bound.
-if {[catch {detailed_placement -max_displacement $legalize_displacement} message]} {
-  puts "eco: legalizing again without a displacement bound ($message)"
-  detailed_placement
+# Figures that decide whether a round gained
+proc eco_figures {} {
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [expr {$slew + $capacitance}]]
 }
-check_placement -verbose
+proc eco_summary {figures} {
+  lassign $figures setup hold electrical
+  return [format "setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}] $electrical]
+}
 
-# Route every signal net again
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
+# Placement of every instance, to find what a round changes
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $snapshot
+}
+
+set figures [eco_figures]
+puts "eco: routed, [eco_summary $figures]"
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  lassign $figures setup hold electrical
+  if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+    puts "eco: nothing left to repair"
+    break
+  }
+
+  # Repair on the extracted parasitics
+  # Clock drivers whose routed net gives a slow edge are upsized first, then
+  # slew, setup and hold are repaired (flow/repair.tcl). The scan enable is
+  # free in the flow's constraints, so hold repair sees the shift paths too.
+  set before [placement_snapshot]
+  global_route -start_incremental
+  upsize_slow_clock_drivers eco reread_extracted
+  remove_fillers
+  repair_routed eco $eco_setup_margin
+  legalize eco
+  check_placement -verbose
+
+  # Route the touched nets again globally, then every net in detail
+  # A net is touched when one of its instances is new, resized or moved, and
+  # only those nets get new guides. The detailed router could not route the
+  # touched nets among the kept wires: on the base slice it read 709,073
+  # markers in its first pass and lost the connection of 2,966 nets before it
+  # stopped (trial slice-e2). Every signal wire is therefore removed, and the
+  # router follows the kept guides of the untouched nets.
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: round $round changed $changed instances, [dict size $touched] nets to route again"
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/6_1_eco_congestion.rpt
+  progress "eco: round $round, incremental global route done"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  repair_antennas -iterations 5 -ratio_margin 20
+  detailed_route -output_drc $build_dir/6_1_eco_drc.rpt -verbose 1 -droute_end_iter 10
+  progress "eco: round $round, detailed route done"
+
+  # Fill the rows again, with each threshold's own filler
+  set fillers {}
+  foreach vt $vt_list {
+    lappend fillers FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+
+  # Time the round on fresh extraction
+  read_extracted
+  set last $figures
+  set figures [eco_figures]
+  puts "eco: after round $round, [eco_summary $figures]"
+  lassign $last last_setup last_hold last_electrical
+  lassign $figures setup hold electrical
+  if {min($setup, 0) <= min($last_setup, 0) && min($hold, 0) <= min($last_hold, 0)
+      && $electrical >= $last_electrical} {
+    puts "eco: round $round gained nothing, no further round"
+    break
   }
 }
-puts "eco: $unrouted nets unrouted"
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $clock_min_layer-$max_routing_layer
-# The routing stage's reserves
-dict for {layer adjustment} [dict get {
-  rwe_slice {M2 0.3 M3 0.3 M4 0.3 M5 0.1 M6 0.1}
-  rwe_top {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
-} $::env(LEVEL)] {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $build_dir/6_1_eco_congestion.rpt -allow_congestion -verbose
-progress "eco: global route done"
-estimate_parasitics -global_routing
-puts "eco: global-route estimate, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
-repair_antennas -iterations 5 -ratio_margin 20
-check_placement -verbose
-detailed_route -output_drc $build_dir/6_1_eco_drc.rpt -verbose 1 -droute_end_iter 10
-progress "eco: detailed route done"
 
-# Fill the rows again, with each threshold's own filler
-set fillers {}
-foreach vt $vt_list {
-  lappend fillers FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
 check_antennas -report_file $build_dir/6_1_eco_antenna.rpt
+report_hold_buffers
+save_stage 6_1_eco_unchecked
+check_budget_reference eco
 save_stage 6_1_eco
+
+# Reports
+report_setup $build_dir/6_1_eco_timing.rpt
+report_hold $build_dir/6_1_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $build_dir/6_1_eco_electrical.rpt
