@@ -21,7 +21,7 @@ OPENROAD := openroad -exit -no_init
 PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
 
 .PHONY: route-image help signoff clock-corners check-routed synth floorplan pdn place cts route eco final views congestion feed-points scan-shift reset-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
-  flat-timing flat-timing-fault scan-inputs
+  flat-timing flat-timing-fault scan-inputs handoff
 
 help:
 	@echo "make [LEVEL=rwe_slice] [VARIANT=base|final] [THREADS=8] synth|floorplan|pdn|place"
@@ -78,7 +78,7 @@ stamp = $(shell mkdir -p $(BUILD_DIR) && \
   if [ "$$(cat $(BUILD_DIR)/$(1).stamp 2>/dev/null)" != "$$hash" ]; then \
     echo $$hash > $(BUILD_DIR)/$(1).stamp; fi)
 
-ifneq ($(filter-out help clean-flow,$(or $(MAKECMDGOALS),help)),)
+ifneq ($(filter-out help clean-flow handoff,$(or $(MAKECMDGOALS),help)),)
 STAMPS := $(call stamp,synth,$(SYNTH_INPUTS),$(VARIANT) $(CLOCK_PERIOD_PS) $(FLOW_HOME))
 STAMPS += $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_HOME))
 STAMPS += $(call stamp,pdn,$(PDN_INPUTS),$(FLOW_HOME))
@@ -191,6 +191,48 @@ $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_ff.lib: $(BUILD_DIR)/$(VIEW_STAGE).odb flow/ab
 $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_tt.lib: $(BUILD_DIR)/$(VIEW_STAGE).odb flow/abstract.tcl
 	VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=tt $(OPENROAD) flow/abstract.tcl 2>&1 \
 	  | tee $(BUILD_DIR)/$(VIEW_DIR)_tt.log | $(PROGRESS)
+
+# Hand-off of the routed level to the chip, in build/LEVEL-VARIANT/handoff/
+#   LEVEL.gds                    stream, a copy of 6_final.gds
+#   LEVEL.lef                    abstract, with a window at every edge pin
+#   LEVEL_ss.lib, _tt.lib, _ff.lib   timing views, one session for each corner
+#   LEVEL_ss.clock, ...          mean register arrival of each clock
+#   LEVEL.v                      netlist, a copy of 6_final.v
+#   LEVEL.spef                   parasitics, a copy of 6_final.spef
+#   LEVEL.func.sdc, .shift.sdc   constraints by mode, without drivers or flow switches
+# The kit has one set of extraction rules, so the one SPEF serves every corner.
+# The files read the final database by its absolute path, which no rule
+# builds: a missing database stops the target instead of rebuilding layout.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_SOURCE := $(abspath $(BUILD_DIR))/6_final
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .lef .v .spef \
+  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=.%.sdc))
+handoff: $(HANDOFF_FILES)
+	@for file in $^; do test -s $$file || { echo "handoff: FAIL $$file is empty"; exit 1; }; done
+	@ls -l $^ | awk '{print "handoff: " $$5 " " $$NF}'
+
+$(HANDOFF_DIR)/$(LEVEL).%: $(HANDOFF_SOURCE).%
+	mkdir -p $(@D)
+	cp $< $@
+
+# The abstract comes from the slow corner's session
+$(HANDOFF_DIR)/$(LEVEL).lef: $(HANDOFF_DIR)/$(LEVEL)_ss.lib
+	test -s $@
+
+$(HANDOFF_DIR)/$(LEVEL)_%.lib: $(HANDOFF_SOURCE).odb $(HANDOFF_SOURCE).spef flow/handoff.tcl
+	mkdir -p $(@D)
+	HANDOFF_VIEW=timing HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl 2>&1 \
+	  | tee $(HANDOFF_DIR)/timing_$*.log | $(PROGRESS)
+	test -s $@
+
+$(HANDOFF_DIR)/$(LEVEL).%.sdc: $(HANDOFF_SOURCE).odb $(HANDOFF_SOURCE).spef flow/handoff.tcl \
+  constraints/$(LEVEL).%.sdc
+	mkdir -p $(@D)
+	HANDOFF_VIEW=constraints HANDOFF_MODE=$* $(OPENROAD) flow/handoff.tcl 2>&1 \
+	  | tee $(HANDOFF_DIR)/constraints_$*.log | $(PROGRESS)
+	test -s $@
 
 # Flat timing of the routed top over every slice copy, in one sta session
 # for each mode and corner, four at a time
