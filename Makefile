@@ -21,7 +21,7 @@ OPENROAD := openroad -exit -no_init
 PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
 
 .PHONY: route-image help signoff clock-corners check-routed synth floorplan pdn place cts route eco final views congestion feed-points scan-shift reset-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
-  flat-timing flat-timing-fault scan-inputs handoff
+  flat-timing flat-timing-fault scan-inputs handoff outline-pins outline-pins-fault
 
 help:
 	@echo "make [LEVEL=rwe_slice] [VARIANT=base|final] [THREADS=8] synth|floorplan|pdn|place"
@@ -78,7 +78,7 @@ stamp = $(shell mkdir -p $(BUILD_DIR) && \
   if [ "$$(cat $(BUILD_DIR)/$(1).stamp 2>/dev/null)" != "$$hash" ]; then \
     echo $$hash > $(BUILD_DIR)/$(1).stamp; fi)
 
-ifneq ($(filter-out help clean-flow handoff,$(or $(MAKECMDGOALS),help)),)
+ifneq ($(filter-out help clean-flow handoff outline-pins outline-pins-fault,$(or $(MAKECMDGOALS),help)),)
 STAMPS := $(call stamp,synth,$(SYNTH_INPUTS),$(VARIANT) $(CLOCK_PERIOD_PS) $(FLOW_HOME))
 STAMPS += $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_HOME))
 STAMPS += $(call stamp,pdn,$(PDN_INPUTS),$(FLOW_HOME))
@@ -233,6 +233,22 @@ $(HANDOFF_DIR)/$(LEVEL).%.sdc: $(HANDOFF_SOURCE).odb $(HANDOFF_SOURCE).spef flow
 	HANDOFF_VIEW=constraints HANDOFF_MODE=$* $(OPENROAD) flow/handoff.tcl 2>&1 \
 	  | tee $(HANDOFF_DIR)/constraints_$*.log | $(PROGRESS)
 	test -s $@
+
+# Outlines and pins, which both revisions must share
+outline-pins:
+	$(PYTHON_EXE) flow/outline_pins.py
+
+# The check must also fail on a copy of the final slice's abstract with one
+# pin moved by one M3 track
+OUTLINE_FAULT_PIN := bc_valid
+outline-pins-fault:
+	mkdir -p build/outline-fault
+	awk '/^  PIN $(OUTLINE_FAULT_PIN)$$/ {pin = 1} pin && $$1 == "RECT" {$$2 += 0.036; $$4 += 0.036; pin = 0} 1' \
+	  build/rwe_slice-final/views/rwe_slice.lef > build/outline-fault/rwe_slice.lef
+	! $(PYTHON_EXE) flow/outline_pins.py --slice-lef build/rwe_slice-base/views/rwe_slice.lef \
+	  build/outline-fault/rwe_slice.lef > build/outline-fault/outline.log 2>&1
+	grep -q "outline: FAIL slice LEF: pin $(OUTLINE_FAULT_PIN): " build/outline-fault/outline.log
+	@echo "outline: the check fails on a slice with one pin moved, as it must"
 
 # Flat timing of the routed top over every slice copy, in one sta session
 # for each mode and corner, four at a time
