@@ -1,29 +1,230 @@
-Integration notes
+Integration guide
 =================
 
-Springhare-RWE is delivered as one hardened block, ``rwe_top``, with the eight slices inside it. This note gives what the chip needs from its surroundings. The ports and registers are specified in the interface document (Springhare-RWE interface), and the constraints in the timing constraints document.
+Springhare-RWE is the encapsulation-template rewrite engine of the router ASIC, built in ASAP7 at 1.0 GHz. You place it as one hardened block, ``rwe_top``, which holds eight hardened rewrite slices (``rwe_slice``, instances ``u_slice0`` to ``u_slice7``). Slice k serves egress pipe k, and the top holds the APB slave, the command sequencer and the broadcast bus to the slices. Two revisions share one outline and one pin map. ``base`` rewrites headers, and ``final`` adds the outer IPv4 total-length and checksum fill. This guide gives what the chip needs from the block. The ports and registers are specified in the interface document (Springhare-RWE interface).
 
-Block and pins
---------------
+Levels and views
+----------------
 
-The block is 826.96 um wide and 313.2 um high. The egress pins of pipes 0 to 3 are on the north edge on M5 and those of pipes 4 to 7 on the south edge, each pin directly outside the slice pin that it feeds. The scan pins of each slice sit on M7 beside that slice's egress pins. APB, clocks, resets and the top's own scan chains enter on the west edge on M4. The block routes up to M7. You must keep M8 and M9 over the block for its supply grid, and leave the reserved M6 bands free: 29 tracks every 5.4 um across each row of slices, a third of the M6 tracks, for the traffic manager's packet buses.
+Both levels are built in ``build/LEVEL-VARIANT/``, for example ``build/rwe_top-base/``. You place only ``rwe_top``. The slice's views are handed over as well, because the top's timing and power figures rest on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Signal layers
+     - Supply layers
+   * - ``rwe_top``
+     - 826.956 x 313.2 um
+     - M2 to M7
+     - M1 to M9
+   * - ``rwe_slice``
+     - 197.1 x 135.0 um
+     - M2 to M6
+     - M1 to M6
+
+``make LEVEL=rwe_top VARIANT=base handoff`` writes the views below into ``build/rwe_top-base/handoff/``, each from the routed database ``6_final.odb`` and the files written with it. You can also build one file, for example ``make LEVEL=rwe_top VARIANT=final build/rwe_top-final/handoff/rwe_top_ff.lib``. The target never reruns the layout. It stops if the routed database is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout, a copy of ``6_final.gds``. The SRAM cells inside the slices are empty, because the kit has abstract views only for them.
+   * - ``LEVEL.lef``
+     - abstract. Every layer that the level uses is covered, with a window over each edge pin on its own layer and the layers above and below it.
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing views at SS, TT and FF, each written in a session with only that corner loaded, without input drivers and without source latency
+   * - ``LEVEL_ss.clock``, ``LEVEL_tt.clock``, ``LEVEL_ff.clock``
+     - mean register arrival of each clock at that corner, in ps
+   * - ``LEVEL.v``
+     - netlist, a copy of ``6_final.v``
+   * - ``LEVEL.spef``
+     - extracted parasitics, a copy of ``6_final.spef``
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode, written by OpenSTA from the level's constraints
+
+The kit has one set of extraction rules, so the one SPEF serves every corner. The constraints carry no input drivers and no setting of the flow's own. Their budgets are referenced to a register clock pin near the mean arrival, so they belong to the netlist of the same build. In the timing views the arcs of ``scan_en`` are kept, with ``scan_en`` free, since a constant on it would remove them. Every figure that rests on the SRAMs is an estimate, because the SRAMs have a typical view only.
+
+``make outline-pins`` checks that both revisions have the same slice outline and pins (abstract and DEF) and the same top outline and pins (DEF). It passes on the current builds, with 1,370 slice pins and 5,967 top pins alike.
+
+Pins
+----
+
+The egress pins of pipes 0 to 3 lie on the north edge and those of pipes 4 to 7 on the south edge, all on M5, each directly outside the slice pin that it feeds. The scan pins of each slice are on M7 beside that slice's egress pins. APB, clocks, resets, ``scan_en`` and the top's own scan pins enter on the west edge on M4. The block routes signals up to M7 and crosses the slices on M7 only. You must keep M8 and M9 over the block for its supply grid.
 
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other. Every port budget counts from the mean clock arrival at the block's port registers. The chip's clock tree must therefore present ``clk`` at the egress pipes aligned with that arrival. The block's timing view carries its insertion delay in the clock-to-output of its registers, and the chip's tree must balance against it.
+.. list-table::
+   :header-rows: 1
 
-Resets and scan
----------------
+   * - Clock
+     - Functional period
+     - Shift period
+     - Mean register arrival, base top (``top-r7``)
+     - Mean register arrival, final top (``top-r8``)
+   * - ``clk``
+     - 1000 ps
+     - 10000 ps
+     - 835.9 ps (SS), 646.6 ps (TT), 543.7 ps (FF)
+     - 813.1 ps (SS)
+   * - ``pclk``
+     - 10000 ps, asynchronous to ``clk``
+     - 10000 ps
+     - 157.8 ps (SS), 123.8 ps (TT), 105.7 ps (FF)
+     - 160.0 ps (SS)
 
-``rst_n`` and ``presetn`` assert asynchronously and release synchronously inside the block, each through its own synchronizer in every domain that it resets. Either can be asserted alone. While scan shifts, the tester must hold both resets inactive and ``scan_en`` high. The block has 172 scan chains: 20 for each slice and 12 for the top, at most 400 flops each. The scan outputs of a chain invert the data that is shifted in when its length is odd.
+The arrivals are read from the block's ``clock`` files and count from the clock pin. The ``clk`` registers of the top are clocked at the slices' register arrival, so the whole engine's ``clk`` registers arrive together. Every port budget counts from the mean register arrival of its clock, not from the clock pin. Your clock tree must therefore deliver ``clk`` to the egress pipes' registers aligned with the engine's register arrival, which means that it reaches the block's ``clk`` pin about 836 ps (SS) ahead of those registers in the base top. The timing views show the same thing as clock-to-output and hold figures that include the insertion delay. At SS ``eg0_req_valid`` asks for 676 ps of hold after the edge at the ``clk`` pin. Use the ``clock`` file of each corner for that corner.
+
+The slices' own mean arrival, which the top adds to its tap delay, is 304.2 ps (SS) and 199.3 ps (FF) in the base slice (``slice-r7``), and 319.3 ps and 211.0 ps in the final slice (``slice-r8``).
+
+Port budgets
+------------
+
+The budgets are the specification's. They count from the mean register arrival of the port's clock, and every ``-min`` delay is 0. Every input is taken as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded by 10 fF, about one register and 50 um of wire. Those drivers are not in the handed-over constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` input, output
+     - ``shift`` input, output
+   * - ``eg<k>_req_valid``, ``eg<k>_req_tid``, ``eg<k>_req_fields``, ``eg<k>_req_len``
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - ``eg<k>_req_ready``, ``eg<k>_hdr_*``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - ``apb_*`` inputs
+     - ``pclk``
+     - 4000 ps
+     - 4000 ps
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - 4500 ps
+     - 4500 ps
+   * - ``scan_in``, ``scan_out``
+     - clock of the chain's last register
+     - 4000 ps, 4500 ps, with ten ``clk`` cycles for setup
+     - 4000 ps, 4500 ps
+
+``rst_n`` and ``presetn`` are bounded to 1000 ps to their synchronizers, without a hold check. Paths between ``clk`` and ``pclk`` registers are bounded the same way inside the block. The specification's limits on every net are a transition of 150 ps and a fanout of 32.
+
+The slice's budgets are derived from the top's and apply inside the block only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - ``func`` input, output
+     - ``shift`` input, output
+   * - ``eg_req_*`` inputs, ``eg_req_ready`` and ``eg_hdr_*``
+     - 500 ps, 470 ps
+     - 500 ps, 470 ps
+   * - ``rst_n``, ``bc_*``
+     - 400 ps
+     - 400 ps
+   * - ``gt_*``, ``pb_*``
+     - 350 ps
+     - 350 ps
+   * - ``scan_in``, ``scan_out``
+     - 400 ps, 350 ps
+     - 5000 ps, 5500 ps
+
+Reserved M6 tracks
+------------------
+
+A third of the M6 tracks over each slice row is kept free for the traffic manager's packet buses. The bands are 29 tracks (1.856 um) wide and repeat every 5.4 um, centred on the slice's mid-height, so the mirrored lower row has them at the same places. In block coordinates their centres lie at y = 72.9 + 5.4n um over the lower row (5.4 to 140.4 um) and at y = 240.3 + 5.4n um over the upper row (172.8 to 307.8 um), for every whole n that keeps a band inside its row. The top continues every band through the channels and strips, so the bands run the full width of the block, from x = 0 to 826.956 um. In the routed final slice 731 of the 2,109 M6 tracks are reserved (34.7%, ``slice-r8``). Between two bands lie 55 tracks for a VDD and VSS strap pair and the slice's own wires.
 
 Power
 -----
 
-The supply enters on the M9 straps of the block's grid. For the block's IR budget, the bumps of each rail stand 50 um apart with 16 um pads, and each pad feeds the M9 straps under it. The static drop inside the block is at most 3% per rail, of which the slices hold 1% and the top 2%. The chip's own grid drop comes on top of that.
+The block's supply pins ``VDD`` and ``VSS`` hold the ends of its grid on M1, M2, M6, M8 and M9. You connect the supplies to its M9 straps, which are 1.6 um wide at a pitch of 25 um. The specification's limit is 3% of static IR drop per rail, of which the top holds 2% and each slice 1%. Your grid's drop comes on top of that. The figures below assume bumps of each rail 50 um apart with 16 um pads, each pad feeding the M9 straps under it, and SRAMs at 3.0 mW for each 256x128 and 1.0 mW for each 128x64 and 64x28.
 
-Views
------
+.. list-table::
+   :header-rows: 1
 
-The Makefile builds the views from the repository: GDS, abstract LEF, a timing view for each corner (each written in a session of its own, from constraints without input drivers) and the netlist. At present it builds them for the slice, which the top reads. The top's own views and the SPEF of both levels are not built yet. Figures that rest on the SRAMs' typical-only models are estimates.
+   * - Level
+     - Share
+     - Fed from
+     - Measured
+   * - top
+     - 2%
+     - the M9 straps, through M8 and M7 (0.544 um straps at an 11.184 um pitch)
+     - base 1.89% VDD and 1.83% VSS (``top-r7``), final 0.46% VDD and 3.47% VSS (``top-r6``)
+   * - slice
+     - 1%
+     - its M6 straps where the top's M7 straps cross them
+     - 1.49% VDD and 1.35% VSS (``slice-r7``, both revisions)
+
+The slice feed points are frozen with its outline. In slice coordinates VDD is fed at x = 2.972 + 11.184m um and VSS at x = 3.772 + 11.184m um, on the M6 straps at y = 5.448 + 5.4n um (VDD) and y = 5.064 + 5.4n um (VSS), 432 points for each rail. ``signoff/rwe_slice.sources.toml`` lists them.
+
+Scan
+----
+
+The block has 172 chains, all stitched by placement. Bits [20k+19:20k] of ``scan_in`` and ``scan_out`` belong to slice k, whose 20 chains hold at most 244 flops (base) and 252 (final). Bits [171:160] belong to the top, with eleven chains of 334 to 335 flops on ``clk`` and one of 86 on ``pclk``. The scan outputs of a chain invert the data shifted in when its length is odd.
+
+While shifting you hold ``scan_en`` high and both resets inactive, and run ``clk`` and ``pclk`` at 10 ns from the same edge, because the chains of both clocks shift together. ``scan_en`` is also the test enable of every integrated clock gate, so every gated register shifts. In functional operation ``scan_en`` is held low. Flops with an asynchronous reset, which are the reset and crossing synchronizers, are not in any chain.
+
+Resets
+------
+
+#. At power-up assert ``rst_n`` and ``presetn`` together, with both clocks running, for at least four ``pclk`` cycles.
+#. Release them. ``eg<k>_req_ready`` rises within 8 ``clk`` cycles after ``rst_n`` rises, and egress requests are served from then on.
+#. The slices then initialise for about 130 ``clk`` cycles. ``STATUS.ready`` is clear and ``CMD`` writes fail until they finish.
+
+Each reset asserts asynchronously and releases through its own synchronizer in every domain that it resets. Later either reset can be asserted alone, for any length of time. A core reset alone clears the template table but keeps the replicas and the staging record, and an APB reset alone resets only the APB slave.
+
+Open items
+----------
+
+Nothing is signed off. The figures below are sign-off's unless they name the flow's extraction or flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - base slice setup at SS
+     - -66 ps at 7 endpoints, inner-edge inputs whose hold buffers legalization spread
+     - ``slice-r7``
+   * - base slice port skew and clock slew
+     - skew 54.6 ps against 50 ps, clock slew 70.9 ps against 60 ps at TT (7 pins) and 422 pins over the slew limit
+     - ``slice-r7``
+   * - final slice setup and hold
+     - -511 ps at SS (107 endpoints), hold -111 ps (SS) and -106 ps (FF)
+     - ``slice-r8``
+   * - final slice clocks and electrical
+     - port skew 194 ps, clock slew 280 ps, 1,388 pins over the slew limit and 5 over the capacitance limit
+     - ``slice-r8``
+   * - slice IR drop
+     - 1.49% (VDD) and 1.35% (VSS) against 1%, at the reference SRAM
+     - ``slice-r7``
+   * - base top setup and hold
+     - -85 ps at SS (254 endpoints), hold -37 ps at FF (478 endpoints) and -14 ps at TT
+     - ``top-r7``
+   * - base top electrical and clocks
+     - 74 pins over the slew limit and clock slew 111 ps at TT (47 pins). The level check fails while the base slice does.
+     - ``top-r7``
+   * - base top IR drop
+     - 1.89% (VDD), within 2% but up from 0.40% in ``top-r6``, cause not found
+     - ``top-r7``
+   * - final top timing
+     - -123.3 ps setup and -10.0 ps hold on the flow's extraction. Sign-off and flat timing are not run.
+     - ``top-r8``
+   * - final top sign-off figures
+     - setup -157 ps, hold -36 ps at FF, 165 pins over the slew limit, clock slew 131 ps and 3.47% of IR drop on VSS. ``top-r8`` has the changed grid, and its IR drop is not read.
+     - ``top-r6``
+   * - flat timing across both levels
+     - base setup -139.6 ps, hold -32.6 ps at FF and 40 top registers over 50 ps from the slices' mean at SS. Final setup -510.1 ps and hold -110.5 ps.
+     - ``top-r7``, ``top-r6``
+   * - scan outputs in ``func``
+     - Their multicycle has no proof or assertion, and nothing ties the slice netlist proven to the view that the top reads.
+     - none
