@@ -87,7 +87,7 @@ Flow stages, each saved in `build/LEVEL-VARIANT/` and rerun when the content of 
     make LEVEL=rwe_top SCAN_STAGE=6_final scan-inputs   # proof for the scan-input multicycles, either level
     make signoff                               # every level and revision to GDS, sign-off and own checks
 
-The top places on views written from the slice's clock-tree stage (`views_cts/`) and builds its tree, routes and signs off on those of the routed slice (`views/`), which also record the slice's mean register arrival. `build/` is a link to a folder outside the checkout on the development machine; a fresh checkout creates it as a folder.
+The top places on views written from the slice's clock-tree stage (`views_cts/`) and builds its tree, routes and signs off on those of the routed slice (`views/`), which also record the slice's mean register arrival. `make handoff` writes the views that the chip reads into `build/LEVEL-VARIANT/handoff/` from the routed database, and `make outline-pins` checks that both revisions share outlines and pins (`doc/integration.rst`). `build/` is a link to a folder outside the checkout on the development machine; a fresh checkout creates it as a folder.
 
 ## Tools
 
