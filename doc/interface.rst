@@ -297,6 +297,9 @@ Bits [31:10] and [3:2] read as 0. A write to ``STATUS`` with bit 8 set clears bi
    * - 13
      - abandoned by a core reset
      - 0
+   * - 14
+     - slice fault
+     - 0
 
 An access completes with ``apb_pslverr`` and changes nothing in these cases:
 
@@ -331,6 +334,26 @@ Release (op 2) of ID t decrements its count. A count that is already 0 ends the 
 The free list of each shard holds its IDs in ascending order after a core reset and works last in, first out, so the first insert into shard s after a core reset receives ID 64s.
 
 Probe template (op 3) returns record word ``word`` of ID ``tid`` from the replica of slice ``slice`` in ``PROBE_DATA``, and costs that slice one request slot. Probe bucket (op 4) returns way ``way`` of bucket ``bucket`` of shard ``slice``: valid in bit 0, local ID in [6:1], signature in [28:7]. Probe reference (op 5) returns the reference entry of ``tid`` in its shard (``slice`` is not used): count in [19:0], bucket in [26:20], way in bit 27. A free entry has count 0, the next free local ID in [25:20] and bit 27 clear, with bit 26 set and [25:20] zero at the end of the list. An empty way reads as zero in all 32 bits. Bits of ``PROBE_DATA`` outside these fields read as 0. Probes end with code 5. Bucket and reference probes cost no request slot.
+
+The top takes the outcome of an insert, of the template write that follows a new template and of a release from the gather status (``gt_status``) of the slices that answer. A working slice returns only the statuses below:
+
+.. list-table:: Expected gather statuses
+   :header-rows: 1
+
+   * - Operation
+     - Answered by
+     - Expected ``gt_status``
+   * - insert
+     - slice s, the template's shard
+     - 0 hit, 1 new, 3 bucket full, 4 shard full, 5 count full
+   * - template write, after status 1
+     - all eight slices
+     - 2 done
+   * - release of ID t
+     - the slice that owns t (t[8:6])
+     - 2 done, 6 free ID
+
+Any other status ends the command with code 14 and RESULT 0, for example status 2 answering an insert, 0 answering a release, or 7 answering any of them. No legal sequence of APB and egress activity produces code 14, so it always points to a fault in a slice or in the path that carries its answer to the top. An insert or release answered with a wrong status ends in the cycle that a final status would end it, and issues no template write. If any slice answers the template write with a status other than 2, the command still waits for the answers of all eight slices and then ends with code 14 in place of code 1. The top undoes nothing that the slice has done, so the template table keeps the slice's change (after an insert that the slice took as new, the ID stays taken although its record was never written to the replicas). Probes are answered through ``pb_data`` and carry no status, so they never end with code 14.
 
 When requests meet
 ------------------
