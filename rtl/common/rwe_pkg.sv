@@ -47,6 +47,7 @@ package rwe_pkg;
   localparam logic [3:0] ST_COUNT_FULL = 4'd11;
   localparam logic [3:0] ST_FREE_ID = 4'd12;
   localparam logic [3:0] ST_ABANDONED = 4'd13;
+  localparam logic [3:0] ST_SLICE_FAULT = 4'd14;
 
   // APB register offsets
   localparam logic [11:0] REG_STAGE = 12'h000;

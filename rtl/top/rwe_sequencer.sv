@@ -107,6 +107,18 @@ module rwe_sequencer
     end
   end
 
+  // Flag write answers other than done
+  logic write_fault, write_answer_fault;
+
+  always_comb begin
+    write_answer_fault = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      if (gt_valid[k] && gt_status[k] != GT_DONE) begin
+        write_answer_fault = 1'b1;
+      end
+    end
+  end
+
   // Broadcast fields
   assign issue_sig = crc[31:10];
 
@@ -196,14 +208,23 @@ module rwe_sequencer
           finish_tid = answer_tid;
           if (op == CMD_RELEASE) begin
             finish_tid = tid;
-            if (answer_status == GT_FREE_ID) begin
-              finish_code = ST_FREE_ID;
-            end else if (answer_count == '0) begin
-              finish_code = ST_FREED;
-            end else begin
-              finish_code = ST_RELEASED;
-              finish_count = answer_count;
-            end
+            case (answer_status)
+              GT_FREE_ID: begin
+                finish_code = ST_FREE_ID;
+              end
+              GT_DONE: begin
+                if (answer_count == '0) begin
+                  finish_code = ST_FREED;
+                end else begin
+                  finish_code = ST_RELEASED;
+                  finish_count = answer_count;
+                end
+              end
+              default: begin
+                finish_code = ST_SLICE_FAULT;
+                finish_tid = '0;
+              end
+            endcase
           end else begin
             case (answer_status)
               GT_NEW: begin
@@ -225,8 +246,12 @@ module rwe_sequencer
                 finish_code = ST_SHARD_FULL;
                 finish_tid = '0;
               end
-              default: begin
+              GT_BUCKET_FULL: begin
                 finish_code = ST_BUCKET_FULL;
+                finish_tid = '0;
+              end
+              default: begin
+                finish_code = ST_SLICE_FAULT;
                 finish_tid = '0;
               end
             endcase
@@ -237,9 +262,13 @@ module rwe_sequencer
       WAIT_WRITE: begin
         if (&(written | gt_valid)) begin
           finish = 1'b1;
-          finish_code = ST_INSERTED_NEW;
-          finish_tid = write_tid;
-          finish_count = 20'd1;
+          if (write_fault || write_answer_fault) begin
+            finish_code = ST_SLICE_FAULT;
+          end else begin
+            finish_code = ST_INSERTED_NEW;
+            finish_tid = write_tid;
+            finish_count = 20'd1;
+          end
         end
       end
 
@@ -265,10 +294,12 @@ module rwe_sequencer
     if (!rst_n) begin
       state <= IDLE;
       written <= '0;
+      write_fault <= 1'b0;
       ready <= 1'b0;
     end else begin
       state <= state_next;
       written <= (state == WAIT_WRITE) ? (written | gt_valid) : '0;
+      write_fault <= (state == WAIT_WRITE) && (write_fault || write_answer_fault);
       ready <= &gt_init_done;
     end
   end
