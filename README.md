@@ -50,6 +50,7 @@ Open:
 - The ECO stage (`flow/eco.tcl`, extracted parasitics, clock driver upsizing, repair, full reroute) has no routed result yet, so `FINAL_SOURCE` stays at the routed database.
 - Flat timing (`make flat-timing`) fails on both revisions: base (`top-r7`) setup -139.6 ps in paths between the levels, hold -32.6 ps at FF, 40 top registers more than 50 ps from the slices' mean at SS, and the slice copies' means spread 64.6 ps at FF, from the column balance chains of the spine; final (`top-r6`) setup -510 ps inside the final slice and hold -110.5 ps.
 - The slice's IR drop of 1.49% against 1%: 10.4 mV at the reference SRAM, which the grid feeds only from the M7 strap crossings; a denser memory grid over the two small SRAMs is the planned remedy.
+- The sequencer's code 14 (slice fault), a change to the top's RTL after the freeze: the bench passes at both revisions with the same figures, but no top run in `runs/` contains it, so it goes through the physical flow in the next full run.
 - The scan-port multicycles in `func`: the scan inputs are proven to reach only scan pins with `scan_en` low at both levels (`make LEVEL=rwe_top scan-inputs`, `make LEVEL=rwe_slice scan-inputs`), but nothing checks that the slice netlist proven is the one whose view the top's proof reads, and the scan outputs have no proof or assertion (`doc/constraints.rst`).
 
 Known weaknesses:
@@ -62,7 +63,7 @@ Known weaknesses:
 - Rows now stop 1.08 um from the slice's pin edges, which cost 213 um2 of rows; the final revision's plan reading is 46.6% against its 47% goal.
 - The stage reports of routed blocks count fill cells in their utilization line; `make check-routed` reads the plan's figure without them. Its line "timing setup clean" is OpenSTA's `check_setup` on the constraints, not slack.
 - The bench checks request slots only in the mixed windows of the `workload` case, and the `staging` case relies on the duration of a command at a `pclk` period of 2.5 ns to land its staging writes during it.
-- The sequencer turns any unexpected status from a slice into code 9 (bucket full), which would hide a slice fault from software.
+- No bench case forces a slice's gather status, so the sequencer's three branches that end a command with code 14 (slice fault) are not reached. Coverage of the base top lists them as missed (lines 97.3%, branches 95.8%), and the mutant check has not been run on them.
 - Five mutants survive that no port sequence reaches: records past their header length, which no insert stores, and clock inversions on registers whose inputs do not change in that cycle.
 - The scan shift simulation has no delays, so it checks connections, inversion and length but not shift timing. Its rule against ending a chain on a crossing's first stage sees crossings through buffers and inverters only. The top's `pclk` chain holds 86 flops against 335 on `clk`.
 - The four-state reset simulation checks the top's control outputs with all data inputs low, and only the ports, not the slices' internal controls.
