@@ -65,7 +65,8 @@
       "+case=final/random +pclk_ps=2500",
       "+case=final/core_reset +pclk_ps=10000",
       "+case=final/apb_reset +pclk_ps=10000",
-      "+case=final/staging +pclk_ps=2500",
+      "+case=final/staging +pclk_ps=10000",
+      "+case=final/staging_fast +pclk_ps=2500",
       "+case=final/collide +pclk_ps=10070"
     ]
   },

@@ -235,9 +235,13 @@ The reference model (``model/rwe_model.py``) implements the interface document a
    * - ``apb_reset``
      - APB reset alone in mid-traffic, with cut-off accesses that must run once or never
    * - ``staging``
-     - staging writes during a command, probe read-back, register error cases
+     - staging writes during a command, probe read-back, register error cases, at the specified ``pclk`` of 10 ns
+   * - ``staging_fast``
+     - the same steps at a ``pclk`` of 2.5 ns, where the access after a completed ``CMD`` write still meets the command
    * - ``collide``
      - egress requests around a template write of the same ID
+
+At a ``pclk`` of 10 ns the access that follows a completed ``CMD`` write reaches the core only after an insert with three confirming reads and a template write has ended, so that plain sequence cannot meet a running command. The ``staging`` case therefore cuts each such ``CMD`` write with a one-cycle APB reset once it has reached the crossing. The core still runs the command once, and the next access goes as soon as the core has taken it, early in the insert. The ``staging_fast`` case keeps the plain sequence at 2.5 ns, so both paths are checked.
 
 The bench prints ``FIGURE header_rate_pct`` (accepted requests per cycle on every pipe in a window with requests held valid and no port operation, as a percentage), ``FIGURE latency_cycles`` (the largest accept-to-header distance) and ``FIGURE lost_cycles_per_op`` (for each pipe, egress cycles lost divided by port operations on its own replica, the largest over the pipes). A slice unit test in ``tests/shard/`` preloads a reference count near its limit and checks saturation, which no bench run could reach through the APB.
 

@@ -37,6 +37,9 @@ POLL_LIMIT = 0x200
 RESET_CYCLES = 0x20
 APB_RESET_CYCLES = 0x4
 
+# Longest pclk period at which the access after a completed CMD write still meets the command
+BACK_TO_BACK_PCLK_PS = 5000
+
 FILE_LIMIT = 1 << 20
 TOTAL_LIMIT = 6 << 20
 
@@ -974,11 +977,23 @@ def case_apb_reset():
     return case
 
 
-def case_staging():
-    # A fast pclk keeps the second access well inside the running command
-    case = Case("staging", seed=0x606, pclk_ps=2500)
+def start_command(case, word, cut):
+    """Write CMD so that the next access can meet the command while it runs."""
+    if cut:
+        case.write_cut_by_apb_reset(1, 1, m.REG_CMD, word)
+    else:
+        case.write(m.REG_CMD, word, expect=0)
+
+
+def staging_case(name, pclk_ps):
+    case = Case(name, seed=0x606, pclk_ps=pclk_ps)
     rng = case.rng
     engine = case.engine
+
+    # At a pclk of 10 ns the access after a completed CMD write reaches the core only once the
+    # longest insert has ended. Cutting the CMD write by an APB reset after it has reached the
+    # crossing lets the next access go as soon as the core has taken the command.
+    cut = pclk_ps > BACK_TO_BACK_PCLK_PS
     power_up(case, clear=False)
 
     case.comment("STATUS strobes and writable bits")
@@ -1041,7 +1056,7 @@ def case_staging():
 
     case.comment("staging write during an insert with three confirming reads")
     case.stage(twins[3])
-    case.write(m.REG_CMD, cmd_insert(), expect=0)
+    start_command(case, cmd_insert(), cut)
     case.write(m.REG_STAGE + 16, rng.getrandbits(32), busy=True, expect=1)
     case.poll(m.REG_STATUS, BUSY, 0)
     case.read(m.REG_STATUS)
@@ -1056,7 +1071,7 @@ def case_staging():
 
     case.comment("CMD while an insert with four confirming reads runs")
     case.stage(twins[4])
-    case.write(m.REG_CMD, cmd_insert(), expect=0)
+    start_command(case, cmd_insert(), cut)
     case.write(m.REG_CMD, cmd_probe_bucket(4, 70, 0), busy=True, expect=1)
     case.poll(m.REG_STATUS, BUSY, 0)
     for addr in (m.REG_STATUS, m.REG_RESULT, m.REG_CMD, m.REG_CMD_COUNT):
@@ -1065,13 +1080,15 @@ def case_staging():
         for way in range(2):
             case.probe_bucket(4, bucket, way)
 
-    # The fast pclk brings the CMD write in well before the slices finish initialising
+    # A slow pclk can bring the STATUS read after the end of initialisation, so its ready bit
+    # is left unchecked there. The refusal itself still shows that ready was clear, because the
+    # poll before it found the core out of reset with no command open.
     case.comment("CMD refused once the core is out of reset but still initialising")
     case.core_reset()
     case.poll(m.REG_STATUS, READY | m.STATUS_CORE_RESET, m.STATUS_CORE_RESET)
     case.write(m.REG_CMD, cmd_probe_bucket(4, 70, 0), expect=1)
     case.read(m.REG_CMD_COUNT)
-    case.read(m.REG_STATUS)
+    case.read(m.REG_STATUS, mask=~READY if cut else 0xFFFFFFFF)
     case.wait(INIT_WAIT)
     case.poll_ready()
     case.probe_bucket(4, 70, 0)
@@ -1079,6 +1096,14 @@ def case_staging():
 
     case.finish()
     return case
+
+
+def case_staging():
+    return staging_case("staging", pclk_ps=10000)
+
+
+def case_staging_fast():
+    return staging_case("staging_fast", pclk_ps=2500)
 
 
 def case_collide():
@@ -1145,7 +1170,7 @@ def case_collide():
 
 
 CASES = [case_workload, case_inserts, case_random, case_core_reset, case_apb_reset,
-         case_staging, case_collide]
+         case_staging, case_staging_fast, case_collide]
 
 
 def main():
