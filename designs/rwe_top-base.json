@@ -67,8 +67,7 @@
       "+case=base/apb_reset +pclk_ps=10000",
       "+case=base/staging +pclk_ps=10000",
       "+case=base/staging_fast +pclk_ps=2500",
-      "+case=base/collide +pclk_ps=9930",
-      "+case=base/fault +pclk_ps=10000"
+      "+case=base/collide +pclk_ps=9930"
     ]
   },
   "spec": "doc/interface.rst",

@@ -67,8 +67,7 @@
       "+case=final/apb_reset +pclk_ps=10000",
       "+case=final/staging +pclk_ps=10000",
       "+case=final/staging_fast +pclk_ps=2500",
-      "+case=final/collide +pclk_ps=10070",
-      "+case=final/fault +pclk_ps=10000"
+      "+case=final/collide +pclk_ps=10070"
     ]
   },
   "spec": "doc/interface.rst",

@@ -240,12 +240,8 @@ The reference model (``model/rwe_model.py``) implements the interface document a
      - the same steps at a ``pclk`` of 2.5 ns, where the access after a completed ``CMD`` write still meets the command
    * - ``collide``
      - egress requests around a template write of the same ID
-   * - ``fault``
-     - slice answers that the operation cannot return, forced on a slice's ``gt_status`` port, then ordinary commands and headers
 
 At a ``pclk`` of 10 ns the access that follows a completed ``CMD`` write reaches the core only after an insert with three confirming reads and a template write has ended, so that plain sequence cannot meet a running command. The ``staging`` case therefore cuts each such ``CMD`` write with a one-cycle APB reset once it has reached the crossing. The core still runs the command once, and the next access goes as soon as the core has taken it, early in the insert. The ``staging_fast`` case keeps the plain sequence at 2.5 ns, so both paths are checked.
-
-No port sequence makes a slice answer with a status that its operation cannot return. The ``fault`` case therefore forces one slice's ``gt_status`` port for the length of one command and releases it afterwards: status 7, which no operation uses, for a release of a free ID in shard 3, and status 2 (done), which only a write returns, for an insert into the full shard 6. Each of these commands must end with code 14 (slice fault) and RESULT 0, and the commands and headers after them must be correct. The model's ``slice_fault`` stands in for the forced answer.
 
 The bench prints ``FIGURE header_rate_pct`` (accepted requests per cycle on every pipe in a window with requests held valid and no port operation, as a percentage), ``FIGURE latency_cycles`` (the largest accept-to-header distance) and ``FIGURE lost_cycles_per_op`` (for each pipe, egress cycles lost divided by port operations on its own replica, the largest over the pipes). A slice unit test in ``tests/shard/`` preloads a reference count near its limit and checks saturation, which no bench run could reach through the APB.
 

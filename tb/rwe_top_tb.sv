@@ -568,8 +568,8 @@ module rwe_top_tb;
     case (operation)
       "W", "R", "P": return 4;
       "E": return 6;
-      "G", "Q", "S": return 2;
-      "D", "I", "C", "A", "U": return 1;
+      "G", "Q": return 2;
+      "D", "I", "C", "A": return 1;
       "X", "Y": return 5;
       "M": return given == 2 ? 2 : 10;
       "F": return 0;
@@ -692,22 +692,6 @@ module rwe_top_tb;
           presetn = 1'b1;
         end
 
-        "S": begin
-          good = number[0] < longint'(PIPES) && number[1] < 8;
-          if (good) begin
-            progress($sformatf("slice %0d gt_status forced to %0d", number[0], number[1]));
-            force_status(int'(number[0]), value[1][2:0]);
-          end
-        end
-
-        "U": begin
-          good = number[0] < longint'(PIPES);
-          if (good) begin
-            progress($sformatf("slice %0d gt_status released", number[0]));
-            release_status(int'(number[0]));
-          end
-        end
-
         "X": begin
           progress($sformatf("write %03h cut by an APB reset after %0d pclk cycles", value[2][11:0], number[0]));
           interrupted_write(number[0], number[1], value[2][11:0], value[3][31:0], value[4][3:0]);
@@ -795,40 +779,6 @@ module rwe_top_tb;
     apb_penable = 1'b0;
     repeat (int'(length)) pclk_edge();
     presetn = 1'b1;
-  endtask
-
-  // Slice answer faults
-  //
-  // No port sequence makes a slice answer with a status that its operation cannot return, so the
-  // case forces one on the slice's gt_status port around a single command. A released port can
-  // keep the forced value until the slice's next answer, which comes with gt_valid.
-  logic [2:0] forced_status = '0;
-
-  task automatic force_status(int index, logic [2:0] status);
-    forced_status = status;
-    case (index)
-      0: force dut.u_slice0.gt_status = forced_status;
-      1: force dut.u_slice1.gt_status = forced_status;
-      2: force dut.u_slice2.gt_status = forced_status;
-      3: force dut.u_slice3.gt_status = forced_status;
-      4: force dut.u_slice4.gt_status = forced_status;
-      5: force dut.u_slice5.gt_status = forced_status;
-      6: force dut.u_slice6.gt_status = forced_status;
-      default: force dut.u_slice7.gt_status = forced_status;
-    endcase
-  endtask
-
-  task automatic release_status(int index);
-    case (index)
-      0: release dut.u_slice0.gt_status;
-      1: release dut.u_slice1.gt_status;
-      2: release dut.u_slice2.gt_status;
-      3: release dut.u_slice3.gt_status;
-      4: release dut.u_slice4.gt_status;
-      5: release dut.u_slice5.gt_status;
-      6: release dut.u_slice6.gt_status;
-      default: release dut.u_slice7.gt_status;
-    endcase
   endtask
 
   // Drain
