@@ -495,6 +495,16 @@ class Case:
         if self.accesses_apb is not None:
             self.accesses_apb += 1
 
+    # Slice answer faults
+    def force_answer(self, slice_index, status):
+        self.emit(f"S {slice_index:x} {status:x}")
+        self.engine.slice_fault()
+
+    def release_answer(self, slice_index):
+        if self.engine.fault_pending:
+            raise AssertionError(f"{self.name}: no command reached slice {slice_index} while it was forced")
+        self.emit(f"U {slice_index:x}")
+
     # Measurement windows
     def window_open(self, name):
         self.emit(f"M 1 {name}")
@@ -1169,8 +1179,70 @@ def case_collide():
     return case
 
 
+def case_fault():
+    case = Case("fault", seed=0x808)
+    rng = case.rng
+    engine = case.engine
+    power_up(case)
+
+    case.comment("store a template in every shard")
+    records = [new_record(case, lambda: record_for_shard(rng, shard, ipv4=True)) for shard in range(8)]
+    ids = [case.insert(record, expect=m.ST_INSERTED_NEW)["tid"] for record in records]
+
+    case.comment("fill shard 6")
+    while engine.shards[6].free:
+        case.insert(new_record(case, lambda: record_for_shard(rng, 6, hlen=4)), expect=m.ST_INSERTED_NEW)
+
+    # Keep traffic off the ID that shard 6 gives again below
+    case.comment("all pipes in repeat mode")
+    start_traffic(case, ids[:6] + ids[7:], per_pipe=4)
+
+    case.comment("release of a free ID in shard 3 answered with the unused status 7")
+    free = engine.free_ids(3)[5]
+    case.force_answer(3, 7)
+    case.release(free, expect=m.ST_SLICE_FAULT)
+    case.release_answer(3)
+
+    case.comment("the same release answered normally")
+    case.release(free, expect=m.ST_FREE_ID)
+    case.probe_reference(free)
+
+    case.comment("insert into the full shard 6 answered with status 2, done, which only a write returns")
+    extra = record_for_shard(rng, 6, hlen=4)
+    case.stage(extra)
+    assert engine.plan_insert(extra)["code"] == m.ST_SHARD_FULL
+    case.force_answer(6, 2)
+    case.command(cmd_insert(), expect=m.ST_SLICE_FAULT)
+    case.release_answer(6)
+
+    case.comment("the same insert answered normally, then stored once an ID is freed")
+    case.command(cmd_insert(), expect=m.ST_SHARD_FULL)
+    case.release(ids[6], expect=m.ST_FREED)
+    tid = case.insert(extra, expect=m.ST_INSERTED_NEW)["tid"]
+    assert tid == ids[6]
+
+    case.comment("commands on both slices after the faults")
+    case.insert(records[3], expect=m.ST_INSERTED_DUPLICATE)
+    case.release(ids[3], expect=m.ST_RELEASED)
+    case.probe_reference(ids[3])
+    case.probe_reference(tid)
+    case.probe_template(tid, 6, 15)
+    case.probe_template(ids[3], 3, 0)
+    stop_traffic(case)
+
+    case.comment("headers of the new template in shard 6")
+    for pipe in range(PIPES):
+        for _ in range(4):
+            case.egress(pipe, tid)
+    case.drain()
+
+    case.read(m.REG_CMD_COUNT)
+    case.finish()
+    return case
+
+
 CASES = [case_workload, case_inserts, case_random, case_core_reset, case_apb_reset,
-         case_staging, case_staging_fast, case_collide]
+         case_staging, case_staging_fast, case_collide, case_fault]
 
 
 def main():

@@ -9,6 +9,11 @@ after a reset unless the engine is built with initialisation=True, in which
 case it stays clear until initialised() marks the end of the slices' own
 initialisation.
 
+No port sequence makes a slice answer with a status that its operation
+cannot return, so slice_fault() stands in for one. The shard then acts as
+usual, and the command ends on its answer with code 14, RESULT 0 and no
+further port operation.
+
 Values the interface leaves open are tracked as unknown. read_mask() gives
 the bits of the last register value that can be checked.
 """
@@ -57,6 +62,7 @@ ST_SHARD_FULL = 10
 ST_COUNT_FULL = 11
 ST_FREE_ID = 12
 ST_ABANDONED = 13
+ST_SLICE_FAULT = 14
 
 # STATUS bits
 STATUS_BUSY = 1 << 0
@@ -238,6 +244,7 @@ class Engine:
         self.cmd_count = 0
         self.open = False
         self.open_write = None
+        self.fault_pending = False
         self.ready = not self.initialisation
         self.last_mask = 0xFFFFFFFF
 
@@ -265,6 +272,10 @@ class Engine:
 
     def initialised(self):
         self.ready = True
+
+    def slice_fault(self):
+        """Make the next insert or release that reaches a shard see an illegal answer."""
+        self.fault_pending = True
 
     def apb_reset(self, launched=None):
         """APB reset; launched is (addr, data, strb) of a write that had reached the crossing."""
@@ -377,6 +388,11 @@ class Engine:
         self.code = code
         self.result = result
 
+    def _take_fault(self):
+        faulty = self.fault_pending
+        self.fault_pending = False
+        return faulty
+
     def _execute(self, word):
         op = word & 0xF
         tid = (word >> 4) & 0x1FF
@@ -458,40 +474,50 @@ class Engine:
             self.port_ops[plan["shard"]] += plan["reads"]
         code = plan["code"]
         tid = plan["tid"]
+        faulty = plan["shard"] is not None and self._take_fault()
 
+        # A faulty answer ends the command before the template write
         if code == ST_INSERTED_NEW:
             shard = self.shards[plan["shard"]]
             local = shard.free.pop()
             shard.count[local] = 1
             shard.place[local] = (plan["bucket"], plan["way"])
             shard.ways[plan["bucket"]][plan["way"]] = (local, plan["signature"])
-            self._write_replicas(tid, plan["masked"])
-            self.open_write = tid
+            if not faulty:
+                self._write_replicas(tid, plan["masked"])
+                self.open_write = tid
         elif code == ST_INSERTED_DUPLICATE:
             self.shards[plan["shard"]].count[tid % IDS_PER_SHARD] += 1
 
-        if tid is None:
+        if faulty:
+            self._finish(ST_SLICE_FAULT)
+        elif tid is None:
             self._finish(code)
         else:
             self._finish(code, result_word(tid, plan["count"]))
 
     def _release(self, tid):
+        code, count = self._release_shard(tid)
+        if self._take_fault():
+            self._finish(ST_SLICE_FAULT)
+        else:
+            self._finish(code, result_word(tid, count))
+
+    def _release_shard(self, tid):
         shard = self.shards[tid // IDS_PER_SHARD]
         local = tid % IDS_PER_SHARD
         if shard.count[local] == 0:
-            self._finish(ST_FREE_ID, result_word(tid, 0))
-            return
+            return ST_FREE_ID, 0
 
         shard.count[local] -= 1
         if shard.count[local]:
-            self._finish(ST_RELEASED, result_word(tid, shard.count[local]))
-            return
+            return ST_RELEASED, shard.count[local]
 
         bucket, way = shard.place[local]
         shard.ways[bucket][way] = None
         shard.place[local] = None
         shard.free.append(local)
-        self._finish(ST_FREED, result_word(tid, 0))
+        return ST_FREED, 0
 
     def _probe_template(self, tid, slice_index, word):
         self.port_ops[slice_index] += 1

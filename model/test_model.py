@@ -283,6 +283,37 @@ def test_shard_full():
     check("other shard", insert(engine, record_in_shard(rng, 2))[1:], (1, 0x80 | 1 << 12))
 
 
+def test_slice_fault():
+    rng = random.Random(14)
+    engine = new_engine()
+    record = record_in_shard(rng, 3)
+    check("insert", insert(engine, record), (0, 1, 0xC0 | 1 << 12))
+
+    # Release of a free ID, answered faultily, then again
+    engine.slice_fault()
+    check("faulty release of a free ID", command(engine, m.CMD_RELEASE | 0xC5 << 4), (0, 14, 0))
+    check("release of a free ID", command(engine, m.CMD_RELEASE | 0xC5 << 4), (0, 12, 0xC5))
+
+    # A bad descriptor reaches no shard, so the fault waits for the next insert
+    engine.slice_fault()
+    check("bad descriptor", insert(engine, record_with(b"", m.encode(61))), (0, 8, 0))
+    check("faulty duplicate", insert(engine, record), (0, 14, 0))
+    check("count raised by the shard", engine.reference(0xC0), 2)
+    check("duplicate after a fault", insert(engine, record), (0, 2, 0xC0 | 3 << 12))
+
+    # A faulty new insert takes its ID but writes no template
+    engine.slice_fault()
+    other = record_in_shard(rng, 3)
+    check("faulty new insert", insert(engine, other), (0, 14, 0))
+    check("ID taken", engine.reference(0xC1), 1)
+    check("no template write", engine.replicas[5][0xC1], None)
+
+    # A core reset clears a pending fault
+    engine.slice_fault()
+    engine.core_reset()
+    check("fault cleared by reset", insert(engine, record), (0, 1, 0xC0 | 1 << 12))
+
+
 def test_registers():
     engine = m.Engine(initialisation=True)
     check("power-up status", engine.apb_read(m.REG_STATUS), (m.STATUS_CORE_RESET, 0))
@@ -314,7 +345,7 @@ def test_registers():
 
 
 TESTS = [test_crc, test_splice, test_descriptor, test_ipv4, test_free_list,
-         test_saturation, test_shard_full, test_registers]
+         test_saturation, test_shard_full, test_slice_fault, test_registers]
 
 
 original_decode = m.decode
