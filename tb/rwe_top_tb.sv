@@ -568,8 +568,8 @@ module rwe_top_tb;
     case (operation)
       "W", "R", "P": return 4;
       "E": return 6;
-      "G", "Q": return 2;
-      "D", "I", "C", "A": return 1;
+      "G", "Q", "S": return 2;
+      "D", "I", "C", "A", "U": return 1;
       "X", "Y": return 5;
       "M": return given == 2 ? 2 : 10;
       "F": return 0;
@@ -692,6 +692,22 @@ module rwe_top_tb;
           presetn = 1'b1;
         end
 
+        "S": begin
+          good = number[0] < longint'(PIPES) && number[1] < 8;
+          if (good) begin
+            progress($sformatf("slice %0d gt_status forced to %0d", number[0], number[1]));
+            request_force(int'(number[0]), value[1][2:0], 1'b1);
+          end
+        end
+
+        "U": begin
+          good = number[0] < longint'(PIPES);
+          if (good) begin
+            progress($sformatf("slice %0d gt_status released", number[0]));
+            request_force(int'(number[0]), force_value, 1'b0);
+          end
+        end
+
         "X": begin
           progress($sformatf("write %03h cut by an APB reset after %0d pclk cycles", value[2][11:0], number[0]));
           interrupted_write(number[0], number[1], value[2][11:0], value[3][31:0], value[4][3:0]);
@@ -779,6 +795,30 @@ module rwe_top_tb;
     apb_penable = 1'b0;
     repeat (int'(length)) pclk_edge();
     presetn = 1'b1;
+  endtask
+
+  // Slice answer faults
+  //
+  // No port sequence makes a slice answer with a status that its operation cannot return. S and U
+  // lines only set these variables; a separate module, which the fault test compiles with the bench,
+  // forces or releases the slice's gt_status and copies force_requests to force_answers. Without
+  // that module no line is answered, and the case fails.
+  int force_slice = 0;
+  logic [2:0] force_value = '0;
+  bit force_active = 1'b0;
+  int force_requests = 0;
+  int force_answers = 0;
+
+  task automatic request_force(int index, logic [2:0] status, bit active);
+    // Check that the previous line was answered
+    if (force_answers != force_requests) begin
+      fail(line_number, $sformatf("no force module answered the line before, %0d requests and %0d answers",
+                                  force_requests, force_answers));
+    end
+    force_slice = index;
+    force_value = status;
+    force_active = active;
+    force_requests++;
   endtask
 
   // Drain
@@ -892,6 +932,10 @@ module rwe_top_tb;
     for (int k = 0; k < PIPES; k++) accepted += accepted_total[k];
     progress($sformatf("end of case, %0d requests accepted, %0d headers checked, %0d dropped by resets", accepted,
                        headers_checked, headers_dropped));
+    if (force_answers != force_requests) begin
+      fail(line_number, $sformatf("no force module answered, %0d requests and %0d answers", force_requests,
+                                  force_answers));
+    end
     for (int window = 0; window < 2; window++) begin
       if (window_open[window]) fail(line_number, $sformatf("window %s never closed", WINDOW_NAMES[window]));
     end
