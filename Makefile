@@ -20,7 +20,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -exit -no_init
 PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
 
-.PHONY: route-image help signoff clock-corners check-routed synth floorplan pdn place cts route eco final views congestion feed-points scan-shift reset-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
+.PHONY: route-image help signoff clock-corners check-routed synth floorplan pdn place cts route eco final views congestion feed-points scan-shift reset-sim fault-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
   flat-timing flat-timing-fault scan-inputs handoff outline-pins outline-pins-fault
 
 help:
@@ -347,6 +347,7 @@ unit:
 	! tests/shard/run.sh --expect 1048574 > build/shard_expect_wrong.log 2>&1
 	@echo "unit: the shard test fails on a wrong expected value, as it must"
 	$(MAKE) reset-sim
+	$(MAKE) fault-sim
 
 # Four-state reset simulation in Icarus
 # It must also fail when a ready register is forced unknown.
@@ -356,6 +357,17 @@ reset-sim:
 	! tests/reset/run.sh --variant base --fault > build/reset_fault.log 2>&1
 	grep -q "unknown control output" build/reset_fault.log
 	@echo "reset: the reset test fails on an unknown ready, as it must"
+
+# Forced slice status test, outside the sign-off bench
+# It must also fail when the release is answered with status 6 (free ID),
+# which a release can return.
+fault-sim:
+	mkdir -p build
+	tests/fault/run.sh --variant base
+	tests/fault/run.sh --variant final
+	! tests/fault/run.sh --variant base --force-status 6 > build/fault_legal.log 2>&1
+	grep -q "ERROR base/fault line [0-9]* cycle [0-9]*: R 044: data expected 000000e2 got 000000c2" build/fault_legal.log
+	@echo "fault: the fault test fails on a legal answer, as it must"
 
 # Function and coverage checks of one level and variant, as in function-rwe_slice-base
 SIGNOFF_JOBS ?= 2
