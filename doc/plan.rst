@@ -243,7 +243,7 @@ The reference model (``model/rwe_model.py``) implements the interface document a
 
 At a ``pclk`` of 10 ns the access that follows a completed ``CMD`` write reaches the core only after an insert with three confirming reads and a template write has ended, so that plain sequence cannot meet a running command. The ``staging`` case therefore cuts each such ``CMD`` write with a one-cycle APB reset once it has reached the crossing. The core still runs the command once, and the next access goes as soon as the core has taken it, early in the insert. The ``staging_fast`` case keeps the plain sequence at 2.5 ns, so both paths are checked.
 
-The bench prints ``FIGURE header_rate_pct`` (accepted requests per cycle on every pipe in a window with requests held valid and no port operation, as a percentage), ``FIGURE latency_cycles`` (the largest accept-to-header distance) and ``FIGURE lost_cycles_per_op`` (for each pipe, egress cycles lost divided by port operations on its own replica, the largest over the pipes). A slice unit test in ``tests/shard/`` preloads a reference count near its limit and checks saturation, which no bench run could reach through the APB.
+The bench prints ``FIGURE header_rate_pct`` (accepted requests per cycle on every pipe in a window with requests held valid and no port operation, as a percentage), ``FIGURE latency_cycles`` (the largest accept-to-header distance) and ``FIGURE lost_cycles_per_op`` (for each pipe, egress cycles lost divided by port operations on its own replica, the largest over the pipes). A slice unit test in ``tests/shard/`` preloads a reference count near its limit and checks saturation, which no bench run could reach through the APB. No port sequence makes a slice answer with a status that its operation cannot return, so the ``fault`` case, which the sign-off bench does not list, runs in a test of its own in ``tests/fault/`` (``make fault-sim``): a module compiled only there forces one slice's ``gt_status`` on the case's ``S`` lines and releases it on its ``U`` lines, and a release and an insert so answered must end with code 14 (slice fault) and RESULT 0.
 
 RTL freeze
 ----------

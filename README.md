@@ -63,7 +63,7 @@ Known weaknesses:
 - Rows now stop 1.08 um from the slice's pin edges, which cost 213 um2 of rows; the final revision's plan reading is 46.6% against its 47% goal.
 - The stage reports of routed blocks count fill cells in their utilization line; `make check-routed` reads the plan's figure without them. Its line "timing setup clean" is OpenSTA's `check_setup` on the constraints, not slack.
 - The bench checks request slots only in the mixed windows of the `workload` case. At the specified `pclk` of 10 ns, the `staging` case lands its accesses during a command only by cutting the `CMD` write with an APB reset. The plain sequence, with the `CMD` write completed first, meets the command only at the 2.5 ns of `staging_fast`.
-- No bench case forces a slice's gather status, so the sequencer's three branches that end a command with code 14 (slice fault) are not reached. Coverage of the base top lists them as missed (lines 97.3%, branches 95.8%), and the mutant check has not been run on them.
+- The `fault` test (`make fault-sim`) forces a slice's status for an insert and a release and checks code 14 (slice fault); no test forces a wrong answer to a template write. The test runs outside the sign-off bench, so sign-off's coverage of the base top still lists the three code-14 branches as missed (lines 97.3%, branches 95.8%), and the mutant check has not been run on them.
 - Five mutants survive that no port sequence reaches: records past their header length, which no insert stores, and clock inversions on registers whose inputs do not change in that cycle.
 - The scan shift simulation has no delays, so it checks connections, inversion and length but not shift timing. Its rule against ending a chain on a crossing's first stage sees crossings through buffers and inverters only. The top's `pclk` chain holds 86 flops against 335 on `clk`.
 - The four-state reset simulation checks the top's control outputs with all data inputs low, and only the ports, not the slices' internal controls.
