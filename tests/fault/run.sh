@@ -82,6 +82,10 @@ if [ "$status" -eq 124 ]; then
   echo "fault: FAIL, time-out"
   exit 1
 fi
+if [ "$status" -ne 0 ]; then
+  echo "fault: FAIL, the bench exited with status $status"
+  exit 1
+fi
 
 # The bench's last line decides
 last=$(grep -v '^- ' "$run_log" | tail -n 1)
