@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. DR-13 to DR-16 come from a second review of the plan.
+The plan was reviewed before design work by reviewers who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. DR-13 to DR-16 come from a second review of the plan, and DR-17 to DR-24 from a review of the routed levels at commit ``3fdddef``.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,43 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
      - medium
      - The slice's M6 feed points, where the top's M7 straps cross, are part of its frozen interface; the slice's IR sources are those points only, and the top connects at every one.
      - The slice's IR run with those sources (``signoff/rwe_slice.sources.toml``, written by ``make LEVEL=rwe_slice feed-points``): run ``slice-r1`` reads 1.49% against the slice's 1%, which is open. The top's grid check at each feed point is not run yet.
+   * - DR-17
+     - The flow was thought to read the port budgets before the timer had updated, with a reference register 130 ps from the mean, which would have crowded the slice's south edge with hold buffers.
+     - high
+     - Every stage reads the constraints once, after its own propagated clocks and parasitics, prints the reference register, its arrival and the mean at each corner, and fails when they differ by more than 10 ps.
+     - Stage logs of ``slice-r9`` (tree 355.1 ps against 355.1 ps, route 368.4 against 368.5 ps, ECO 337.4 against 337.4 ps at SS). The old order on ``slice-r7`` read 372.2 against 368.1 ps, and the hold buffers stayed at 1,224 (586 at the south edge) against 1,219 (582), so the 130 ps lay only in the views' mean, already read after an update (record: closure).
+   * - DR-18
+     - The final slice misses setup by 511 ps: 472 nets cross the east replica, 94 of them routed at over three times their half-perimeter, on the path from ``read_bank`` to ``pb_data``.
+     - high
+     - Each record word's probe select and compare are to be reduced in that word's channel, with the word-3 capture registers kept there.
+     - Open: not yet shown at global route (record: closure).
+   * - DR-19
+     - No repair runs after detailed routing, so every slew, capacitance and clock-slew miss is left to sign-off.
+     - high
+     - The ECO stage is the path to the final database at every level: extracted parasitics, clock driver upsizing, repair of slew, capacitance, setup and hold in both modes, incremental global route and a detailed route along the kept guides.
+     - Run ``slice-e3`` on the base slice (record: closure). A detailed route of the touched nets alone failed (``slice-e2``).
+   * - DR-20
+     - Clock slew at the clock pins misses at both levels (70.9 ps base slice, 280 ps final slice, 111.4 ps base top, against 60 ps at TT).
+     - high
+     - Clock drivers whose routed net gives a slow edge are upsized in the ECO stage on extracted parasitics.
+     - Run ``slice-e3`` (base slice). Trees built for the routed wire, clock routing first and no clock net across a replica are open.
+   * - DR-21
+     - The top's egress inputs miss hold at FF while their setup slack at SS is 45 to 70 ps.
+     - high
+     - Open: the balance of the top's taps against the slice tree across corners.
+     - Open.
+   * - DR-22
+     - Broadcast data into the slices misses setup at the top (-85 ps base, -157 ps final), launched behind the east stage's clock gate and captured on the slice's late branch.
+     - high
+     - Open: capture registers on an early branch and a launch stage clocked at the reference.
+     - Open.
+   * - DR-23
+     - The slice reads 1.49% of IR drop against its 1%, at the reference memory, and the base top's rise from 0.40% to 1.89% is unexplained.
+     - high
+     - The two small memories get M5 straps every 1.35 um of their own; the feed points stay at the top's M7 crossings.
+     - Sign-off IR of ``slice-r9`` (record: closure). The top's rise is open.
+   * - DR-24
+     - The scan outputs' multicycles in ``func`` have no proof, and nothing ties the proven slice netlist to the view that the top's proof reads.
+     - medium
+     - A proof of the scan outputs and a netlist-to-view check.
+     - Open.
