@@ -140,9 +140,10 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/route.stamp
 
 # Timing ECO on the routed database: repair, then route what changed
 # It times on the extracted parasitics, upsizes slow clock drivers, repairs,
-# and routes again only the nets that the repair touched. The final database
-# is taken from it; make FINAL_SOURCE=6_route final leaves it out.
-FINAL_SOURCE ?= 6_1_eco
+# and routes again what the repair touched. It has no routed result yet
+# (runs slice-e2 and slice-e3), so the final database is still taken from
+# the routed one; make FINAL_SOURCE=6_1_eco final takes the ECO in.
+FINAL_SOURCE ?= 6_route
 eco: $(BUILD_DIR)/6_1_eco.odb
 $(BUILD_DIR)/6_1_eco.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/eco.stamp
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/6_1_eco.log | $(PROGRESS)

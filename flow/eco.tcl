@@ -71,6 +71,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Clock drivers whose routed net gives a slow edge are upsized first, then
   # slew, setup and hold are repaired (flow/repair.tcl). The scan enable is
   # free in the flow's constraints, so hold repair sees the shift paths too.
+  # The incremental global route is opened ahead of the repair, so that it
+  # sees every net that the repair changes. On slice-r9 the setup repair then
+  # stopped at its first move with GRT-0703 (run slice-e3).
   set before [placement_snapshot]
   global_route -start_incremental
   upsize_slow_clock_drivers eco reread_extracted
