@@ -3,17 +3,11 @@
 yosys -import
 source [lindex $argv 0]
 source $work/settings.tcl
+source $formal_dir/scan_model.tcl
 
 proc progress {message} {
   puts "scan inputs: $message"
   flush stdout
-}
-
-proc count {selection} {
-  if {![regexp {(\d+) objects} [tee -q -s result.string select -count {*}$selection] -> number]} {
-    error "cannot count $selection"
-  }
-  return $number
 }
 
 proc held_values {scan_enable} {
@@ -29,20 +23,7 @@ proc held_values {scan_enable} {
   return $values
 }
 
-# Read the cell models
-progress "reading [llength $liberty_files] Liberty files"
-foreach library $liberty_files {
-  read_liberty -ignore_miss_func $library
-}
-read_verilog -sv $formal_dir/clock_gate.v
-read_verilog $formal_dir/flop_reference.v
-read_verilog -lib $formal_dir/state_cut.v
-read_verilog $work/physical.v
-foreach view $block_views {
-  read_liberty -lib $view
-}
-procs
-design -save cells
+read_cell_models
 
 # Check the flop models against their references
 # Both start from any state, and the outputs are compared after one clock, so the next-state functions must agree.
@@ -56,43 +37,7 @@ foreach check $flop_checks {
   progress "model of $cell matches $reference"
 }
 
-# Read the netlist
-design -load cells
-read_verilog -noautowire $netlist
-hierarchy -check -top $top
-foreach type $physical_types {
-  delete $top/t:$type
-}
-flatten -noscopeinfo
-opt_clean
-techmap
-opt_clean
-check -assert
-progress "netlist flattened, [count t:*] cells"
-
-# Cut the state elements
-techmap -map $formal_dir/state_cut_map.v
-set flops [count t:state_cut_flop]
-set async_flops [count t:state_cut_async_flop]
-set latches [count t:state_cut_latch]
-set boxes {}
-foreach type $block_types {
-  lappend boxes "[count t:$type] $type"
-}
-renames -wire -suffix .state t:state_cut_*
-expose -evert t:state_cut_* {*}[lmap type $block_types {string cat t:$type}]
-set gates {$_BUF_ $_NOT_ $_AND_ $_NAND_ $_OR_ $_NOR_ $_XOR_ $_XNOR_ $_ANDNOT_ $_ORNOT_ $_MUX_ $_NMUX_
-  $_AOI3_ $_OAI3_ $_AOI4_ $_OAI4_}
-set others [list t:*]
-foreach gate $gates {
-  lappend others t:$gate %d
-}
-if {[count $others] != 0} {
-  select -list {*}$others
-  error "[count $others] cells left that are not plain gates"
-}
-progress "cut $flops flops, $async_flops flops with set or reset and $latches latches; black boxes opened to\
-  ports: [join $boxes {, }]"
+read_cut_netlist
 
 # Leave the hardened blocks' scan inputs out of the comparison
 # Each block's own level of this proof covers what lies behind its scan_in pins.

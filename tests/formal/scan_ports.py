@@ -16,8 +16,11 @@ CLOCK_GATE_NAME = re.compile(r"^ICGx\w+_ASAP7_75t_(R|SL)$")
 CLOCK_GATE_TABLE = "L L L : - : L , L L H : - : H , L H L : - : H , L H H : - : H , H - - : - : N"
 
 
+LABEL = "scan inputs"
+
+
 def progress(message):
-    print(f"scan inputs: {message}", flush=True)
+    print(f"{LABEL}: {message}", flush=True)
 
 
 def fail(message):
@@ -236,6 +239,59 @@ def scan_input_sinks(netlist, bit, hard_blocks):
     return sinks
 
 
+# Sort the cells used by the netlist
+def sort_cells(netlist, liberty_paths, clock_gate_path, black_boxes, checked=True):
+    census = Counter(cell["type"] for cell in netlist.cells.values())
+    library = read_liberty(liberty_paths, set(census))
+    with open(clock_gate_path) as stream:
+        gate_models = set(re.findall(r"`\w+\((\w+)\)", stream.read()))
+    physical = []
+    flop_checks = []
+    clock_gates = []
+    for cell_type, count in sorted(census.items()):
+        if cell_type in black_boxes:
+            continue
+        instances = [cell for cell in netlist.cells.values() if cell["type"] == cell_type]
+        if cell_type not in library:
+            if any(cell["connections"] for cell in instances):
+                fail(f"{cell_type} ({count} instances) is in no Liberty file and has connections")
+            physical.append(cell_type)
+            continue
+        cell = library[cell_type]
+        if cell["kind"] == "statetable":
+            if not CLOCK_GATE_NAME.match(cell_type) or cell_type not in gate_models:
+                fail(f"{cell_type} has a state table and no model in {clock_gate_path}")
+            if cell["table"] != CLOCK_GATE_TABLE or cell["table_pins"] != "CLK ENA SE IQ" \
+                    or cell["state_function"] != "CLK & IQ":
+                fail(f"{cell_type} state table in {cell['library']} differs from the clock gate model")
+            clock_gates.append(cell_type)
+        elif cell["kind"] == "ff":
+            if SCAN_FLOP_NAME.match(cell_type):
+                flop_checks.append((cell_type, "scan_flop_reference"))
+            elif ASYNC_FLOP_NAME.match(cell_type):
+                flop_checks.append((cell_type, "async_flop_reference"))
+            elif FLOP_NAME.match(cell_type):
+                flop_checks.append((cell_type, "flop_reference"))
+            else:
+                fail(f"{cell_type} is a flop without a reference model")
+        elif cell["kind"] == "latch":
+            fail(f"{cell_type} is a latch without a reference model")
+        elif cell["unmodelled_outputs"]:
+            fail(f"{cell_type} output {', '.join(cell['unmodelled_outputs'])} has no function in {cell['library']}")
+    boxes = ", ".join(f"{census[cell_type]} {cell_type}" for cell_type in black_boxes if census.get(cell_type))
+    progress(f"{len(netlist.cells)} instances of {len(census)} cell types, black boxes: {boxes or 'none'}")
+    for cell_type, reference in flop_checks:
+        if checked:
+            progress(f"flop {cell_type} ({census[cell_type]}): Liberty model, checked against {reference}")
+        else:
+            progress(f"flop {cell_type} ({census[cell_type]}): cut to a free stored value")
+    for cell_type in clock_gates:
+        progress(f"clock gate {cell_type} ({census[cell_type]}): behavioural model, Liberty state table matches")
+    for cell_type in physical:
+        progress(f"physical only {cell_type} ({census[cell_type]}): no pins connected, left out")
+    return library, physical, flop_checks
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="netlist as Yosys JSON")
@@ -272,52 +328,7 @@ def main():
                 or len(netlist.ports[port]["bits"]) != 1:
             fail(f"held port {port} is not a one-bit input of {args.top}")
 
-    # Sort the cells used by the netlist
-    census = Counter(cell["type"] for cell in netlist.cells.values())
-    library = read_liberty(args.liberty, set(census))
-    with open(args.clock_gates) as stream:
-        gate_models = set(re.findall(r"`\w+\((\w+)\)", stream.read()))
-    physical = []
-    flop_checks = []
-    clock_gates = []
-    for cell_type, count in sorted(census.items()):
-        if cell_type in black_boxes:
-            continue
-        instances = [cell for cell in netlist.cells.values() if cell["type"] == cell_type]
-        if cell_type not in library:
-            if any(cell["connections"] for cell in instances):
-                fail(f"{cell_type} ({count} instances) is in no Liberty file and has connections")
-            physical.append(cell_type)
-            continue
-        cell = library[cell_type]
-        if cell["kind"] == "statetable":
-            if not CLOCK_GATE_NAME.match(cell_type) or cell_type not in gate_models:
-                fail(f"{cell_type} has a state table and no model in {args.clock_gates}")
-            if cell["table"] != CLOCK_GATE_TABLE or cell["table_pins"] != "CLK ENA SE IQ" \
-                    or cell["state_function"] != "CLK & IQ":
-                fail(f"{cell_type} state table in {cell['library']} differs from the clock gate model")
-            clock_gates.append(cell_type)
-        elif cell["kind"] == "ff":
-            if SCAN_FLOP_NAME.match(cell_type):
-                flop_checks.append((cell_type, "scan_flop_reference"))
-            elif ASYNC_FLOP_NAME.match(cell_type):
-                flop_checks.append((cell_type, "async_flop_reference"))
-            elif FLOP_NAME.match(cell_type):
-                flop_checks.append((cell_type, "flop_reference"))
-            else:
-                fail(f"{cell_type} is a flop without a reference model")
-        elif cell["kind"] == "latch":
-            fail(f"{cell_type} is a latch without a reference model")
-        elif cell["unmodelled_outputs"]:
-            fail(f"{cell_type} output {', '.join(cell['unmodelled_outputs'])} has no function in {cell['library']}")
-    boxes = ", ".join(f"{census[cell_type]} {cell_type}" for cell_type in black_boxes if census.get(cell_type))
-    progress(f"{len(netlist.cells)} instances of {len(census)} cell types, black boxes: {boxes or 'none'}")
-    for cell_type, reference in flop_checks:
-        progress(f"flop {cell_type} ({census[cell_type]}): Liberty model, checked against {reference}")
-    for cell_type in clock_gates:
-        progress(f"clock gate {cell_type} ({census[cell_type]}): behavioural model, Liberty state table matches")
-    for cell_type in physical:
-        progress(f"physical only {cell_type} ({census[cell_type]}): no pins connected, left out")
+    library, physical, flop_checks = sort_cells(netlist, args.liberty, args.clock_gates, black_boxes)
 
     # Find the registers of the APB clock
     # With no APB clock the set stays empty, and every chain counts as core.
