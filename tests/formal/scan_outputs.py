@@ -170,9 +170,14 @@ def report(vcd, sources_path):
         for line in stream:
             chain, source = line.split()
             port = values.get(f"scan_out_{chain}")
-            # The VCD writer turns each $ into _
+            # The VCD writer turns each $ into _ and keeps a block pin's bus whole, most significant bit first
             name = source.replace("$", "_")
-            value = values.get(name, values.get(name.replace("[", " [")))
+            value = values.get(name)
+            bus = re.match(r"^(.*)\[(\d+)\]$", name)
+            if value is None and bus and bus.group(1) in values:
+                bits = values[bus.group(1)]
+                index = int(bus.group(2))
+                value = bits[-1 - index] if index < len(bits) else "0"
             if port is not None and value is not None and port != value:
                 differences.append(f"scan_out[{chain}] is {port} where {source} is {value}")
     for difference in differences[:20]:

@@ -78,6 +78,7 @@ if [ -z "$work" ]; then
   work=$(mktemp -d "${TMPDIR:-/tmp}/scan_outputs.XXXXXX")
 fi
 mkdir -p "$work"
+rm -f "$work/proven.sha256"
 start=$(date +%s)
 
 # List the Liberty files and black boxes of the level
@@ -180,6 +181,9 @@ if [ "$warnings" -ne 0 ]; then
   fail "$warnings Yosys warnings, see $work/proof.log"
 fi
 grep -q '^scan outputs: proof SUCCESS$' "$work/proof.out" || fail "no proof result in $work/proof.out"
+
+# Record the netlist proven, for the pairing with the views the top reads
+[ -n "$fault" ] || sha256sum "$netlist" > "$work/proven.sha256" || fail "no digest of $netlist"
 
 verdict=pass
 progress "checked in $(( $(date +%s) - start )) s"
