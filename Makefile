@@ -21,7 +21,7 @@ OPENROAD := openroad -exit -no_init
 PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
 
 .PHONY: route-image help signoff clock-corners check-routed synth floorplan pdn place cts route eco final views congestion feed-points scan-shift reset-sim fault-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
-  flat-timing flat-timing-fault scan-inputs handoff outline-pins outline-pins-fault
+  flat-timing flat-timing-fault scan-inputs scan-outputs slice-views handoff outline-pins outline-pins-fault
 
 help:
 	@echo "make [LEVEL=rwe_slice] [VARIANT=base|final] [THREADS=8] synth|floorplan|pdn|place"
@@ -312,13 +312,45 @@ scan-shift: $(BUILD_DIR)/$(SCAN_STAGE).odb
 # copy with one register's D pin moved to a scan input.
 SCAN_LEVEL_NAME_rwe_slice := slice
 SCAN_LEVEL_NAME_rwe_top := top
-scan-inputs: $(BUILD_DIR)/$(SCAN_STAGE).odb
-	tests/formal/scan_inputs.sh --level $(LEVEL) $(BUILD_DIR)/$(SCAN_STAGE).v --work $(BUILD_DIR)/scan_inputs
-	! tests/formal/scan_inputs.sh --level $(LEVEL) $(BUILD_DIR)/$(SCAN_STAGE).v --fault register \
-	  --work $(BUILD_DIR)/scan_inputs_fault > $(BUILD_DIR)/scan_inputs_fault.log 2>&1
+SLICE_DIR := build/rwe_slice-$(VARIANT)
+SCAN_SLICE_VIEW_rwe_top := --slice-view $(SLICE_DIR)/views/rwe_slice_ss.lib
+SCAN_PAIRING_rwe_top := slice-views
+scan-inputs: $(BUILD_DIR)/$(SCAN_STAGE).odb $(SCAN_PAIRING_$(LEVEL))
+	tests/formal/scan_inputs.sh --level $(LEVEL) $(BUILD_DIR)/$(SCAN_STAGE).v $(SCAN_SLICE_VIEW_$(LEVEL)) \
+	  --work $(BUILD_DIR)/scan_inputs
+	! tests/formal/scan_inputs.sh --level $(LEVEL) $(BUILD_DIR)/$(SCAN_STAGE).v $(SCAN_SLICE_VIEW_$(LEVEL)) \
+	  --fault register --work $(BUILD_DIR)/scan_inputs_fault > $(BUILD_DIR)/scan_inputs_fault.log 2>&1
 	grep -q "scan inputs: FAIL: with scan_en low a core scan input changes the $(SCAN_LEVEL_NAME_$(LEVEL))" \
 	  $(BUILD_DIR)/scan_inputs_fault.log
 	@echo "scan inputs: the proof fails on a faulty copy, as it must"
+
+# Proof for the multicycles on the scan outputs in func: with scan_en held
+# for func or for shift each scan output equals the last flop of its chain,
+# or at the top the scan_out pin of the slice that its scan_in bit enters. It
+# must also fail on a copy whose scan_out[0] buffer is an AND gate with a
+# functional net.
+scan-outputs: $(BUILD_DIR)/$(SCAN_STAGE).odb $(SCAN_PAIRING_$(LEVEL))
+	tests/formal/scan_outputs.sh --level $(LEVEL) $(BUILD_DIR)/$(SCAN_STAGE).v $(SCAN_SLICE_VIEW_$(LEVEL)) \
+	  --work $(BUILD_DIR)/scan_outputs
+	! tests/formal/scan_outputs.sh --level $(LEVEL) $(BUILD_DIR)/$(SCAN_STAGE).v $(SCAN_SLICE_VIEW_$(LEVEL)) \
+	  --fault output --work $(BUILD_DIR)/scan_outputs_fault > $(BUILD_DIR)/scan_outputs_fault.log 2>&1
+	grep -q "scan outputs: FAIL: with scan_en held for func a scan output is not a copy of its chain's last flop" \
+	  $(BUILD_DIR)/scan_outputs_fault.log
+	@echo "scan outputs: the proof fails on a faulty copy, as it must"
+
+# Pairing of the slice netlist that the slice proofs ran on with the views
+# that the top's proofs read (make VARIANT=base slice-views, after the
+# slice's scan-inputs and scan-outputs). It must also fail on the other
+# revision's views, whose pins are the same.
+SLICE_OTHER_VARIANT := $(if $(filter base,$(VARIANT)),final,base)
+SLICE_PROVEN := --proven $(SLICE_DIR)/scan_inputs/proven.sha256 --proven $(SLICE_DIR)/scan_outputs/proven.sha256
+slice-views:
+	python3 tests/formal/slice_views.py $(SLICE_DIR)/$(SCAN_STAGE).v --views $(SLICE_DIR)/views $(SLICE_PROVEN)
+	! python3 tests/formal/slice_views.py $(SLICE_DIR)/$(SCAN_STAGE).v \
+	  --views build/rwe_slice-$(SLICE_OTHER_VARIANT)/views $(SLICE_PROVEN) > $(SLICE_DIR)/slice_views_fault.log 2>&1
+	grep -q "slice views: FAIL: .* input capacitances differ from the netlist and its parasitics" \
+	  $(SLICE_DIR)/slice_views_fault.log
+	@echo "slice views: the pairing fails on the $(SLICE_OTHER_VARIANT) views, as it must"
 
 # The flow checks must also fail on a faulty copy of the placed block
 check-flow-fault: $(BUILD_DIR)/4_place.odb
@@ -398,8 +430,8 @@ signoff:
 	for variant in $(SIGNOFF_VARIANTS); do \
 	  $(MAKE) LEVEL=rwe_slice VARIANT=$$variant final views && \
 	  $(MAKE) LEVEL=rwe_top VARIANT=$$variant final || exit 1; \
-	  $(MAKE) LEVEL=rwe_slice VARIANT=$$variant SCAN_STAGE=6_final check-routed scan-shift scan-inputs || failed=1; \
-	  $(MAKE) LEVEL=rwe_top VARIANT=$$variant SCAN_STAGE=6_final check-routed scan-shift scan-inputs || failed=1; \
+	  $(MAKE) LEVEL=rwe_slice VARIANT=$$variant SCAN_STAGE=6_final check-routed scan-shift scan-inputs scan-outputs || failed=1; \
+	  $(MAKE) LEVEL=rwe_top VARIANT=$$variant SCAN_STAGE=6_final check-routed scan-shift scan-inputs scan-outputs || failed=1; \
 	  $(MAKE) VARIANT=$$variant flat-timing || failed=1; \
 	  signoff run signoff/rwe_slice.toml -D variant=$$variant --out build/signoff/rwe_slice-$$variant || failed=1; \
 	  signoff run signoff/rwe_top.toml -D variant=$$variant --out build/signoff/rwe_top-$$variant || failed=1; \

@@ -172,10 +172,11 @@ Exceptions
      - both, flow only
      - scan_en changes only between shift cycles
 
-The crossings are bounded and never cut, and no clock groups are used. The register lists come from ``all_registers -clock``, so they follow the netlist without instance names. They leave out the scan ports. At the top each chain's ports are budgeted against the clock of the register that drives its ``scan_out`` (``constraints/rwe_top.scan.sdc``, read by both modes): the ``pclk`` chain against ``pclk`` and the others against ``clk``, since the two trees have different insertion delays. The ``-hold -end`` form keeps the hold check of the core chains at the launching edge in ``func``. The multicycles on the scan ports rest on the argument in the table (a scan flop takes ``SI`` only while ``scan_en`` is high). For the scan inputs, ``tests/formal/scan_inputs.sh`` proves it at both levels. On the top's netlist, which ``make LEVEL=rwe_top scan-inputs`` checks, it shows that with ``scan_en`` low and the test controls at their functional values, no core scan input can change the next state of a top register or clock gate latch, an output port, or a slice pin other than ``scan_in``. With ``--level rwe_slice`` it runs on the slice's netlist, where ``scan_en`` is the only port that the functional constraints hold. There it shows that with ``scan_en`` low no ``scan_in`` port can change the next state of a slice register or clock gate latch, an output port, or an input pin of an SRAM. The proof cuts every register, each slice at the top and each SRAM in the slice into free values that two copies of the netlist share. It merges the cells that are alike in both copies, so that only the cones of the scan inputs stay doubled, and then has Yosys's SAT solver show that the copies agree whatever the scan inputs of each copy are. At either level it must also fail on a copy in which one register's D pin is moved to a scan input. Between them the two levels cover ``scan_in[0]`` to ``scan_in[159]`` from the top's ports to the slices' scan flops. Two gaps remain:
+The crossings are bounded and never cut, and no clock groups are used. The register lists come from ``all_registers -clock``, so they follow the netlist without instance names. They leave out the scan ports. At the top each chain's ports are budgeted against the clock of the register that drives its ``scan_out`` (``constraints/rwe_top.scan.sdc``, read by both modes): the ``pclk`` chain against ``pclk`` and the others against ``clk``, since the two trees have different insertion delays. The ``-hold -end`` form keeps the hold check of the core chains at the launching edge in ``func``. The multicycles on the scan ports rest on the argument in the table (a scan flop takes ``SI`` only while ``scan_en`` is high). For the scan inputs, ``tests/formal/scan_inputs.sh`` proves it at both levels. On the top's netlist, which ``make LEVEL=rwe_top scan-inputs`` checks, it shows that with ``scan_en`` low and the test controls at their functional values, no core scan input can change the next state of a top register or clock gate latch, an output port, or a slice pin other than ``scan_in``. With ``--level rwe_slice`` it runs on the slice's netlist, where ``scan_en`` is the only port that the functional constraints hold. There it shows that with ``scan_en`` low no ``scan_in`` port can change the next state of a slice register or clock gate latch, an output port, or an input pin of an SRAM. The proof cuts every register, each slice at the top and each SRAM in the slice into free values that two copies of the netlist share. It merges the cells that are alike in both copies, so that only the cones of the scan inputs stay doubled, and then has Yosys's SAT solver show that the copies agree whatever the scan inputs of each copy are. At either level it must also fail on a copy in which one register's D pin is moved to a scan input. Between them the two levels cover ``scan_in[0]`` to ``scan_in[159]`` from the top's ports to the slices' scan flops.
 
-- The levels meet only if you run both on the same revision. The top reads the slice's Liberty view, and nothing checks that the slice netlist you prove is the one that view was written from.
-- The scan outputs have no proof or assertion. Their multicycle rests on the tester, which samples them only while shifting. The scan shift testbench samples ``scan_out`` 5 ns after the launching edge, earlier than the 5.5 ns that the shift budgets guarantee, which its zero-delay simulation does not show.
+The scan outputs need a different property. A multicycle to an output port relaxes only the paths that end at that port, and whatever else the same nets feed keeps its own check. What the exception needs is that in ``func`` a scan output shows nothing but the last flop of its chain. The tester samples ``scan_out`` only while shifting, and its first sample after a capture comes a full shift cycle after the capture edge, once ``scan_en`` has risen. The only path to the port is then the one from that flop, which ``shift`` times against the same 4500 ps budget at 10 ns, so the ten core cycles of the multicycle give it the same requirement. If a scan output also carried other state or a functional input in ``func``, the multicycle would relax paths that no mode times at speed. ``tests/formal/scan_outputs.sh`` proves the property. On the top's netlist (``make LEVEL=rwe_top scan-outputs``) it shows that each ``scan_out`` bit equals, for every stored value and every input, the output pin of the last flop that ``scan_chains.txt`` names for the chain, or, for the slices' chains, the ``scan_out[j]`` pin of the slice whose ``scan_in[j]`` its ``scan_in`` bit enters. It proves this with ``scan_en`` held at its ``func`` value and again at its ``shift`` value, so both modes see the same path. On the slice's netlist it shows the same for the slice's 20 chains, which carries the top's statement through the slice pins to the slices' last flops. The comparison has no inversion, because each scan flop inverts and a chain's parity lies in its flops (``doc/integration.rst``, Resets and scan). The proof cuts every register as the scan-input proof does and has the SAT solver compare the cones of the scan outputs, which flatten to plain connections through buffers. It also covers the ``pclk`` chain, which has no multicycle. At either level it must also fail on a copy whose ``scan_out[0]`` buffer is made an AND gate with a functional net. What the tester samples, and when, is not in the netlist: it rests on the test program. The scan shift testbench samples ``scan_out`` 5 ns after the launching edge, earlier than the 5.5 ns that the shift budgets guarantee, which its zero-delay simulation does not show.
+
+The top reads the slice as its timing view, so the levels meet only if that view was written from the routed database whose netlist the slice's proofs ran on. ``tests/formal/slice_views.py`` checks the pairing, and the top's ``scan-inputs`` and ``scan-outputs`` run it first (``make VARIANT=base slice-views``). Each slice proof that passes records the sha256 of its netlist in its work folder, and the check requires that digest of the netlist it is given. It then compares the netlist's ports, names and directions, with the abstract and the three timing views, the loads of each input with the parasitics written beside the netlist, and each input capacitance of each view with the net's extracted capacitance plus the pin capacitance of its loads at the view's corner, which is how ``write_timing_model`` builds it. The two revisions have the same pins, so only the capacitances tell their views apart: with the other revision's views every input differs, and the check must fail on that pair. It does not compare timing arcs, the outputs or the abstract's shapes, and a database routed again with the same input nets and loads would pass it.
 
 Scan shift mode
 ---------------

@@ -37,7 +37,7 @@ Figures come from the runs named beside them (records in `runs/`). The base slic
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the integration notes, the reference model, the RTL of both revisions at full size, frozen at commit `663ebe7` (`doc/plan.rst`, RTL freeze), the testbench with its three goals met at both levels and both revisions, the mutant bars at both levels, coverage in CI, constraints for both modes, placement of both levels on the designed floorplan within the timing goal, scan chains stitched by placement with a shift simulation that also runs on routed netlists, a four-state reset simulation in Icarus, a formal proof at both levels that the scan inputs reach only scan pins in functional mode, the slice's supply feed points for IR, both slice revisions routed with no marker and clean DRC and LVS, the base slice and top routed again with repair on the global routes (`slice-r7`, `top-r7`, no marker), both levels of both revisions routed to GDS in the same outlines and pins (the final revision in `slice-r6` and `top-r6`), and the final slice rebuilt to GDS by this commit's flow (`slice-r8`).
+Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the integration notes, the reference model, the RTL of both revisions at full size, frozen at commit `663ebe7` (`doc/plan.rst`, RTL freeze), the testbench with its three goals met at both levels and both revisions, the mutant bars at both levels, coverage in CI, constraints for both modes, placement of both levels on the designed floorplan within the timing goal, scan chains stitched by placement with a shift simulation that also runs on routed netlists, a four-state reset simulation in Icarus, a formal proof at both levels that the scan inputs reach only scan pins in functional mode and that each scan output copies only its chain's last flop in either mode, a check that the slice views the top reads match the slice netlist proven, the slice's supply feed points for IR, both slice revisions routed with no marker and clean DRC and LVS, the base slice and top routed again with repair on the global routes (`slice-r7`, `top-r7`, no marker), both levels of both revisions routed to GDS in the same outlines and pins (the final revision in `slice-r6` and `top-r6`), and the final slice rebuilt to GDS by this commit's flow (`slice-r8`).
 
 Open:
 
@@ -51,7 +51,7 @@ Open:
 - Flat timing (`make flat-timing`) fails on both revisions: base (`top-r7`) setup -139.6 ps in paths between the levels, hold -32.6 ps at FF, 40 top registers more than 50 ps from the slices' mean at SS, and the slice copies' means spread 64.6 ps at FF, from the column balance chains of the spine; final (`top-r6`) setup -510 ps inside the final slice and hold -110.5 ps.
 - The slice's IR drop of 1.49% against 1%: 10.4 mV at the reference SRAM, which the grid feeds only from the M7 strap crossings; a denser memory grid over the two small SRAMs is the planned remedy.
 - The sequencer's code 14 (slice fault), a change to the top's RTL after the freeze: the bench passes at both revisions with the same figures, but no top run in `runs/` contains it, so it goes through the physical flow in the next full run.
-- The scan-port multicycles in `func`: the scan inputs are proven to reach only scan pins with `scan_en` low at both levels (`make LEVEL=rwe_top scan-inputs`, `make LEVEL=rwe_slice scan-inputs`), but nothing checks that the slice netlist proven is the one whose view the top's proof reads, and the scan outputs have no proof or assertion (`doc/constraints.rst`).
+- The scan-port multicycles in `func` rest on the tester, which samples `scan_out` only while shifting; the netlist side is proven (`doc/constraints.rst`, Exceptions). The slice-to-view pairing compares pins and input capacitances, not timing arcs.
 
 Known weaknesses:
 
