@@ -130,5 +130,5 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
    * - DR-24
      - The scan outputs' multicycles in ``func`` have no proof, and nothing ties the proven slice netlist to the view that the top's proof reads.
      - medium
-     - A proof of the scan outputs and a netlist-to-view check.
-     - Open.
+     - With ``scan_en`` low and high, each scan output equals the last flop of its chain, at both levels, so the multicycle relaxes only the path that shift mode times. Each passing slice proof records its netlist's digest, and the top's proofs check the slice views against it.
+     - ``make scan-outputs`` and ``make slice-views`` at both levels and revisions, each also run on a faulty copy. The pairing compares ports, loads and input capacitances, not timing arcs.

@@ -1,0 +1,108 @@
+Closure of the base slice
+=========================
+
+The base slice was rebuilt from synthesis (``slice-r9``) with two changes: every stage now reads the port budgets after its own parasitics, and the two small memories have a denser M5 grid of their own. The ECO stage was rebuilt to repair on extracted parasitics and route again what it touched, and was tried on the routed ``slice-r7`` (``slice-e2``) and ``slice-r9`` (``slice-e3``). Neither trial reached a routed result.
+
+Port budget reference
+---------------------
+
+The flow was thought to pick its budget reference register before the timer had updated, 130 ps from the mean, which would have moved every port budget and crowded the south edge with hold buffers. Each stage now reads the constraints once after its own parasitics, prints the reference and the mean at each corner, and fails when they differ by more than 10 ps. The stage logs of ``slice-r9``::
+
+    cts: clk budgets count from u_egress.template_s3[259]$_DFF_P_/CLK at 355.1 ps, mean 355.1 ps, at ss
+    route: clk budgets count from u_egress.fields_s2[119]$_DFF_P_/CLK at 368.4 ps, mean 368.5 ps, at ss
+    eco: clk budgets count from u_egress.header_out[314]$_DFF_P_/CLK at 337.4 ps, mean 337.4 ps, at ss
+
+Read in the old order on the routed ``slice-r7`` (constraints before any parasitics, global-route estimate after), the reference came 4.1 ps from the mean (372.2 against 368.1 ps at SS). The hold buffers did not change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``slice-r7``
+     - ``slice-r9``
+   * - Tree, hold buffers (within 15 um of the south edge)
+     - 1,219 (582)
+     - 1,224 (586)
+   * - Routed, hold buffers (south edge)
+     - 1,312 (608)
+     - 1,334 (599)
+
+The 206 ps against 335 ps lay only in the mean that the views recorded, which has been read after an update since ``slice-r7``. The crowding at the inner edge has another cause, still open.
+
+The check was seen to fail once: the routing stage's check, run with a tolerance of 0 ps on ``slice-r7``'s routed database, stopped with ``FAIL: route: a budget reference register is 0.1 ps from the mean, over 0.0 ps``. That run is not repeated by any target.
+
+Grid over the small memories
+----------------------------
+
+Sign-off's IR drop of 1.49% sat at the reference memory (``u_shard.u_references.u_macro``). The solver's currents around it ran through the few cuts where the core's three M5 straps cross the memory (1.475 mA through a single M5-M6 via stack at x = 184.716 um). Doubling the feed points, by halving the top's M7 pitch, read only 1.31% on VDD and 1.19% on VSS (trial ``slice-g8``, sign-off's IR check on ``slice-r7`` with a second sources file). The small memories now get a macro grid with M5 straps every 1.35 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - M4-M5 cuts before
+     - after
+     - M5-M6 cuts before
+     - after
+   * - reference (64x28), VDD
+     - 24
+     - 88
+     - 6
+     - 22
+   * - bucket (128x64), VDD
+     - 84
+     - 336
+     - 12
+     - 48
+
+The M6 straps, and with them the feed points, are unchanged.
+
+The routed ``slice-r9``
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``slice-r7``
+     - ``slice-r9``
+   * - Global route, before repair (setup, hold)
+     - -39.1 ps, -9.9 ps
+     - -43.9 ps, -18.4 ps
+   * - After repair, before legalizing
+     - not recorded
+     - +2.5 ps, -4.6 ps
+   * - After legalizing and the incremental route
+     - -4.6 ps, -1.6 ps
+     - -48.6 ps, -6.2 ps
+   * - Detailed route
+     - 0 markers
+     - 0 markers after 5 rounds, 57.5 minutes on 7 threads
+   * - Flow extraction (setup, hold)
+     - not recorded
+     - -43.9 ps, -0.2 ps
+
+Legalizing the repair's cells lost 51 ps again, as in ``slice-r7``'s second round. Sign-off of ``slice-r9`` is in the run table and below.
+
+ECO trials
+----------
+
+``slice-e2`` ran the ECO stage on ``slice-r7``'s routed database, on 4 threads. It read -66.2 ps of setup, +0.4 ps of hold and 422 slew and capacitance violations on the extraction, upsized 10 clock drivers and repaired to +12.2 ps and +5.0 ps before legalizing. Legalizing changed 1,171 instances, and the incremental global route of their 2,169 nets took 10.6 minutes. The detailed router was then given the touched nets with every other wire kept, and failed::
+
+    Completing 30% with 709073 violations.
+    Error: checkConnectivity break, net net21609
+    ...
+    Error: checkConnectivity break, net eg_req_valid
+
+It broke 2,966 nets and the process ended without a message. The touched nets were found from instances that are new, resized or moved. A net that keeps all of its instances but loses a buffer that the repair removed, so that two nets merge, keeps its old wire and is not found that way. That may explain the broken nets, but it has not been tested. The smallest case, one net's wire removed with nothing else changed, read 31 markers in the router's first pass, which took 14 minutes to reach 40% of the die on 2 threads.
+
+The stage was then changed to remove every signal wire after the incremental global route and to follow the kept guides. ``slice-e3`` ran it on ``slice-r9``. It read -43.9 ps, -0.2 ps and 428 violations, upsized 12 clock drivers, and after repair_design read -9.5 ps and -25.6 ps. The setup repair then stopped at its first move::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The incremental global route is opened ahead of the repair there, so that it sees every net the repair changes. In ``slice-e2``, on ``slice-r7``, the same order passed. The final database is still taken from the routed one (``FINAL_SOURCE = 6_route``).
+
+Not run
+-------
+
+The top was not rebuilt. The final slice's RTL change for DR-18 is not in the repository, and no run shows it.
