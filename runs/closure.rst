@@ -82,7 +82,42 @@ The routed ``slice-r9``
      - not recorded
      - -43.9 ps, -0.2 ps
 
-Legalizing the repair's cells lost 51 ps again, as in ``slice-r7``'s second round. Sign-off of ``slice-r9`` is in the run table and below.
+Legalizing the repair's cells lost 51 ps again, as in ``slice-r7``'s second round. Sign-off read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - ``slice-r7``
+     - ``slice-r9``
+   * - Setup at SS
+     - -66 ps, 7 endpoints (``bc_data[331]``)
+     - -44 ps, 9 endpoints (``read_bank`` to ``pb_data[26]``)
+   * - Hold
+     - +0.6 ps
+     - +0.2 ps
+   * - Port register skew
+     - 54.6 ps
+     - 56.2 ps (``slot_probe``)
+   * - Clock slew at TT
+     - 70.9 ps, 7 pins
+     - 67.8 ps, 9 pins (``return_probe``)
+   * - Slew pins over 150 ps at SS
+     - 422, worst 0.484 ns
+     - 428, worst 0.504 ns (``input21108/A``)
+   * - IR drop, VDD
+     - 1.49%
+     - within 1%
+   * - IR drop, VSS
+     - 1.35%
+     - 1.30%, 9.07 mV at the reference memory
+   * - DRC, LVS, routing
+     - pass
+     - pass
+
+VSS gained little because the small memories' M5 straps stop at the memory's edge, and over the reference memory they meet only one VSS M6 strap, at y = 59.064 um (11 M5-M6 cuts against 22 on VDD). The other VSS strap, at y = 53.664 um, lies 0.34 um below the memory. Extending the straps over the keep-out to the neighbouring M6 straps is the next change to try.
+
+The first sign-off run of ``slice-r9`` read the checkout while the bench was being changed, and its design check failed on a bench line that reached inside the design. It was run again on a clean copy of the commit for the function checks and the record.
 
 ECO trials
 ----------
@@ -102,7 +137,38 @@ The stage was then changed to remove every signal wire after the incremental glo
 
 The incremental global route is opened ahead of the repair there, so that it sees every net the repair changes. In ``slice-e2``, on ``slice-r7``, the same order passed. The final database is still taken from the routed one (``FINAL_SOURCE = 6_route``).
 
+Record words in their own channels
+-----------------------------------
+
+Each 128-bit record word now selects its own 32-bit probe lane and registers its own eight compare flags (``g_word[w].u_word``), so only a 32-bit probe chain and one flag per word leave its channel. Trial ``slice-g9`` took the final slice with that RTL through the tree and the global route. The crossings were counted by the pins of each net, between the word-3 channel (x = 148.5 to 156.1 um) and the ninth column below the small memories (x above 172.8 um, y below 54 um), with the same count run on the earlier databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - base, ``slice-r9``
+     - final, ``slice-r8``
+     - final, ``slice-g9``
+   * - Nets across the east replica
+     - 283
+     - 424
+     - 212
+   * - Over three times their half-perimeter
+     - 0
+     - 98
+     - 0
+   * - Setup estimate before repair
+     - -43.9 ps
+     - -538.7 ps
+     - -139.9 ps
+
+The crossings and detours now meet the review's bar, and setup does not yet (within 5% of the period, 50 ps, was asked). The routing stage then repaired, since the estimate lies above -200 ps, to 0.0 ps and -9.0 ps, and legalizing the repair stopped::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+with eight cells left without a site, among them ``bc_data_q[121]`` to ``[123]``, ``bc_data_q[30]`` and ``[31]``, a hold buffer and a wire buffer. The word-3 capture registers are not fenced yet, and the base revision has not been run with this RTL.
+
 Not run
 -------
 
-The top was not rebuilt. The final slice's RTL change for DR-18 is not in the repository, and no run shows it.
+The top was not rebuilt, and the slice netlist with the new RTL has no routed result.

@@ -706,6 +706,56 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - 0 router markers
      - not read
      - route-repair
+   * - slice-g8
+     - slice, base
+     - trial: sign-off's IR check on ``slice-r7`` with twice the feed points (the top's M7 pitch halved to 5.592 um)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - IR 1.31% (VDD), 1.19% (VSS)
+     - closure
+   * - slice-r9
+     - slice, base
+     - every stage again with the port budgets read after each stage's parasitics and M5 straps every 1.35 um over the small memories; routed with no marker in five rounds (57.5 minutes on 7 threads), GDS, sign-off
+     - -43.9 before repair, -48.6 after (global route); -43.9 (flow extraction); -44 (sign-off, SS, 9 endpoints)
+     - -144.8 (sign-off, SS)
+     - -18.4 before repair, -6.2 after (global route); -0.2 (flow extraction); +0.2 (sign-off)
+     - 0 (after extra rounds)
+     - 0 router markers; deck clean, LVS clean
+     - 43.5% (plan reading, tree stage)
+     - closure
+   * - slice-e2
+     - slice, base
+     - trial of the ECO stage on ``slice-r7``'s routed database: 10 clock drivers upsized, repair to +12.2 ps and +5.0 ps before legalizing, 2,169 touched nets routed again globally; the detailed route among the kept wires broke 2,966 nets and ended
+     - -66.2 before repair (extraction), +12.2 after
+     - not read
+     - +0.4 before repair, +5.0 after
+     - not read
+     - 709,073 markers in the first pass
+     - not read
+     - closure
+   * - slice-e3
+     - slice, base
+     - the ECO stage on ``slice-r9``: 12 clock drivers upsized; the setup repair stopped at its first move with GRT-0703
+     - -43.9 before repair (extraction), -9.5 after slew repair
+     - not read
+     - -0.2 before repair, -25.6 after slew repair
+     - not reached
+     - not reached
+     - not read
+     - closure
+   * - slice-g9
+     - slice, final
+     - trial: the RTL that reduces each record word's probe select and compare in its own channel, through the tree and the global route; the routing stage's repair ran (estimate above -200 ps), and legalizing its cells stopped at DPL-0036 (8 cells without a site, among them ``bc_data_q[121]`` to ``[123]``)
+     - -150.5 (tree); -139.9 before repair, 0.0 after (global route)
+     - -722.0 before repair (global route)
+     - -7.8 (tree); -13.5 before repair, -9.0 after (global route)
+     - not read
+     - not reached
+     - 46.4% (plan reading, tree stage)
+     - closure
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 
