@@ -87,6 +87,11 @@ Flow stages, each saved in `build/LEVEL-VARIANT/` and rerun when the content of 
     make VARIANT=base flat-timing              # both levels flat, func and shift, SS and FF
     make LEVEL=rwe_top clock-corners           # both levels' clock arrivals, one corner per session
     make LEVEL=rwe_top SCAN_STAGE=6_final scan-inputs   # proof for the scan-input multicycles, either level
+    make LEVEL=rwe_top SCAN_STAGE=6_final scan-outputs  # proof that each scan output copies its chain's last flop
+    make VARIANT=base slice-views              # the slice views that the top reads against the netlist proven
+    make LEVEL=rwe_slice VARIANT=base handoff  # the views that the chip reads, in build/LEVEL-VARIANT/handoff/
+    make outline-pins                          # both revisions share outlines and pins
+    make fault-sim                             # the forced slice-fault test (part of make unit)
     make signoff                               # every level and revision to GDS, sign-off and own checks
 
 The top places on views written from the slice's clock-tree stage (`views_cts/`) and builds its tree, routes and signs off on those of the routed slice (`views/`), which also record the slice's mean register arrival. `make handoff` writes the views that the chip reads into `build/LEVEL-VARIANT/handoff/` from the routed database, and `make outline-pins` checks that both revisions share outlines and pins (`doc/integration.rst`). `build/` is a link to a folder outside the checkout on the development machine; a fresh checkout creates it as a folder.
