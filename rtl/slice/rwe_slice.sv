@@ -202,33 +202,27 @@ module rwe_slice (
     .record      (record)
   );
 
-  // Reduce each record word in its own channel
-  // Each word selects its probe lane and flags its share of the confirming
-  // compare beside its bank mux, so only the 32-bit probe chain and one flag
-  // per word leave the word channels.
-  logic [4:0][31:0] probe_chain;
-  logic [3:0] word_mismatch;
+  // Compare the confirming read over two cycles
+  // Only the XOR and a 16-bit OR follow the memory and bank mux. The 32 group flags are reduced in
+  // the next cycle, where the shard samples the result.
+  logic compare_clk;
+  logic [31:0] compare_mismatch;
   logic confirm_equal;
 
-  assign probe_chain[0] = '0;
+  rwe_clock_gate u_compare_gate (
+    .clk        (clk),
+    .enable     (return_confirm),
+    .test_enable(scan_en),
+    .gated_clk  (compare_clk)
+  );
 
-  for (genvar w = 0; w < 4; w++) begin : g_word
-    rwe_record_word #(
-      .WORD(w)
-    ) u_word (
-      .clk           (clk),
-      .scan_en       (scan_en),
-      .record_word   (record[128*w +: 128]),
-      .data_word     (bc_data_q[128*w +: 128]),
-      .probe_index   (bc_bucket_q[3:0]),
-      .probe_in      (probe_chain[w]),
-      .probe_out     (probe_chain[w+1]),
-      .compare_enable(return_confirm),
-      .mismatch      (word_mismatch[w])
-    );
+  always_ff @(posedge compare_clk) begin
+    for (int group = 0; group < 32; group++) begin
+      compare_mismatch[group] <= |(record[16*group +: 16] ^ bc_data_q[16*group +: 16]);
+    end
   end
 
-  assign confirm_equal = word_mismatch == '0;
+  assign confirm_equal = compare_mismatch == '0;
 
   // Hash shard
   logic shard_result_valid;
@@ -316,7 +310,7 @@ module rwe_slice (
   end
 
   always_ff @(posedge pb_clk) begin
-    pb_data <= return_probe ? probe_chain[4] : shard_probe_data;
+    pb_data <= return_probe ? record[32*bc_bucket_q[3:0] +: 32] : shard_probe_data;
   end
 
   // Egress datapath
