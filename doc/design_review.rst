@@ -100,7 +100,7 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
    * - DR-18
      - The final slice misses setup by 511 ps: 472 nets cross the east replica, 94 of them routed at over three times their half-perimeter, on the path from ``read_bank`` to ``pb_data``.
      - high
-     - Each record word selects its own probe lane and registers its own compare flags (``g_word[w].u_word``), so only a 32-bit probe chain and one flag per word leave its channel. The word-3 capture registers are not fenced yet.
+     - Each record word is to select its own probe lane and register its own compare flags, so only a 32-bit probe chain and one flag per word leave its channel, with the word-3 capture registers fenced there. Tried as a trial RTL, not yet in the design.
      - Trial ``slice-g9`` at global route: 212 crossing nets against 424, none over three times its half-perimeter, setup -139.9 ps before repair against -538.7 ps. Setup within 5% of the period, the base revision and a routed result are open (record: closure).
    * - DR-19
      - No repair runs after detailed routing, so every slew, capacitance and clock-slew miss is left to sign-off.

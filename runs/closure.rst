@@ -140,7 +140,7 @@ The incremental global route is opened ahead of the repair there, so that it see
 Record words in their own channels
 -----------------------------------
 
-Each 128-bit record word now selects its own 32-bit probe lane and registers its own eight compare flags (``g_word[w].u_word``), so only a 32-bit probe chain and one flag per word leave its channel. Trial ``slice-g9`` took the final slice with that RTL through the tree and the global route. The crossings were counted by the pins of each net, between the word-3 channel (x = 148.5 to 156.1 um) and the ninth column below the small memories (x above 172.8 um, y below 54 um), with the same count run on the earlier databases:
+In a trial RTL, each 128-bit record word selects its own 32-bit probe lane and registers its own eight compare flags (``g_word[w].u_word``), so only a 32-bit probe chain and one flag per word leave its channel. The bench and design checks passed at both revisions. Trial ``slice-g9`` took the final slice with that RTL through the tree and the global route. The crossings were counted by the pins of each net, between the word-3 channel (x = 148.5 to 156.1 um) and the ninth column below the small memories (x above 172.8 um, y below 54 um), with the same count run on the earlier databases:
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +168,9 @@ The crossings and detours now meet the review's bar, and setup does not yet (wit
 
 with eight cells left without a site, among them ``bc_data_q[121]`` to ``[123]``, ``bc_data_q[30]`` and ``[31]``, a hold buffer and a wire buffer. The word-3 capture registers are not fenced yet, and the base revision has not been run with this RTL.
 
+The change is not in the repository. With the slice held as a black box in the top's synthesis, read_slang gave every slice instance a parameter ``w`` from the new generate loop (``rwe_slice #(.w(32'b...11)) u_slice0``), and OpenSTA stopped on the top's netlist with STA-0171 in CI's early sign-off run.
+
 Not run
 -------
 
-The top was not rebuilt, and the slice netlist with the new RTL has no routed result.
+The top was not rebuilt, and the trial RTL has no routed result.

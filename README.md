@@ -50,7 +50,7 @@ Open:
 - The ECO stage (`flow/eco.tcl`) has no routed result. On `slice-r7` (`slice-e2`) it repaired to +12.2 ps of setup and +5.0 ps of hold before legalizing, but the detailed route of the touched nets among the kept wires broke 2,966 nets. On `slice-r9` (`slice-e3`) its setup repair stopped at the first move with GRT-0703. `FINAL_SOURCE` therefore stays at the routed database.
 - Flat timing (`make flat-timing`) fails on both revisions: base (`top-r7`) setup -139.6 ps in paths between the levels, hold -32.6 ps at FF, 40 top registers more than 50 ps from the slices' mean at SS, and the slice copies' means spread 64.6 ps at FF, from the column balance chains of the spine; final (`top-r6`) setup -510 ps inside the final slice and hold -110.5 ps.
 - The slice's IR drop on VSS, 1.30% against 1% (`slice-r9`): the small memories' M5 grid meets only one VSS M6 strap over the reference SRAM (11 M5-M6 cuts against 22 on VDD), since the other lies just below the memory's edge. The final slice has not been rebuilt with the new grid.
-- The final slice with the RTL that reduces each record word's probe select and compare in its own channel, a change after the freeze (trial `slice-g9`, global route only): 212 nets cross the east replica against 424 before, none over three times its half-perimeter, and the estimate before repair reads -139.9 ps against -538.7 ps. The routing stage's repair then runs, and legalizing its cells stops with DPL-0036 (eight cells without a site), so at this commit the final slice does not route. The base slice has not been run with this RTL.
+- The final slice's crossings over the east replica: an RTL change that reduces each record word's probe select and compare in its own channel was tried to global route (trial `slice-g9`): 212 nets cross the east replica against 424, none over three times its half-perimeter, and the estimate before repair reads -139.9 ps against -538.7 ps. Legalizing the routing stage's repair then stopped with DPL-0036, and the top's synthesis gave each slice instance a stray parameter from the new generate loop, which OpenSTA could not read. The change is not in the repository yet.
 - The base top has not been rebuilt on the views of `slice-r9`, and the top's IR rise from 0.40% to 1.89% is still unexplained.
 - The sequencer's code 14 (slice fault), a change to the top's RTL after the freeze: the bench passes at both revisions with the same figures, but no top run in `runs/` contains it, so it goes through the physical flow in the next full run.
 - The scan-port multicycles in `func` rest on the tester, which samples `scan_out` only while shifting; the netlist side is proven (`doc/constraints.rst`, Exceptions). The slice-to-view pairing compares pins and input capacitances, not timing arcs.
