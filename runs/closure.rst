@@ -117,7 +117,7 @@ Legalizing the repair's cells lost 51 ps again, as in ``slice-r7``'s second roun
 
 VSS gained little because the small memories' M5 straps stop at the memory's edge, and over the reference memory they meet only one VSS M6 strap, at y = 59.064 um (11 M5-M6 cuts against 22 on VDD). The other VSS strap, at y = 53.664 um, lies 0.34 um below the memory. Extending the straps over the keep-out to the neighbouring M6 straps is the next change to try.
 
-The first sign-off run of ``slice-r9`` read the checkout while the bench was being changed, and its design check failed on a bench line that reached inside the design. It was run again on a clean copy of the commit for the function checks and the record.
+The first sign-off run of ``slice-r9`` read the checkout while the bench was being changed, and its design check failed on a bench line that reached inside the design. It was run again on a clean copy of commit ``2dbfc7a``, with ``--record``: SIGNOFF OPEN, 23 checks passed, and ir, slack, clocks and electrical open, each on the pending list.
 
 ECO trials
 ----------

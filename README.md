@@ -33,7 +33,7 @@ Figures come from the runs named beside them (records in `runs/`). The base slic
 | Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice, base: VDD within 1%, VSS 1.30% (9.07 mV at the reference SRAM), from its feed points (`slice-r9`); final: 1.49% (VDD) and 1.35% (VSS) (`slice-r8`); top: base 1.89% (VDD) and 1.83% (VSS), at the slices' supply terminals; final 0.46% and 3.47% (VSS, at one clock buffer in the centre of the spine) | slice-r9, slice-r8, top-r7, top-r6 |
 | Coverage | 90% of lines and branches | 98.4% and 95.1% or more at both levels and revisions | coverage |
 | Routing | no marker | 0 at both levels and revisions; the top's global route needed extra rounds to remove overflow | slice-r7, top-r7, slice-r6, top-r6 |
-| Sign-off | SIGNOFF PASS at both levels | base slice (`slice-r9`): DRC, LVS, routing and every function check pass; slack, clocks, electrical and IR (VSS) open; base top, full run with DRC: DRC, LVS, routing and IR pass; slack, electrical, clock slew and levels open; final revision: see `slice-r6` and `top-r6` (DRC and levels not read at the top) | slice-r9, top-r7, slice-r6, top-r6 |
+| Sign-off | SIGNOFF PASS at both levels | base slice (`slice-r9`): SIGNOFF OPEN, 23 checks passed (DRC, LVS, routing and the function checks among them); slack, clocks, electrical and IR (VSS) open; base top, full run with DRC: DRC, LVS, routing and IR pass; slack, electrical, clock slew and levels open; final revision: see `slice-r6` and `top-r6` (DRC and levels not read at the top) | slice-r9, top-r7, slice-r6, top-r6 |
 
 ## Status
 
