@@ -129,7 +129,7 @@ ECO trials
     ...
     Error: checkConnectivity break, net eg_req_valid
 
-It broke 2,966 nets and the process ended without a message. The touched nets were found from instances that are new, resized or moved. A net that keeps all of its instances but loses a buffer that the repair removed, so that two nets merge, keeps its old wire and is not found that way. That may explain the broken nets, but it has not been tested. The smallest case, one net's wire removed with nothing else changed, read 31 markers in the router's first pass, which took 14 minutes to reach 40% of the die on 2 threads.
+It broke 2,966 nets and the process ended without a message. The touched nets were found from instances that are new, resized or moved. A net that keeps all of its instances but loses a buffer that the repair removed, so that two nets merge, keeps its old wire and is not found that way. That may explain the broken nets, but it has not been tested. The smallest case, one net's wire removed with nothing else changed, broke no net and ended after four passes with 2 markers (the pass limit was 3), but it took 66 minutes on 2 threads, since the router works through the whole die even for one net.
 
 The stage was then changed to remove every signal wire after the incremental global route and to follow the kept guides. ``slice-e3`` ran it on ``slice-r9``. It read -43.9 ps, -0.2 ps and 428 violations, upsized 12 clock drivers, and after repair_design read -9.5 ps and -25.6 ps. The setup repair then stopped at its first move::
 
