@@ -107,6 +107,24 @@ proc remove_touched_wires {snapshot} {
   return $touched
 }
 
+# Remove the wires of every signal net on a memory pin; returns their count
+proc remove_memory_wires {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [routed_signal_net $net] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 set figures [eco_figures]
 puts "eco: routed, [eco_summary $figures]"
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -169,37 +187,54 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   set touched [remove_touched_wires $nets_before]
   progress "eco: round $round touched $touched nets, whose wires were removed"
-  route_globally $build_dir/6_1_eco_congestion.rpt
-  progress "eco: round $round, global route of the touched nets done"
-  puts "eco: round $round, ahead of detailed routing (extracted, and placement estimates for the touched nets), [eco_summary [eco_figures]]"
-  repair_antennas -iterations 5 -ratio_margin 20
-  # Route the memory nets again on a pin without access
+  # Memory nets are routed again with the touched ones
   # The detailed route of slice-r11's ECO stopped in its third pass with
   # DRT-1231 on two write-data pins of one replica memory, whose nets it had
-  # not touched (runs/slice-r11.rst). The message does not reach Tcl with
-  # the pin's name, so every signal net on a memory pin loses its wire and
-  # the route runs again.
-  if {[catch {detailed_route -output_drc $build_dir/6_1_eco_drc.rpt -verbose 1 \
-                -droute_end_iter 10} message]} {
-    if {![string match *DRT-1231* $message]} {
+  # not touched (slice-e8, runs/slice-r11.rst). A retry that then removed the
+  # wires of every signal net on a memory pin and routed again met no such
+  # stop in the part of its first pass that ran before it was ended. The
+  # memory nets therefore lose their wires ahead of the first detailed route
+  # here, so that the router takes their pins as new.
+  set memory_nets [remove_memory_wires]
+  progress "eco: round $round, $memory_nets memory nets to route again"
+  route_globally $build_dir/6_1_eco_congestion.rpt
+  progress "eco: round $round, global route of the touched and memory nets done"
+  puts "eco: round $round, ahead of detailed routing (extracted, and placement estimates for the routed nets), [eco_summary [eco_figures]]"
+  repair_antennas -iterations 5 -ratio_margin 20
+  # Should a pin still have no access point, the nets that the router names
+  # lose their wires and the route runs again, twice at most.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set status [catch {detailed_route -output_drc $build_dir/6_1_eco_drc.rpt -verbose 1 \
+                         -droute_end_iter 10} message]
+    set log [utl::teeStringEnd]
+    if {$status == 0} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![string match *DRT-1231* $message] || $pins eq {} || $attempt > 2} {
       error $message
     }
-    set memory_nets 0
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} {
-        continue
+    set named 0
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [routed_signal_net $net] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr memory_nets
-        }
+      if {$iterm eq "NULL"} {
+        error "eco: DRT-1231 names $pin, which the database does not hold"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr named
       }
     }
-    progress "eco: detailed route stopped ($message), $memory_nets memory nets to route again"
-    route_globally $build_dir/6_1_eco_congestion_memory.rpt
-    detailed_route -output_drc $build_dir/6_1_eco_drc.rpt -verbose 1 -droute_end_iter 10
+    if {$named == 0} {
+      error "eco: DRT-1231 on pins whose nets hold no wire to remove: $message"
+    }
+    progress "eco: detailed route stopped (DRT-1231), $named named nets to route again"
+    route_globally $build_dir/6_1_eco_congestion_retry$attempt.rpt
   }
   progress "eco: round $round, detailed route done"
 
