@@ -125,6 +125,98 @@ proc remove_memory_wires {} {
   return $count
 }
 
+# Legalize with every unchanged cell locked, so that only the new and
+# resized cells move
+# Unlocked, the legalization of slice-e9 moved cells all over the final
+# slice (9,188 um of displacement for 36,374 cells, 0.2 um on average), and
+# each moved cell's nets lost their wires. Sign-off's ECO practice is to lock
+# the unchanged cells around the legalization.
+proc legalize_changed {label before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "$label: [llength $locked] unchanged cells locked for legalization"
+  set status [catch {legalize $label} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$status} {
+    error $message
+  }
+}
+
+# Remove the wires of the nets on the cells beside a changed cell
+# A cell's pin access points depend on the cells beside it in its row and the
+# rows above and below. In slice-e9, with only the changed cells' nets routed
+# again, the detailed route stopped twice on a pin without access point
+# (DRT-1231, once on a memory pin and once on a flop's scan input whose
+# cells it had not changed), and its last pass left 371 markers, 66 of them
+# spacing between a kept net and a supply shape and 71 shorts between a kept
+# and a new net (runs/slice-e9.rst). The nets on each cell within this
+# distance of a changed cell (um, in x, in its own and the next rows) are
+# therefore routed again too. Returns their count.
+set eco_neighbour_reach 0.5
+proc remove_neighbour_wires {before} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {round($::eco_neighbour_reach * $dbu)}]
+  set row_height [expr {round(0.27 * $dbu)}]
+  # Cells by row
+  set rows [dict create]
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] $inst
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  set neighbours [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    foreach dy [list [expr {-$row_height}] 0 $row_height] {
+      set y [expr {[$box yMin] + $dy}]
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      foreach other [dict get $rows $y] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1} {
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+  }
+  set count 0
+  dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [routed_signal_net $net] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  puts "eco: [llength $changed] changed cells, [dict size $neighbours] cells beside them"
+  return $count
+}
+
 set figures [eco_figures]
 puts "eco: routed, [eco_summary $figures]"
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -162,7 +254,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   upsize_slow_clock_drivers eco reread_extracted
   remove_fillers
   repair_routed eco $eco_setup_margin
-  legalize eco
+  legalize_changed eco $before
   check_placement -verbose
   set changed 0
   foreach inst [$block getInsts] {
@@ -182,11 +274,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # DPL-0033. Overlapping cells are legalized here, before the global route.
   if {[catch {check_placement} message]} {
     puts "eco: threshold swaps left overlapping cells ($message), legalizing them"
-    legalize eco
+    legalize_changed eco $before
     check_placement -verbose
   }
   set touched [remove_touched_wires $nets_before]
   progress "eco: round $round touched $touched nets, whose wires were removed"
+  set beside [remove_neighbour_wires $before]
+  progress "eco: round $round, $beside nets on the cells beside them to route again"
   # Memory nets are routed again with the touched ones
   # The detailed route of slice-r11's ECO stopped in its third pass with
   # DRT-1231 on two write-data pins of one replica memory, whose nets it had
@@ -199,7 +293,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   progress "eco: round $round, $memory_nets memory nets to route again"
   route_globally $build_dir/6_1_eco_congestion.rpt
   progress "eco: round $round, global route of the touched and memory nets done"
-  puts "eco: round $round, ahead of detailed routing (extracted, and placement estimates for the routed nets), [eco_summary [eco_figures]]"
+  # After the global route the timer no longer reads the extracted figures
+  # for every net (slice-e9: +19.0 ps before it and -196.5 ps after it, and
+  # -103.6 ps on the extraction after the detailed route), so this line is
+  # the timer's reading as it stands, not an estimate of the result.
+  puts "eco: round $round, as the timer reads it after the global route, [eco_summary [eco_figures]]"
   repair_antennas -iterations 5 -ratio_margin 20
   # Should a pin still have no access point, the nets that the router names
   # lose their wires and the route runs again, twice at most.
