@@ -9,7 +9,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 # Inputs of the threshold swaps and of the final database (see eco and final)
 SWAP_SOURCE ?= 6_route
-FINAL_SOURCE ?= 6_route
+FINAL_SOURCE_rwe_slice := 6_2_swap
+FINAL_SOURCE_rwe_top := 6_route
+FINAL_SOURCE ?= $(FINAL_SOURCE_$(LEVEL))
 
 BUILD_DIR := build/$(LEVEL)-$(VARIANT)
 FLOW_SDC := constraints/$(LEVEL).func.sdc
@@ -145,17 +147,16 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/route.stamp
 
 # Timing ECO on the routed database: repair, then route again
 # It times on the extracted parasitics, upsizes slow clock drivers, repairs,
-# routes the changed nets globally and every signal net in detail along the
-# guides (flow/eco.tcl). The final database is taken from it;
-# Threshold swaps then recover setup without touching a wire (flow/swap.tcl).
-# The final database is taken from them; make FINAL_SOURCE=6_route final
-# takes the routed database instead, and SWAP_SOURCE names the swaps' input.
-# Neither stage is on the path to 6_final yet: on the final slice of run
-# slice-r10 every database that went through the swaps, from the ECO or
-# from the routed one, failed sign-off's routing, DRC and LVS checks (over
-# 12,000 M2 minimum-area markers), while the routed database alone passed
-# sign-off's routing check (runs/slice-r10.rst). FINAL_SOURCE is therefore
-# the routed database.
+# legalizes the new and resized cells, and routes again the touched nets,
+# the nets beside them and the memory nets around the kept wires
+# (flow/eco.tcl). Threshold swaps recover setup without touching a wire
+# (flow/swap.tcl); SWAP_SOURCE names their input, and FINAL_SOURCE the stage
+# that becomes 6_final. The slices take the swaps on the routed database:
+# their sign-off runs slice-final-r11s and slice-base-r11s passed routing,
+# DRC and LVS on it, and the final slice's setup with it
+# (runs/slice-e9.rst). The ECO is not on the path: its detailed route
+# stopped on pins without access points (DRT-1231) and left markers
+# (slice-e9, slice-e10). The top takes its routed database.
 eco: $(BUILD_DIR)/6_1_eco.odb
 $(BUILD_DIR)/6_1_eco.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/eco.stamp
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/6_1_eco.log | $(PROGRESS)

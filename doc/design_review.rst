@@ -106,12 +106,12 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
      - No repair runs after detailed routing, so every slew, capacitance and clock-slew miss is left to sign-off.
      - high
      - The ECO stage is to be the path to the final database: extraction in a session of its own, clock driver upsizing, repair of slew, capacitance, setup and hold with the scan enable free, legalization, threshold swaps, and a route of only the touched nets around the kept wires. Threshold swaps between twin views, which change no wire, may follow.
-     - Runs ``slice-e2`` to ``slice-e7`` and ``slice-s1`` (records: closure, slice-r10). The databases of ``slice-r10``'s ECO and swaps failed sign-off's routing and DRC checks, because extracting a block in the session that saves it rewrites its wires (record: slice-r11). The ECO of ``slice-r11`` on the final slice then stopped in its detailed route with DRT-1231, and its retry has no result yet. Open: no routed ECO result, and the top has not been run through it.
+     - Runs ``slice-e2`` to ``slice-e7`` and ``slice-s1`` (records: closure, slice-r10). The databases of ``slice-r10``'s ECO and swaps failed sign-off's routing and DRC checks, because extracting a block in the session that saves it rewrites its wires (record: slice-r11). The swap stage's databases of ``slice-s2``, extracted apart, passed routing, DRC and LVS at sign-off on both slices, and took the final slice's setup to +11.3 ps; both slices take them as final (record: slice-e9). The ECO's detailed route, with the memory nets, the touched nets and, in ``slice-e10``, the nets beside the changed cells routed again, stopped in its third pass with DRT-1231 in each of four runs, and the one that ended (``slice-e9``) left 371 markers and read -103.6 ps (record: slice-e9). Open: no routed ECO result, so hold, slew, capacitance and clock slew are not repaired after routing, and the top has not been run through it.
    * - DR-20
      - Clock slew at the clock pins misses at both levels (70.9 ps base slice, 280 ps final slice, 111.4 ps base top, against 60 ps at TT).
      - high
      - Clock drivers whose routed net gives a slow edge are upsized in the ECO stage on extracted parasitics.
-     - Run ``slice-e3`` (base slice). Trees built for the routed wire, clock routing first and no clock net across a replica are open.
+     - Run ``slice-e3`` (base slice); in ``slice-e9`` the stage upsized 16 clock drivers of the final slice, but its routed result is not on the path (record: slice-e9). Trees built for the routed wire, clock routing first and no clock net across a replica are open.
    * - DR-21
      - The top's egress inputs miss hold at FF while their setup slack at SS is 45 to 70 ps.
      - high

@@ -192,21 +192,21 @@ Nothing is signed off. The figures below are sign-off's unless they name the flo
    * - Item
      - Figure
      - Run
-   * - base slice setup at SS
-     - -66 ps at 7 endpoints, inner-edge inputs whose hold buffers legalization spread
-     - ``slice-r7``
-   * - base slice port skew and clock slew
-     - skew 54.6 ps against 50 ps, clock slew 70.9 ps against 60 ps at TT (7 pins) and 422 pins over the slew limit
-     - ``slice-r7``
-   * - final slice setup and hold
-     - -511 ps at SS (107 endpoints), hold -111 ps (SS) and -106 ps (FF)
-     - ``slice-r8``
+   * - base slice setup and hold
+     - setup -12.3 ps at SS (3 endpoints), hold -103.2 ps at FF (140 endpoints, scan links into the word-3 broadcast capture registers)
+     - ``slice-s2``
+   * - base slice clocks and electrical
+     - port skew 121.8 ps against 50 ps, clock slew 142.1 ps against 60 ps at TT (49 pins), 1,123 pins over the slew limit at SS and 3 over the capacitance limit
+     - ``slice-s2``
+   * - final slice hold
+     - -10.4 ps at FF (11 endpoints, broadcast inputs); setup passes (+11.3 ps)
+     - ``slice-s2``
    * - final slice clocks and electrical
-     - port skew 194 ps, clock slew 280 ps, 1,388 pins over the slew limit and 5 over the capacitance limit
-     - ``slice-r8``
+     - clock slew 81.2 ps at TT (25 pins), 554 pins over the slew limit at SS and 2 over the capacitance limit; port skew passes
+     - ``slice-s2``
    * - slice IR drop
-     - 1.49% (VDD) and 1.35% (VSS) against 1%, at the reference SRAM
-     - ``slice-r7``
+     - 0.89% (VDD) and 0.81% (VSS), within the slice's 1%
+     - ``slice-r11``, ``slice-s2``
    * - base top setup and hold
      - -85 ps at SS (254 endpoints), hold -37 ps at FF (478 endpoints) and -14 ps at TT
      - ``top-r7``
@@ -226,5 +226,5 @@ Nothing is signed off. The figures below are sign-off's unless they name the flo
      - base setup -139.6 ps, hold -32.6 ps at FF and 40 top registers over 50 ps from the slices' mean at SS. Final setup -510.1 ps and hold -110.5 ps.
      - ``top-r7``, ``top-r6``
    * - scan outputs in ``func``
-     - Their multicycle has no proof or assertion, and nothing ties the slice netlist proven to the view that the top reads.
-     - none
+     - ``make scan-outputs`` proves at both levels that each scan output equals its chain's last flop, and ``make slice-views`` ties the top's slice views to the proven netlist by ports, loads and input capacitances, not by timing arcs
+     - ``make scan-outputs``, ``make slice-views``

@@ -886,6 +886,46 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - 10,633 markers after the first pass, 656 after the second
      - not read
      - slice-r11
+   * - slice-e9
+     - slice, final
+     - the ECO stage at commit ``36d0a0f`` on ``slice-r11``'s routed final slice: the memory nets routed again with the 2,408 touched nets; DRT-1231 on a flop's scan input in the third pass, that net routed again from the start; ended after ten passes with markers; 6,550 s on 7 threads
+     - -49.5 before repair (extraction), +19.0 after legalizing, -103.6 after routing (extraction)
+     - -474.7 after routing (extraction)
+     - -16.2 before repair (extraction), +5.0 after legalizing, -74.8 after routing (extraction)
+     - not read
+     - 11,689 markers after the first pass, 1,055 after the second, 371 after the tenth
+     - not read
+     - slice-e9
+   * - slice-e9
+     - slice, base
+     - the same ECO on ``slice-r11b``'s routed base slice: 3,351 instances changed, 5,670 touched and 1,385 memory nets; their global route took 5,024 s and two sets of 50 extra rounds; stopped unfinished in the detailed route's first pass
+     - -215.9 before repair (extraction), +12.6 after legalizing
+     - not read
+     - -103.1 before repair (extraction), +5.0 after legalizing
+     - not cleared after 100 extra rounds
+     - 19,014 markers after the first pass
+     - not read
+     - slice-e9
+   * - slice-s2
+     - slice, final
+     - threshold swaps on ``slice-r11``'s routed database (39 cells to SLVT, 1 back to RVT), final database, GDS, views, sign-off ``slice-final-r11s``
+     - -49.5 before (extraction), +11.3 after; +11.3 (sign-off, SS)
+     - 0.0 (extraction)
+     - -16.2 before (extraction), -10.1 after; -10.4 (sign-off, FF, 11 endpoints)
+     - not run
+     - deck clean, LVS clean, sign-off's routing check passed
+     - 45.9% (plan reading), SLVT 1.7%
+     - slice-e9
+   * - slice-s2
+     - slice, base
+     - threshold swaps on ``slice-r11b``'s routed database (1,015 cells to SLVT, 1 back to RVT), final database, GDS, views, sign-off ``slice-base-r11s``
+     - -215.9 before (extraction), -12.8 after; -12.3 (sign-off, SS, 3 endpoints)
+     - -19.5 (extraction)
+     - -103.1 (extraction); -103.2 (sign-off, FF, 140 endpoints)
+     - not run
+     - deck clean, LVS clean, sign-off's routing check passed
+     - 43.6% (plan reading), SLVT 4.6%
+     - slice-e9
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 

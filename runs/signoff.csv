@@ -10,8 +10,8 @@ rwe_slice-base,exceptions,4
 rwe_slice-base,hold_slack_ns,-0.103146
 rwe_slice-base,max_delays_ns,1
 rwe_slice-base,period_ns,1
-rwe_slice-base,power_mw,64.6608
-rwe_slice-base,setup_slack_ns,-0.215942
+rwe_slice-base,power_mw,64.7066
+rwe_slice-base,setup_slack_ns,-0.012264
 rwe_slice-base,synth_cells,24591
 rwe_slice-base,timed_endpoints,23220
 rwe_slice-base,wire_length_um,423000
@@ -23,11 +23,11 @@ rwe_slice-final,core_area_um2,26182.8
 rwe_slice-final,die_area_um2,26608.5
 rwe_slice-final,excepted_endpoints,76
 rwe_slice-final,exceptions,4
-rwe_slice-final,hold_slack_ns,-0.016459
+rwe_slice-final,hold_slack_ns,-0.010392
 rwe_slice-final,max_delays_ns,1
 rwe_slice-final,period_ns,1
-rwe_slice-final,power_mw,65.1242
-rwe_slice-final,setup_slack_ns,-0.049533
+rwe_slice-final,power_mw,65.1254
+rwe_slice-final,setup_slack_ns,0.011267
 rwe_slice-final,synth_cells,26219
 rwe_slice-final,timed_endpoints,23848
 rwe_slice-final,wire_length_um,432774
