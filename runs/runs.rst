@@ -926,6 +926,26 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - deck clean, LVS clean, sign-off's routing check passed
      - 43.6% (plan reading), SLVT 4.6%
      - slice-e9
+   * - slice-e10
+     - slice, final
+     - the ECO stage at commit ``39ef6a6``: unchanged cells locked in the legalization (475 instances changed), 829 touched nets, 3,322 nets on the 2,394 cells beside the changed ones and 1,677 memory nets routed again; DRT-1231 in the third pass of both detailed routes (the second time on the scan input of ``template_s3[474]``, as in ``slice-e9``); stopped after the second, no routed result
+     - -49.5 before repair (extraction), +19.0 after legalizing
+     - not read
+     - -16.2 before repair (extraction), +5.0 after legalizing
+     - not read
+     - 18,461 and 1,224 markers after the first two passes; 19,547 and 2,339 on the second try
+     - not read
+     - slice-e9
+   * - slice-e10
+     - slice, base
+     - the same ECO on the routed base slice: the locked legalization failed at 60 um by 30 um and passed at 120 um by 60 um; 1,059 instances changed, 1,795 touched nets and 5,997 beside them; stopped in the global route, unfinished
+     - +12.6 after legalizing
+     - not read
+     - +5.0 after legalizing
+     - not read
+     - not reached
+     - not read
+     - slice-e9
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 

@@ -83,8 +83,8 @@ On the final slice only 475 instances changed (1,326 in ``slice-e9``), 829 nets 
 
     [ERROR DRT-1231] Pin u_egress.g_ipv4.u_fill.filled\[472\]$_DFF_P_/D does not have access point
 
-The named net lost its wire and the route began again from its first pass, which left 19,547 markers after its first pass and 2,339 after its second. That route was still running when this record was written.
+The named net lost its wire and the route began again from its first pass, which left 19,547 markers after its first pass and 2,339 after its second. Its third pass stopped again with DRT-1231, 6,747 s into the stage, on the pin that had stopped ``slice-e9``'s first route (``u_egress.template_s3[474]`` scan input), although that net had lost its wire at the start. The run was stopped there, with no routed result, so that the record could land.
 
 On the base slice the locked legalization failed at 60 um by 30 um (DPL-0036) and passed at 120 um by 60 um; 1,059 instances changed, 1,795 nets were touched and 5,997 nets lay beside them, with 1,418 memory nets. The run was stopped in its global route, unfinished, to leave the cores to the final slice and the sign-off runs.
 
-In all four detailed routes that reached it, DRT-1231 came in the third pass, each time on another pin: two write-data pins of one memory, a scan input, a flop's data input. In OpenROAD's detailed router the message is raised where none of a pin's access points lies inside the routing box of the worker that holds the pin. A likely cause, not yet shown, is kept wires that meet their pins away from the access points that the new session computes. Not tried yet: stopping the first route after its second pass and starting a new one on the saved wires, and giving the kept nets' wires back to the router only near the markers.
+In all five detailed routes that reached it, DRT-1231 came in the third pass: on two write-data pins of one memory, on a flop's data input, and twice on the same scan input, once on a net that had just been routed anew. In OpenROAD's detailed router the message is raised where none of a pin's access points lies inside the routing box of the worker that holds the pin. A likely cause, not yet shown, is kept wires that meet their pins away from the access points that the new session computes. Not tried yet: stopping the first route after its second pass and starting a new one on the saved wires, and giving the kept nets' wires back to the router only near the markers.

@@ -39,7 +39,7 @@ No level is signed off. Each open check stands in `signoff/pending` with its fig
 
 - The final slice (`slice-s2`): hold -10.4 ps at FF (11 endpoints, broadcast inputs captured on a broadcast-clock leaf 59 ps after the input budget's reference register), clock slew 81.2 ps at TT (25 pins), 554 pins over the slew limit at SS (worst 0.533 ns at an inner-edge input buffer) and 2 over the capacitance limit. Setup (+11.3 ps), routing, DRC, LVS, IR, port skew and the function checks pass. These misses need repair on the routed block, which the ECO stage is for.
 - The base slice (`slice-s2`): setup -12.3 ps at SS (3 endpoints, after 1,015 threshold swaps took it from -215.9 ps) and hold -103.2 ps at FF (140 endpoints), port skew 121.8 ps, clock slew 142.1 ps at TT, 1,123 pins over the slew limit (worst 0.560 ns at an inner-edge input buffer) and 3 over the capacitance limit. Routing, DRC, LVS, IR (0.89%) and the function checks pass. Its global-route estimate misses by -197.9 ps before any repair. With the repair on the global routes its incremental global route took 48 minutes and read -1,565.8 ps (`slice-r11a`), so the repair waits for the ECO stage. The cause lies in the placement: word-3 nets and clock nets across the east replica (338 crossing nets, 31 detoured, in `slice-r10`), and pair channels 67 to 77% full before repair.
-- The ECO stage has no result on the path. With the extraction in a session of its own, the swap stage's databases now pass routing, DRC and LVS. The ECO routes the touched nets, the nets beside them and the memory nets around the kept wires, but each of its detailed routes stopped at least once in its third pass with DRT-1231 (a pin without access point, four different pins so far), and the one that ran to its end (`slice-e9`, final slice) left 371 markers and read -103.6 ps and -74.8 ps, worse than its input, since the repair had sized the broadcast inputs' hold-buffer nets on placement estimates. The base slice's ECO global route needed over 5,000 s. Record `runs/slice-e9.rst`.
+- The ECO stage has no result on the path. With the extraction in a session of its own, the swap stage's databases now pass routing, DRC and LVS. The ECO routes the touched nets, the nets beside them and the memory nets around the kept wires, but each of its detailed routes stopped at least once in its third pass with DRT-1231 (a pin without access point: four pins, one of them twice, in five routes), and the one that ran to its end (`slice-e9`, final slice) left 371 markers and read -103.6 ps and -74.8 ps, worse than its input, since the repair had sized the broadcast inputs' hold-buffer nets on placement estimates. The base slice's ECO global route needed over 5,000 s. Record `runs/slice-e9.rst`.
 - The tops have not been rebuilt on the current slices (per-word record reduction, current grid), so their figures and flat timing come from older slices. Open there: setup on broadcast data into the slices (-85 ps base, -157 ps final), hold on the egress inputs at FF (-37 ps, 478 endpoints), clock slew (111 and 131 ps), slew, the base top's IR rise from 0.40% to 1.89% (unexplained) and the final top's 3.47% on VSS (not read again since its grid changed), and the level checks, which need a passing slice.
 - The clock trees are built and repaired on placement estimates; trees built for the routed wire, with no clock net across a replica, are not in the flow yet.
 - The sequencer's code 14 (slice fault) is in the RTL and passes the bench at both levels, but has not been through the top's physical flow.
