@@ -147,16 +147,15 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/route.stamp
 
 # Timing ECO on the routed database: repair, then route again
 # It times on the extracted parasitics, upsizes slow clock drivers, repairs,
-# legalizes the new and resized cells, and routes again the touched nets,
-# the nets beside them and the memory nets around the kept wires
-# (flow/eco.tcl). Threshold swaps recover setup without touching a wire
-# (flow/swap.tcl); SWAP_SOURCE names their input, and FINAL_SOURCE the stage
-# that becomes 6_final. The slices take the swaps on the routed database:
-# their sign-off runs slice-final-r11s and slice-base-r11s passed routing,
-# DRC and LVS on it, and the final slice's setup with it
-# (runs/slice-e9.rst). The ECO is not on the path: its detailed route
-# stopped on pins without access points (DRT-1231) and left markers
-# (slice-e9, slice-e10). The top takes its routed database.
+# legalizes the new and resized cells, and routes the repaired block again
+# in full, since routing only the touched nets around the kept wires stopped
+# on pins without access points (DRT-1231, slice-e8 to slice-e10) (flow/eco.tcl).
+# Threshold swaps recover setup without touching a wire (flow/swap.tcl);
+# SWAP_SOURCE names their input, and FINAL_SOURCE the stage that becomes
+# 6_final. The slices take the swaps on the routed database: their sign-off
+# runs slice-final-r11s and slice-base-r11s passed routing, DRC and LVS on
+# it, and the final slice's setup with it (runs/slice-e9.rst). The top takes
+# its routed database.
 eco: $(BUILD_DIR)/6_1_eco.odb
 $(BUILD_DIR)/6_1_eco.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/eco.stamp
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/6_1_eco.log | $(PROGRESS)

@@ -87,39 +87,29 @@ proc net_snapshot {} {
   }
   return $snapshot
 }
-# Remove the wires of the nets that changed since the snapshot; returns how
-# many nets are left to route (the changed ones and the new ones)
-proc remove_touched_wires {snapshot} {
+# Count the nets that changed since the snapshot (new pins, or a cell that
+# is new, resized, moved or turned)
+proc count_touched_nets {snapshot} {
   set touched 0
   foreach net [[ord::get_db_block] getNets] {
     if {![routed_signal_net $net]} {
       continue
     }
     set name [$net getName]
-    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [net_signature $net]} {
-      continue
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [net_signature $net]} {
+      incr touched
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
   }
   return $touched
 }
 
-# Remove the wires of every signal net on a memory pin; returns their count
-proc remove_memory_wires {} {
+# Remove the wires of every signal net; returns their count
+proc remove_signal_wires {} {
   set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [routed_signal_net $net] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[routed_signal_net $net] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
     }
   }
   return $count
@@ -128,9 +118,9 @@ proc remove_memory_wires {} {
 # Legalize with every unchanged cell locked, so that only the new and
 # resized cells move
 # Unlocked, the legalization of slice-e9 moved cells all over the final
-# slice (9,188 um of displacement for 36,374 cells, 0.2 um on average), and
-# each moved cell's nets lost their wires. Sign-off's ECO practice is to lock
-# the unchanged cells around the legalization.
+# slice (9,188 um of displacement for 36,374 cells, 0.2 um on average).
+# Sign-off's ECO practice is to lock the unchanged cells around the
+# legalization.
 proc legalize_changed {label before} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -154,69 +144,6 @@ proc legalize_changed {label before} {
   }
 }
 
-# Remove the wires of the nets on the cells beside a changed cell
-# A cell's pin access points depend on the cells beside it in its row and the
-# rows above and below. In slice-e9, with only the changed cells' nets routed
-# again, the detailed route stopped twice on a pin without access point
-# (DRT-1231, once on a memory pin and once on a flop's scan input whose
-# cells it had not changed), and its last pass left 371 markers, 66 of them
-# spacing between a kept net and a supply shape and 71 shorts between a kept
-# and a new net (runs/slice-e9.rst). The nets on each cell within this
-# distance of a changed cell (um, in x, in its own and the next rows) are
-# therefore routed again too. Returns their count.
-set eco_neighbour_reach 0.5
-proc remove_neighbour_wires {before} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set reach [expr {round($::eco_neighbour_reach * $dbu)}]
-  set row_height [expr {round(0.27 * $dbu)}]
-  # Cells by row
-  set rows [dict create]
-  set changed {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] $inst
-    set name [$inst getName]
-    if {![dict exists $before $name]
-        || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      lappend changed $inst
-    }
-  }
-  set neighbours [dict create]
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    foreach dy [list [expr {-$row_height}] 0 $row_height] {
-      set y [expr {[$box yMin] + $dy}]
-      if {![dict exists $rows $y]} {
-        continue
-      }
-      foreach other [dict get $rows $y] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1} {
-          dict set neighbours [$other getName] $other
-        }
-      }
-    }
-  }
-  set count 0
-  dict for {name inst} $neighbours {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [routed_signal_net $net] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-  }
-  puts "eco: [llength $changed] changed cells, [dict size $neighbours] cells beside them"
-  return $count
-}
-
 set figures [eco_figures]
 puts "eco: routed, [eco_summary $figures]"
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -235,20 +162,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # runs outside any global route: an incremental global route opened on the
   # loaded database stopped the setup repair at its first move with GRT-0703
   # (run slice-e3).
-  #
-  # Only the touched nets are routed again. A net is touched when the set of
-  # its pins changes, or when one of its cells is new, resized, moved or
-  # turned; their wires are removed, and every other wire stays. The global
-  # router then routes exactly the nets without a wire, around the kept
-  # wires, and the detailed router follows their guides. The first trial of
-  # this order broke 2,966 nets in the detailed route (run slice-e2): that
-  # stage extracted the block in the session that then routed it, and the
-  # extraction had rewritten every kept wire without the router's patches
-  # and extensions
-  # (flow/extract.tcl). On a routed copy of the flow's stock example, with 68
-  # nets touched, the global router routed those 68 alone, the detailed
-  # router ended with no marker, and every other net kept its wire
-  # (runs/slice-r11.rst).
+
   set before [placement_snapshot]
   set nets_before [net_snapshot]
   upsize_slow_clock_drivers eco reread_extracted
@@ -277,63 +191,34 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     legalize_changed eco $before
     check_placement -verbose
   }
-  set touched [remove_touched_wires $nets_before]
-  progress "eco: round $round touched $touched nets, whose wires were removed"
-  set beside [remove_neighbour_wires $before]
-  progress "eco: round $round, $beside nets on the cells beside them to route again"
-  # Memory nets are routed again with the touched ones
-  # The detailed route of slice-r11's ECO stopped in its third pass with
-  # DRT-1231 on two write-data pins of one replica memory, whose nets it had
-  # not touched (slice-e8, runs/slice-r11.rst). A retry that then removed the
-  # wires of every signal net on a memory pin and routed again met no such
-  # stop in the part of its first pass that ran before it was ended. The
-  # memory nets therefore lose their wires ahead of the first detailed route
-  # here, so that the router takes their pins as new.
-  set memory_nets [remove_memory_wires]
-  progress "eco: round $round, $memory_nets memory nets to route again"
+  progress "eco: round $round touched [count_touched_nets $nets_before] nets"
+
+  # Route again from a new global route
+  # Routing only the touched nets, around the kept wires, did not finish on
+  # either slice. On the final slice the detailed route stopped in its third
+  # pass with DRT-1231 (a pin without access point) in slice-e8, slice-e9
+  # and slice-e10, each time on a pin of a net or cell that the round had
+  # not changed, and again after the nets it named had been routed anew. In
+  # the router's source, a later pass takes a pin into a routing window
+  # when a kept wire of its net ends on the pin's shape inside the window,
+  # and stops when none of the pin's access points, which it computes anew
+  # for the changed block, lies in that window. Which kept landings stood
+  # off the new access points was not found (odb's Tcl and Python bindings
+  # give only a pin's preferred access point). On the base slice, the
+  # global route around the kept wires took 5,024 s and had not cleared its
+  # overflow. Every signal wire is therefore removed, and the block is
+  # routed globally and in detail as in the routing stage, on the repaired
+  # placement; the swap stage then recovers setup on the new wires.
+  set removed [remove_signal_wires]
+  progress "eco: round $round, wires of all $removed signal nets removed"
   route_globally $build_dir/6_1_eco_congestion.rpt
-  progress "eco: round $round, global route of the touched and memory nets done"
-  # After the global route the timer no longer reads the extracted figures
-  # for every net (slice-e9: +19.0 ps before it and -196.5 ps after it, and
-  # -103.6 ps on the extraction after the detailed route), so this line is
-  # the timer's reading as it stands, not an estimate of the result.
+  progress "eco: round $round, global route done"
+  estimate_parasitics -global_routing
   puts "eco: round $round, as the timer reads it after the global route, [eco_summary [eco_figures]]"
   repair_antennas -iterations 5 -ratio_margin 20
-  # Should a pin still have no access point, the nets that the router names
-  # lose their wires and the route runs again, twice at most.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set status [catch {detailed_route -output_drc $build_dir/6_1_eco_drc.rpt -verbose 1 \
-                         -droute_end_iter 10} message]
-    set log [utl::teeStringEnd]
-    if {$status == 0} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {![string match *DRT-1231* $message] || $pins eq {} || $attempt > 2} {
-      error $message
-    }
-    set named 0
-    foreach {match pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
-      }
-      if {$iterm eq "NULL"} {
-        error "eco: DRT-1231 names $pin, which the database does not hold"
-      }
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr named
-      }
-    }
-    if {$named == 0} {
-      error "eco: DRT-1231 on pins whose nets hold no wire to remove: $message"
-    }
-    progress "eco: detailed route stopped (DRT-1231), $named named nets to route again"
-    route_globally $build_dir/6_1_eco_congestion_retry$attempt.rpt
-  }
+  check_placement -verbose
+  # The routing stage's ten rounds (flow/route.tcl)
+  detailed_route -output_drc $build_dir/6_1_eco_drc.rpt -verbose 1 -droute_end_iter 10
   progress "eco: round $round, detailed route done"
 
   # Fill the rows again, with each threshold's own filler
