@@ -946,6 +946,36 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - not reached
      - not read
      - slice-e9
+   * - slice-e11
+     - slice, final
+     - the ECO stage at commit ``b671b39`` on ``slice-r11``: the same repair as ``slice-e10`` (475 instances changed), then every signal wire removed and the block routed again from a new global route (187 s) and ten detailed passes, with no DRT-1231; the swap stage took the routed input instead (``slice-s2``)
+     - -49.5 before repair (extraction), +19.0 after legalizing, -5.0 on the new global route, -25.0 after routing (extraction)
+     - -75.4 (extraction)
+     - -16.2 before repair, +5.0 after legalizing, -65.3 on the new global route, -52.3 after routing (extraction, FF, a broadcast-clock leaf fed over 64.9 um of M3)
+     - none
+     - 0 markers after the eighth pass; 436 slew and capacitance violations (extraction)
+     - not read
+     - slice-e11
+   * - slice-e11
+     - slice, base
+     - the same ECO on ``slice-r11b``: locked legalization at 120 by 60 um, 1,059 instances changed, every signal wire removed; the new global route took 3,017 s and 50 extra rounds; stopped before the detailed route
+     - +12.6 after legalizing, -1,760.6 on the new global route
+     - not read
+     - +5.0 after legalizing, -281.8 on the new global route
+     - total 277 (M2 2, M3 41, M4 68, M5 118, M6 48), at the bottoms of two pair channels
+     - not reached
+     - not read
+     - slice-e11
+   * - slice-e11s
+     - slice, final
+     - the swap stage at commit ``b671b39`` on the ECO database of ``slice-e11``, in a scratch folder (51 cells to SLVT, 4 back to RVT); not on the path
+     - -24.8 before (extraction), +13.4 after
+     - not read
+     - -51.7 before and after (extraction)
+     - none
+     - not run
+     - not read
+     - slice-e11
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 
