@@ -976,6 +976,26 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - not run
      - not read
      - slice-e11
+   * - top-r9
+     - top, base
+     - every stage at commit ``b671b39`` on the views of ``slice-s2``'s base slice; stopped in the sixth detailed pass when the session ended, no routed database
+     - -82.5 before repair, -9.0 after (global route)
+     - -6,513.0 before repair (global route)
+     - -43.8 before repair, -13.0 after (global route)
+     - 0 (after extra rounds)
+     - 62 markers after the fifth pass
+     - not read
+     - top-r9
+   * - top-r9
+     - top, final
+     - every stage at commit ``b671b39`` on the views of ``slice-s2``'s final slice; stopped in the second detailed pass when the session ended, no routed database
+     - -82.0 before repair, +0.1 after (global route)
+     - not read
+     - -27.3 before and after repair (global route, egress inputs into the slices; RSZ-0064)
+     - 0 (after extra rounds)
+     - 11,003 markers after the first pass
+     - not read
+     - top-r9
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 
