@@ -59,3 +59,8 @@ Swaps on the ECO's final slice (scratch)
 ----------------------------------------
 
 The swap stage of commit ``b671b39`` ran on the ECO's final slice in a folder of its own (``SWAP_SOURCE = 6_1_eco``, one thread), so that the build folder kept the swaps of ``slice-s2``. It read -24.8 ps and -51.7 ps on its extraction, swapped 51 cells to SLVT for +13.4 ps of setup and 4 back to RVT, which left hold at -51.7 ps. The threshold swaps do not reach a hold miss that sits in a clock net's wire.
+
+What the runs point to
+----------------------
+
+These are readings of the runs above, not tried. On the final slice the full route held setup and slew but moved hold by the clock nets that were routed anew, so a full route after the repair would need to keep the clock nets' wires and place an upsized clock driver where its old wire still lands; with clock wires kept, the DRT-1231 condition above can still arise on clock pins. On the base slice no ECO can route while the repair's cells are legalized into the bottoms of the pair channels; that needs the placement work first.
