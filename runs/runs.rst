@@ -978,22 +978,22 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - slice-e11
    * - top-r9
      - top, base
-     - every stage at commit ``b671b39`` on the views of ``slice-s2``'s base slice; stopped in the sixth detailed pass when the session ended, no routed database
+     - every stage at commit ``b671b39`` on the views of ``slice-s2``'s base slice; stopped in the seventh detailed pass when the session ended, no routed database
      - -82.5 before repair, -9.0 after (global route)
      - -6,513.0 before repair (global route)
      - -43.8 before repair, -13.0 after (global route)
      - 0 (after extra rounds)
-     - 62 markers after the fifth pass
+     - 27 markers after the sixth pass
      - not read
      - top-r9
    * - top-r9
      - top, final
-     - every stage at commit ``b671b39`` on the views of ``slice-s2``'s final slice; stopped in the second detailed pass when the session ended, no routed database
+     - every stage at commit ``b671b39`` on the views of ``slice-s2``'s final slice; stopped in the fourth detailed pass when the session ended, no routed database
      - -82.0 before repair, +0.1 after (global route)
      - not read
      - -27.3 before and after repair (global route, egress inputs into the slices; RSZ-0064)
      - 0 (after extra rounds)
-     - 11,003 markers after the first pass
+     - 1,589 markers after the third pass
      - not read
      - top-r9
 
