@@ -87,22 +87,6 @@ proc net_snapshot {} {
   }
   return $snapshot
 }
-# Count the nets that changed since the snapshot (new pins, or a cell that
-# is new, resized, moved or turned)
-proc count_touched_nets {snapshot} {
-  set touched 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![routed_signal_net $net]} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [net_signature $net]} {
-      incr touched
-    }
-  }
-  return $touched
-}
-
 # Remove the wires of every signal net; returns their count
 proc remove_signal_wires {} {
   set count 0
@@ -115,33 +99,126 @@ proc remove_signal_wires {} {
   return $count
 }
 
+# Clock drivers that the round upsized, found by the change of their master
+# Called after upsize_slow_clock_drivers and before any other repair, so
+# that only clock drivers have changed.
+proc upsized_clock_drivers {before} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
 # Legalize with every unchanged cell locked, so that only the new and
 # resized cells move
 # Unlocked, the legalization of slice-e9 moved cells all over the final
 # slice (9,188 um of displacement for 36,374 cells, 0.2 um on average).
 # Sign-off's ECO practice is to lock the unchanged cells around the
 # legalization.
-proc legalize_changed {label before} {
+#
+# Upsized clock drivers stay where they are, and the unchanged cells in
+# their rows within clock_driver_window um make room instead. In slice-e11
+# the legalization moved an upsized broadcast-clock driver 6.2 um
+# (clksplit_324732, BUFx8 to BUFx16f), its net was routed anew with 64.9 um
+# of M3, and the leaf it drives then read 237 ps of slew and lost 36 ps of
+# hold. Should that legalization fail, the drivers move as before.
+set clock_driver_window 4.0
+proc legalize_changed {label before {pinned {}}} {
+  global clock_driver_window
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set margin [expr {round($clock_driver_window * $dbu)}]
+  set windows {}
+  foreach name $pinned {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    lappend windows [list [expr {[$box xMin] - $margin}] [$box yMin] \
+      [expr {[$box xMax] + $margin}] [$box yMax]]
+  }
   set locked {}
+  set freed 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
       continue
     }
     set name [$inst getName]
+    if {$name in $pinned} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      continue
+    }
     if {[dict exists $before $name]
         && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      set box [$inst getBBox]
+      set beside 0
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          set beside 1
+          break
+        }
+      }
+      if {$beside} {
+        incr freed
+        continue
+      }
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  puts "$label: [llength $locked] unchanged cells locked for legalization"
+  puts "$label: [llength $locked] cells locked for legalization, [llength $pinned] of them upsized clock drivers, $freed cells beside those free to move"
   set status [catch {legalize $label} message]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  if {$status && $pinned ne {}} {
+    puts "$label: legalization with the clock drivers held failed ($message), legalizing with them free"
+    legalize_changed $label $before
+    return
+  }
   if {$status} {
     error $message
   }
+}
+
+# Remove the wires of every signal net that changed since the snapshot;
+# returns their names
+proc remove_touched_wires {snapshot} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![routed_signal_net $net] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [net_signature $net]} {
+      odb::dbWire_destroy [$net getWire]
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Count the signal nets of two pins or more without a global-route guide
+# (on the routed final slice of slice-r11 every such net had one; the 277
+# nets without a guide each had a single pin)
+proc count_unguided_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[routed_signal_net $net] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [llength [$net getGuides]] == 0} {
+      incr count
+    }
+  }
+  return $count
 }
 
 set figures [eco_figures]
@@ -166,9 +243,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [placement_snapshot]
   set nets_before [net_snapshot]
   upsize_slow_clock_drivers eco reread_extracted
+  set clock_drivers [upsized_clock_drivers $before]
   remove_fillers
   repair_routed eco $eco_setup_margin
-  legalize_changed eco $before
+  legalize_changed eco $before $clock_drivers
+  foreach name $clock_drivers {
+    set inst [$block findInst $name]
+    lassign [lrange [dict get $before $name] 1 2] x0 y0
+    lassign [$inst getLocation] x1 y1
+    puts [format "eco: upsized clock driver %s moved %.2f um" $name \
+      [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+  }
   check_placement -verbose
   set changed 0
   foreach inst [$block getInsts] {
@@ -191,32 +276,40 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     legalize_changed eco $before
     check_placement -verbose
   }
-  progress "eco: round $round touched [count_touched_nets $nets_before] nets"
 
-  # Route again from a new global route
-  # Routing only the touched nets, around the kept wires, did not finish on
-  # either slice. On the final slice the detailed route stopped in its third
-  # pass with DRT-1231 (a pin without access point) in slice-e8, slice-e9
-  # and slice-e10, each time on a pin of a net or cell that the round had
-  # not changed, and again after the nets it named had been routed anew. In
-  # the router's source, a later pass takes a pin into a routing window
-  # when a kept wire of its net ends on the pin's shape inside the window,
-  # and stops when none of the pin's access points, which it computes anew
-  # for the changed block, lies in that window. Which kept landings stood
-  # off the new access points was not found (odb's Tcl and Python bindings
-  # give only a pin's preferred access point). On the base slice, the
-  # global route around the kept wires took 5,024 s and had not cleared its
-  # overflow. Every signal wire is therefore removed, and the block is
-  # routed globally and in detail as in the routing stage, on the repaired
-  # placement; the swap stage then recovers setup on the new wires.
-  set removed [remove_signal_wires]
-  progress "eco: round $round, wires of all $removed signal nets removed"
+  # Route the touched nets globally, then every net in detail on its guide
+  # Routing only the touched nets in detail, around the kept wires, stopped
+  # in the third pass with DRT-1231 (a pin without access point) in
+  # slice-e8, slice-e9 and slice-e10, each time on a pin of a net that the
+  # round had not changed, and once after the named net had been routed
+  # anew. In the router's source, a later pass takes a pin into a routing
+  # window when a kept wire of its net ends on the pin's shape inside the
+  # window, and stops when none of the pin's access points, which it
+  # computes anew for the changed block, lies in that window. Routing the
+  # whole block again from a new global route (slice-e11) gave no such stop
+  # but routed the clock nets anew, and lost hold. Here the touched nets
+  # lose their wires and are routed globally around the kept ones, which
+  # gives them new guides; every other net keeps the guide of the routing
+  # stage. Then every signal wire is removed and the detailed router routes
+  # the whole block on those guides, so that no kept landing remains and the
+  # untouched nets, the clock nets among them, follow their old routes. On a
+  # routed copy of this slice, the global router left the guides of the
+  # nets that kept their wires in place and gave new ones to the nets
+  # without (a scratch trial with 12 nets). Sign-off's ECO notes report this
+  # order on a smaller block: slack within 7 ps of the routed one.
+  set touched [remove_touched_wires $nets_before]
+  progress "eco: round $round touched [llength $touched] nets, whose wires were removed"
   route_globally $build_dir/6_1_eco_congestion.rpt
-  progress "eco: round $round, global route done"
-  estimate_parasitics -global_routing
+  progress "eco: round $round, global route of the touched nets done"
   puts "eco: round $round, as the timer reads it after the global route, [eco_summary [eco_figures]]"
   repair_antennas -iterations 5 -ratio_margin 20
   check_placement -verbose
+  set unguided [count_unguided_nets]
+  if {$unguided > 0} {
+    error "eco: $unguided signal nets have no global-route guide"
+  }
+  set removed [remove_signal_wires]
+  progress "eco: round $round, wires of all $removed signal nets removed, their guides kept"
   # The routing stage's ten rounds (flow/route.tcl)
   detailed_route -output_drc $build_dir/6_1_eco_drc.rpt -verbose 1 -droute_end_iter 10
   progress "eco: round $round, detailed route done"
