@@ -134,10 +134,60 @@ proc upsized_clock_drivers {before} {
 # of M3, and the leaf it drives then read 237 ps of slew and lost 36 ps of
 # hold. Should that legalization fail, the drivers move as before.
 set clock_driver_window 4.0
+
+# Fit each upsized clock driver where it stands: a driver that now overlaps
+# a fixed cell (the row-end taps) is slid along its row by the overlap, in
+# whole sites, and one that still overlaps is left free to move. The first
+# trial (slice-e12) held six drivers over row-end taps, and the placement
+# check stopped the stage (DPL-0033). Returns the drivers to hold.
+proc hold_clock_drivers {names} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set step [$site getWidth]
+  set held {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+      set box [$inst getBBox]
+      set blocker ""
+      foreach other [$block getInsts] {
+        set type [[$other getMaster] getType]
+        if {$other eq $inst || ([$other getPlacementStatus] ni {FIRM FIXED COVER LOCKED}
+            && ![string match *WELLTAP* $type] && ![string match ENDCAP* $type]
+            && ![[$other getMaster] isBlock])} {
+          continue
+        }
+        set obox [$other getBBox]
+        if {[$obox xMin] < [$box xMax] && [$box xMin] < [$obox xMax]
+            && [$obox yMin] < [$box yMax] && [$box yMin] < [$obox yMax]} {
+          set blocker $obox
+          break
+        }
+      }
+      if {$blocker eq ""} {
+        lappend held $name
+        break
+      }
+      lassign [$inst getLocation] x y
+      if {[$blocker xMin] > [$box xMin]} {
+        set shift [expr {[$blocker xMin] - [$box xMax]}]
+      } else {
+        set shift [expr {[$blocker xMax] - [$box xMin]}]
+      }
+      set shift [expr {($shift < 0 ? -1 : 1) * int(ceil(abs($shift) / double($step))) * $step}]
+      $inst setLocation [expr {$x + $shift}] $y
+    }
+    if {$name ni $held} {
+      puts "eco: upsized clock driver $name overlaps a fixed cell where it stands, left free"
+    }
+  }
+  return $held
+}
 proc legalize_changed {label before {pinned {}}} {
   global clock_driver_window
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set margin [expr {round($clock_driver_window * $dbu)}]
+  set pinned [hold_clock_drivers $pinned]
   set windows {}
   foreach name $pinned {
     set box [[[ord::get_db_block] findInst $name] getBBox]
@@ -179,6 +229,9 @@ proc legalize_changed {label before {pinned {}}} {
   set status [catch {legalize $label} message]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  if {!$status && $pinned ne {} && [catch {check_placement} message]} {
+    set status 1
   }
   if {$status && $pinned ne {}} {
     puts "$label: legalization with the clock drivers held failed ($message), legalizing with them free"
