@@ -978,13 +978,13 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - slice-e11
    * - top-r9
      - top, base
-     - every stage at commit ``b671b39`` on the views of ``slice-s2``'s base slice; stopped in the seventh detailed pass when the session ended, no routed database
-     - -82.5 before repair, -9.0 after (global route)
+     - every stage at commit ``b671b39`` on the views of ``slice-s2``'s base slice; the route's tail, final stage and GDS at ``5c8a2f7``; sign-off ``top-base-r9`` without DRC and the function checks, and flat timing
+     - -82.5 before repair, -9.0 after (global route), -46.5 (sign-off), -89.3 (flat)
      - -6,513.0 before repair (global route)
-     - -43.8 before repair, -13.0 after (global route)
+     - -43.8 before repair, -13.0 after (global route), -30.7 at FF (sign-off), -102.6 at FF (flat, inside the slices)
      - 0 (after extra rounds)
-     - 27 markers after the sixth pass
-     - not read
+     - 0 markers after the seventh pass; sign-off routing and LVS pass
+     - 4,269.7 um2 of standard cells (sign-off)
      - top-r9
    * - top-r9
      - top, final
@@ -996,6 +996,16 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - 1,589 markers after the third pass
      - not read
      - top-r9
+   * - slice-c11
+     - slice, base
+     - trial in a scratch tree from synthesis: capture registers moved into their pair channels after global placement (192 of 512), and clock nets across a memory split with a buffer for each far side (22 nets, 31 buffers); taken to the global route; not taken
+     - -68.3 after the tree, -559.7 on the global route before repair
+     - -21,273.9 (global route)
+     - +4.2 after the tree, -99.3 on the global route
+     - 0 after 39 extra rounds (1,619 s)
+     - not routed
+     - not read
+     - slice-c11
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 

@@ -16,12 +16,54 @@ Both tops were built from synthesis at commit ``b671b39`` on 7 threads each, sid
      - -9.0 and -13.0
      - +0.1 and -27.3 (the hold repair stopped with RSZ-0064)
    * - detailed route
-     - 12,133, 2,308, 1,700, 222, 62 and 27 markers after passes 0 to 5 (about 3 h 30 min); stopped in pass 6 when the session ended
+     - 12,133, 2,308, 1,700, 222, 62, 27 and 0 markers after passes 0 to 6 (3 h 38 min)
      - 11,003, 2,244 and 1,589 markers after passes 0 to 2; stopped in pass 3 when the session ended
-   * - flow extraction (final stage)
-     - not reached
+   * - sign-off (``top-base-r9``, SS setup, FF hold)
+     - -46.5 and -30.7
      - not reached
 
 Against ``top-r8``'s base top (on the views of ``slice-r7``: -94.3 ps and -58.5 ps before repair, -45.3 ps and -29.5 ps after it), the base top's global-route estimate reads 11.8 ps and 14.7 ps better before repair and -9.0 ps and -13.0 ps after it. The final top's hold miss at the egress inputs stays where the design review puts it (finding 5): its repair added no buffer that the estimate could credit.
 
-Neither detailed route ended within the session: the base top's passes after the third took 20, 14 and about 30 minutes for a few hundred markers, against nine passes in 2 h 12 min for ``top-r8``'s final top. No routed database, extraction, sign-off or flat timing came from this run, so the tops' sign-off figures remain those of ``top-r7`` and ``top-r6`` on older slices.
+The base top's detailed route ended its seventh pass with no marker and saved its unfilled database just before the session ended, so the stage's tail (fill, supply connection, placement and antenna checks) was run in the next session from that database with the same commands, and the final stage and GDS followed at commit ``5c8a2f7``. The final top's route was started again from its tree stage in that session.
+
+Base top sign-off
+-----------------
+
+Sign-off of the routed base top (``top-base-r9``: every check but the bench, coverage, mutants, gate-level simulation, the RTL check and DRC, which were left out to save time) gave SIGNOFF FAIL with 18 checks passed, routing, LVS, IR, equivalence and crossings among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``top-r7`` (older slices)
+     - ``top-r9``
+   * - setup at SS
+     - -85 ps, broadcast data into ``u_slice3``
+     - -46.5 ps, 63 endpoints (``ready`` into the APB command clock gate); broadcast into the slices -35.9 ps
+   * - hold at FF
+     - -37 ps, egress inputs into ``u_slice2``
+     - -30.7 ps, 25 endpoints (``u_slice4/gt_valid`` into a gather register clocked 140 ps after the top's mean)
+   * - clock slew at TT
+     - 111.4 ps, 47 pins
+     - 215.4 ps, 52 pins (``slice_rst_n[3]``)
+   * - port skew
+     - passed
+     - 111.2 ps at SS, 5 of 22 port registers (the slices' reset registers)
+   * - slew at SS
+     - 74 pins
+     - 675 pins, worst 0.248 ns
+   * - IR drop
+     - 1.89% (VDD), 1.83% (VSS)
+     - 1.89% (VDD, inside ``u_slice1``), 1.83% (VSS, inside ``u_slice4``); the slices' 64.71 mW each make 517.7 of the 522.6 mW
+
+The egress inputs still miss hold, by less than before (-18.8 ps at ``eg3_req_valid`` into ``u_slice3``, against -37 ps). Two items failed outside the pending rows and now have rows of their own: the port skew of the slices' reset registers, which sit on the leaves with the slowest clock edges, and the locked outline goal. The goal asks for 259,003 to 259,004 um2, that is 826.96 x 313.2 um, while the outline frozen with the RTL is 826.956 x 313.2 um (259,002.6 um2): the plan rounds the width to 826.96 um. The outline stays as frozen and the row says that the limit misstates it.
+
+Flat timing of the base level (``make VARIANT=base flat-timing`` on these databases) read:
+
+.. code-block:: text
+
+   session    setup WNS  setup TNS failing hold WNS   hold TNS failing  top mean slice mean top offset
+   func-ss        -89.3    -7536.7     261    -93.6    -1979.5      72     816.7      811.2      138.0
+   func-ff            -          -       -   -102.6    -9917.5     544     526.6      542.0      107.3
+
+The worst setup path is broadcast data into the word-3 capture registers of ``u_slice4`` (``bc_west_data[386]``), and the worst hold paths are the base slice's own scan links into ``bc_data_q[491]`` in every copy (-103 ps at FF in the slice alone). 88 top registers lie more than 50 ps from the slices' mean at SS, the latest being ``bc_east_valid`` at +138 ps.
