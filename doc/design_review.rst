@@ -111,22 +111,22 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
      - Clock slew at the clock pins misses at both levels (70.9 ps base slice, 280 ps final slice, 111.4 ps base top, against 60 ps at TT).
      - high
      - Clock drivers whose routed net gives a slow edge are upsized in the ECO stage on extracted parasitics.
-     - Run ``slice-e3`` (base slice); in ``slice-e9`` the stage upsized 16 clock drivers of the final slice, but its routed result is not on the path (record: slice-e9). Trees built for the routed wire, clock routing first and no clock net across a replica are open.
+     - Run ``slice-e3`` (base slice); in ``slice-e9`` the stage upsized 16 clock drivers of the final slice, but its routed result is not on the path (record: slice-e9). A trial that split each clock net across a memory with a buffer for each far side (``slice-c11``) raised the tree's balance goal by 33 ps and read -559.7 ps on the base slice's global route, against -197.9 ps, and was not taken (record: slice-c11). Trees built for the routed wire, clock routing first and no clock net across a replica are open.
    * - DR-21
      - The top's egress inputs miss hold at FF while their setup slack at SS is 45 to 70 ps.
      - high
      - Open: the balance of the top's taps against the slice tree across corners.
-     - Open.
+     - Open. On the slices of ``slice-s2`` the base top's sign-off reads -18.8 ps at ``eg3_req_valid`` into ``u_slice3``, and its worst hold miss is now a gather register clocked 140 ps after the top's mean (-30.7 ps, record: top-r9).
    * - DR-22
      - Broadcast data into the slices misses setup at the top (-85 ps base, -157 ps final), launched behind the east stage's clock gate and captured on the slice's late branch.
      - high
      - Open: capture registers on an early branch and a launch stage clocked at the reference.
-     - Open.
+     - Open. On the slices of ``slice-s2`` the base top's sign-off reads -35.9 ps (``bc_east_valid`` into ``u_slice7``) and flat timing -89.3 ps (``bc_west_data[386]`` into ``u_slice4``'s word-3 capture register), with ``bc_east_valid`` clocked 138 ps after the slices' mean at SS (record: top-r9).
    * - DR-23
      - The slice reads 1.49% of IR drop against its 1%, at the reference memory, and the base top's rise from 0.40% to 1.89% is unexplained.
      - high
      - The two small memories get M5 straps every 1.35 um of their own; the feed points stay at the top's M7 crossings.
-     - Sign-off IR of ``slice-r9`` (record: closure). VSS at the reference memory had 11 M5-M6 cuts against 22 on VDD, since its grid's straps stopped at the memory's edge; they are now carried across the keep-out to the next M6 strap, for 22 on each net (record: slice-r10). Sign-off of the final slice of ``slice-r11`` read 0.89% (VDD) and 0.81% (VSS), within the 1% (record: slice-r11). The top's rise is open.
+     - Sign-off IR of ``slice-r9`` (record: closure). VSS at the reference memory had 11 M5-M6 cuts against 22 on VDD, since its grid's straps stopped at the memory's edge; they are now carried across the keep-out to the next M6 strap, for 22 on each net (record: slice-r10). Sign-off of the final slice of ``slice-r11`` read 0.89% (VDD) and 0.81% (VSS), within the 1% (record: slice-r11). The routed base top on those slices reads 1.89% (VDD) and 1.83% (VSS), as ``top-r7`` did, and both worst points lie inside slice copies, whose 64.71 mW each sign-off counts (517.7 of the block's 522.6 mW); what raised the top from 0.40% is not shown (record: top-r9).
    * - DR-24
      - The scan outputs' multicycles in ``func`` have no proof, and nothing ties the proven slice netlist to the view that the top's proof reads.
      - medium

@@ -8,30 +8,30 @@ The engine is eight hardened rewrite slices (`rwe_slice`, each with eight 256x12
 
 ## Targets
 
-Nothing is signed off. The slice figures come from `slice-s2`: the routed databases of `slice-r11` (final) and `slice-r11b` (base), built from synthesis on this machine, through the threshold-swap stage, which changes no wire (records `runs/slice-r11.rst` and `runs/slice-e9.rst`). The final slice was routed with the flow of commit `77ff83f` and the base slice's routing stage with that of commit `d87f683`, which leaves the stage's repair out where the global-route estimate misses setup by more than 15% of the period; the final slice's repair runs under both, so the current flow rebuilds the same databases. The swaps ran at commit `36d0a0f`, and the slices' final database is theirs (`FINAL_SOURCE = 6_2_swap`). The ECO stage is not on the path: routing its touched nets stops on pins without access points (`slice-e9`, `slice-e10`), and routing its repaired block again in full lost hold on the final slice and did not route the base slice (`slice-e11`). The tops were not routed on these slices (`top-r9` ended in detailed routing): their figures come from `top-r7` (base, commit `e5eedd1`, on the views of `slice-r7`) and `top-r8` and `top-r6` (final), before the per-word record reduction. Routed slice timing is sign-off's, on extracted parasitics; routed top timing is the flow's own extraction, or sign-off's where named.
+Nothing is signed off. The slice figures come from `slice-s2`: the routed databases of `slice-r11` (final) and `slice-r11b` (base), built from synthesis on this machine, through the threshold-swap stage, which changes no wire (records `runs/slice-r11.rst` and `runs/slice-e9.rst`). The final slice was routed with the flow of commit `77ff83f` and the base slice's routing stage with that of commit `d87f683`, which leaves the stage's repair out where the global-route estimate misses setup by more than 15% of the period; the final slice's repair runs under both, so the current flow rebuilds the same databases. The swaps ran at commit `36d0a0f`, and the slices' final database is theirs (`FINAL_SOURCE = 6_2_swap`). The ECO stage is not on the path: routing its touched nets stops on pins without access points (`slice-e9`, `slice-e10`), and routing its repaired block again in full lost hold on the final slice and did not route the base slice (`slice-e11`). The base top was routed on these slices in `top-r9` (commit `b671b39`, its final stage at `5c8a2f7`) and signed off without DRC and the function checks (`top-base-r9`); the final top's figures still come from `top-r8` and `top-r6`, on slices from before the per-word record reduction. Routed slice timing is sign-off's, on extracted parasitics; routed top timing is the flow's own extraction, or sign-off's where named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, routed slice, sign-off | 1.0 GHz, hold at SS and FF | base: setup -12.3 ps at SS (3 endpoints, `rst_n` to a clock gate's enable), hold -103.2 ps at FF (140 endpoints, scan links into the word-3 capture registers); final: setup +11.3 ps, hold -10.4 ps at FF (11 endpoints, broadcast inputs into their capture registers), TT and SS pass | slice-s2 (sign-off runs slice-base-r11s, slice-final-r11s) |
-| Core clock, routed top | 1.0 GHz | sign-off, base: setup -85 ps (254 endpoints), hold -37 ps at FF (478 endpoints) and -14 ps at TT; flow extraction, final: -123.3 ps and -10.0 ps (`top-r8`); sign-off, final: setup -157 ps (455 endpoints), hold -36 ps at FF (`top-r6`); all on older slice views | top-r7 (base), top-r8 and top-r6 (final) |
-| Core clock, flat across both levels | 1.0 GHz | base: setup -139.6 ps (651 endpoints), hold +11.3 ps (SS) and -32.6 ps (FF); final: -510.1 ps, hold -110.5 ps and -107.5 ps; on older slices | top-r7 (base), top-r6 (final), `make flat-timing` |
+| Core clock, routed top | 1.0 GHz | sign-off, base: setup -46.5 ps (63 endpoints, the APB command decode into its clock gate), hold -30.7 ps at FF (25 endpoints, gather and egress inputs), TT and SS pass; flow extraction, final: -123.3 ps and -10.0 ps (`top-r8`); sign-off, final: setup -157 ps (455 endpoints), hold -36 ps at FF (`top-r6`), on older slice views | top-r9 (base), top-r8 and top-r6 (final) |
+| Core clock, flat across both levels | 1.0 GHz | base: setup -89.3 ps (261 endpoints, broadcast data into word-3 capture registers), hold -93.6 ps (SS) and -102.6 ps (FF, the base slice's own scan links); final: -510.1 ps, hold -110.5 ps and -107.5 ps, on older slices | top-r9 (base), top-r6 (final), `make flat-timing` |
 | Port register skew, routed slice | at most 50 ps from the mean | base 121.8 ps (193 of 1,380 registers over); final within 50 ps | slice-s2 |
 | Clock slew at clock pins, routed slice | at most 60 ps at TT | base 142.1 ps (49 of 4,878 pins over); final 81.2 ps (25 of 5,035 pins over) | slice-s2 |
 | Slice insertion delay, routed | recorded | mean register arrival 328.4 ps (SS), 256.4 ps (TT) and 217.7 ps (FF) in the base slice, 323.9 ps (SS), 252.6 ps (TT) and 214.5 ps (FF) in the final, from the timing views | slice-s2 |
-| Top registers at the slices' register arrival | within 50 ps (plan) | flat, base: top mean 844.5 ps against the slices' 850.8 ps at SS, 547.6 against 568.8 ps at FF; 40 top registers over 50 ps at SS (worst +71.8 ps at `bc_east_data[153]`), 6 at FF | top-r7, `make flat-timing` |
+| Top registers at the slices' register arrival | within 50 ps (plan) | flat, base: top mean 816.7 ps against the slices' 811.2 ps at SS, 526.6 against 542.0 ps at FF; 88 top registers over 50 ps at SS (worst +138.0 ps at `bc_east_valid`), 86 at FF | top-r9, `make flat-timing` |
 | Header rate, sustained | 100% | 100% | bench, both revisions |
 | Latency, request to header | at most 7 cycles | 7 | bench, both revisions |
 | Cycles lost per port operation | at most 1.0 | 1.0 | bench, both revisions |
 | Slice utilization, plan reading | 47% final, about 44% base | 45.9% final, 43.6% base (routed) | slice-s2, `make check-routed` |
 | Plain channels between slices | at most 12 um | 4.212 um | top-p7 |
-| Scan chains | at most 400 flops each | slice 20 chains of at most 244 (base) and 252 (final); top 11 of 334 to 335 and one of 86 | slice-r11, slice-r11b, top-p7 |
+| Scan chains | at most 400 flops each | slice 20 chains of at most 244 (base) and 252 (final); top 12 chains of at most 315 (base) | slice-r11, slice-r11b, top-r9 |
 | Slice routing layers, M6 reserved | M1 to M6, a third of M6 | M2 to M6, 731 of 2,109 M6 tracks reserved (34.7%) | slice-r11 |
 | Top routing and power layers | signals to M7, power on M8 and M9 | M2 to M7 for signals, M7 to M9 straps | top-p7 |
-| SLVT share | at most 32% at each level | slice 4.6% (base) and 1.7% (final), top 3.4% (base), routed | slice-s2, top-r7 |
-| Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice, final: 0.89% (VDD) and 0.81% (VSS); base: 0.89% (VDD) and 0.81% (VSS); top: base 1.89% (VDD) and 1.83% (VSS), final 0.46% and 3.47% (VSS, at one clock buffer in the centre of the spine) | slice-s2, top-r7, top-r6 |
+| SLVT share | at most 32% at each level | slice 4.6% (base) and 1.7% (final), top 3.3% (base), routed | slice-s2, top-r9 |
+| Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice, final: 0.89% (VDD) and 0.81% (VSS); base: 0.89% (VDD) and 0.81% (VSS); top: base 1.89% (VDD) and 1.83% (VSS), both at points inside slice copies, final 0.46% and 3.47% (VSS, at one clock buffer in the centre of the spine) | slice-s2, top-r9, top-r6 |
 | Coverage | 90% of lines and branches | passes at both levels and revisions | CI on commit `7d17abb` |
-| Routing | no marker | 0 on both slices; 0 on both tops (older slices) | slice-s2, top-r7, top-r8 |
-| Sign-off | SIGNOFF PASS at both levels | final slice: SIGNOFF FAIL, 24 checks passed, setup, routing, DRC, LVS and IR among them; its one failure outside the pending rows was the setup row, which no longer fails and is removed; hold, clock slew and electrical open; base slice: SIGNOFF OPEN, 24 checks passed, routing, DRC, LVS, IR and the function checks among them; slack, clocks and electrical open; base top (`top-r7`, older slices): DRC, LVS, routing and IR pass, slack, electrical, clock slew and levels open | slice-s2, top-r7 |
+| Routing | no marker | 0 on both slices; base top 0; final top 0 on older slices | slice-s2, top-r9, top-r8 |
+| Sign-off | SIGNOFF PASS at both levels | final slice: SIGNOFF FAIL, 24 checks passed, setup, routing, DRC, LVS and IR among them; its one failure outside the pending rows was the setup row, which no longer fails and is removed; hold, clock slew and electrical open; base slice: SIGNOFF OPEN, 24 checks passed, routing, DRC, LVS, IR and the function checks among them; slack, clocks and electrical open; base top (`top-base-r9`, DRC and the function checks left out): SIGNOFF FAIL, 18 checks passed, LVS, routing, IR, equivalence and crossings among them; its failures outside the pending rows were the port skew of the slices' reset registers and the locked outline goal, which now have rows; slack, electrical, clock slew and levels open | slice-s2, top-r9 |
 
 ## Signed off and open
 
@@ -40,7 +40,7 @@ No level is signed off. Each open check stands in `signoff/pending` with its fig
 - The final slice (`slice-s2`): hold -10.4 ps at FF (11 endpoints, broadcast inputs captured on a broadcast-clock leaf 59 ps after the input budget's reference register), clock slew 81.2 ps at TT (25 pins), 554 pins over the slew limit at SS (worst 0.533 ns at an inner-edge input buffer) and 2 over the capacitance limit. Setup (+11.3 ps), routing, DRC, LVS, IR, port skew and the function checks pass. These misses need repair on the routed block, which the ECO stage is for.
 - The base slice (`slice-s2`): setup -12.3 ps at SS (3 endpoints, after 1,015 threshold swaps took it from -215.9 ps) and hold -103.2 ps at FF (140 endpoints), port skew 121.8 ps, clock slew 142.1 ps at TT, 1,123 pins over the slew limit (worst 0.560 ns at an inner-edge input buffer) and 3 over the capacitance limit. Routing, DRC, LVS, IR (0.89%) and the function checks pass. Its global-route estimate misses by -197.9 ps before any repair. With the repair on the global routes its incremental global route took 48 minutes and read -1,565.8 ps (`slice-r11a`), so the repair waits for the ECO stage. The cause lies in the placement: word-3 nets and clock nets across the east replica (338 crossing nets, 31 detoured, in `slice-r10`), and pair channels 67 to 77% full before repair.
 - The ECO stage has no result on the path. Routing only its touched nets around the kept wires stopped in the detailed route's third pass with DRT-1231 (a pin without access point) in each of four runs (`slice-e8` to `slice-e10`). Since commit `b671b39` it removes every signal wire after the repair and routes the block again (`slice-e11`): the final slice then routed with no marker and gained setup (-25.0 ps against -49.5 ps; +13.4 ps after the swap stage) and slew (436 violations against 560), but lost hold (-52.3 ps against -16.2 ps) on broadcast-clock leaves whose upsized drivers were routed anew along the pair channels, so it is not taken. The base slice's repaired placement did not route globally (total overflow 277 after 50 minutes). Records `runs/slice-e9.rst` and `runs/slice-e11.rst`.
-- The tops have not been routed on the current slices (per-word record reduction, current grid), so their figures and flat timing come from older slices. A rebuild of both on the views of `slice-s2` (`top-r9`, record `runs/top-r9.rst`) read -9.0 ps and -13.0 ps (base) and +0.1 ps and -27.3 ps (final, egress inputs into the slices) on its global routes after repair, and was still in detailed routing when the session ended. Open there: setup on broadcast data into the slices (-85 ps base, -157 ps final), hold on the egress inputs at FF (-37 ps, 478 endpoints), clock slew (111 and 131 ps), slew, the base top's IR rise from 0.40% to 1.89% (unexplained) and the final top's 3.47% on VSS (not read again since its grid changed), and the level checks, which need a passing slice.
+- The base top was routed on the slices of `slice-s2` (`top-r9`, record `runs/top-r9.rst`). Its sign-off reads setup -46.5 ps at SS (the APB command decode into its clock gate; broadcast into the slices -35.9 ps), hold -30.7 ps at FF (gather registers clocked 140 ps after the top's mean, and the egress inputs at -18.8 ps), clock slew 215.4 ps at TT, port skew 111.2 ps on the slices' reset registers, and 675 pins over the slew limit. Flat timing reads -89.3 ps of setup on broadcast data into the slices' word-3 capture registers, and the base slice's own hold miss in every copy. IR drop is 1.89%, at points inside slice copies, as in `top-r7`. The locked outline goal reads the top's width as 826.96 um, while the outline frozen with the RTL is 826.956 um wide; that row stays pending as a misstated limit. The final top's figures come from older slices (`top-r8`, `top-r6`): setup -157 ps on broadcast data into the slices, hold -36 ps at FF, clock slew 131 ps, and 3.47% IR drop on VSS, not read again since its grid changed. The level checks need a passing slice.
 - The clock trees are built and repaired on placement estimates; trees built for the routed wire, with no clock net across a replica, are not in the flow yet.
 - The sequencer's code 14 (slice fault) is in the RTL and passes the bench at both levels, but has not been through the top's physical flow.
 - `make signoff` from a clean checkout has not been timed against the six-hour bound, and release 1.0 is not made, since closure has not ended.
