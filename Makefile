@@ -147,9 +147,10 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/route.stamp
 
 # Timing ECO on the routed database: repair, then route again
 # It times on the extracted parasitics, upsizes slow clock drivers, repairs,
-# legalizes the new and resized cells, and routes the repaired block again
-# in full, since routing only the touched nets around the kept wires stopped
-# on pins without access points (DRT-1231, slice-e8 to slice-e10) (flow/eco.tcl).
+# legalizes the new and resized cells, routes the touched nets globally,
+# and routes every net in detail on its guide, since routing only the
+# touched nets around the kept wires stopped on pins without access points
+# (DRT-1231, slice-e8 to slice-e10) (flow/eco.tcl, runs/slice-e12.rst).
 # Threshold swaps recover setup without touching a wire (flow/swap.tcl);
 # SWAP_SOURCE names their input, and FINAL_SOURCE the stage that becomes
 # 6_final. The slices take the swaps on the routed database: their sign-off

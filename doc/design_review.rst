@@ -106,7 +106,7 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
      - No repair runs after detailed routing, so every slew, capacitance and clock-slew miss is left to sign-off.
      - high
      - The ECO stage is to be the path to the final database: extraction in a session of its own, clock driver upsizing, repair of slew, capacitance, setup and hold with the scan enable free, legalization, threshold swaps, and a route of only the touched nets around the kept wires. Threshold swaps between twin views, which change no wire, may follow.
-     - Runs ``slice-e2`` to ``slice-e7`` and ``slice-s1`` (records: closure, slice-r10). The databases of ``slice-r10``'s ECO and swaps failed sign-off's routing and DRC checks, because extracting a block in the session that saves it rewrites its wires (record: slice-r11). The swap stage's databases of ``slice-s2``, extracted apart, passed routing, DRC and LVS at sign-off on both slices, and took the final slice's setup to +11.3 ps; both slices take them as final (record: slice-e9). The ECO's detailed route, with the memory nets, the touched nets and, in ``slice-e10``, the nets beside the changed cells routed again, stopped in its third pass with DRT-1231 in each of four runs, and the one that ended (``slice-e9``) left 371 markers and read -103.6 ps (record: slice-e9). With every signal wire removed and the repaired block routed again from a new global route (``slice-e11``), the final slice routed with no marker and gained setup (-25.0 ps against -49.5 ps) and slew (436 violations against 560), but lost hold (-52.3 ps against -16.2 ps) on broadcast-clock leaves whose upsized, moved drivers were routed anew along the pair channels; the base slice's repaired placement did not route globally (total overflow 277 after 50 minutes) (record: slice-e11). The router's condition for DRT-1231 is read from its source, but the kept landing that broke it was not found. Open: no routed ECO result on the path, so hold, slew, capacitance and clock slew are not repaired after routing, and the top has not been run through it.
+     - Runs ``slice-e2`` to ``slice-e7`` and ``slice-s1`` (records: closure, slice-r10). The databases of ``slice-r10``'s ECO and swaps failed sign-off's routing and DRC checks, because extracting a block in the session that saves it rewrites its wires (record: slice-r11). The swap stage's databases of ``slice-s2``, extracted apart, passed routing, DRC and LVS at sign-off on both slices, and took the final slice's setup to +11.3 ps; both slices take them as final (record: slice-e9). The ECO's detailed route, with the memory nets, the touched nets and, in ``slice-e10``, the nets beside the changed cells routed again, stopped in its third pass with DRT-1231 in each of four runs, and the one that ended (``slice-e9``) left 371 markers and read -103.6 ps (record: slice-e9). With every signal wire removed and the repaired block routed again from a new global route (``slice-e11``), the final slice routed with no marker and gained setup (-25.0 ps against -49.5 ps) and slew (436 violations against 560), but lost hold (-52.3 ps against -16.2 ps) on broadcast-clock leaves whose upsized, moved drivers were routed anew along the pair channels; the base slice's repaired placement did not route globally (total overflow 277 after 50 minutes) (record: slice-e11). The router's condition for DRT-1231 is read from its source, but the kept landing that broke it was not found. Open: no routed ECO result on the path, so hold, slew, capacitance and clock slew are not repaired after routing, and the top has not been run through it. Routing the touched nets globally around the kept wires and then every net in detail on its guide, with upsized clock drivers held in place (``slice-e12``), routed with no marker and 373 slew and capacitance violations, but read -115.3 ps of setup through the repair's new hold buffers at the broadcast inputs, which the repair had sized on placement estimates, and -29.0 ps of hold (record: slice-e12).
    * - DR-20
      - Clock slew at the clock pins misses at both levels (70.9 ps base slice, 280 ps final slice, 111.4 ps base top, against 60 ps at TT).
      - high

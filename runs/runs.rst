@@ -996,6 +996,26 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - 1,589 markers after the third pass
      - not read
      - top-r9
+   * - slice-e12
+     - slice, final
+     - the ECO stage at commits ``3ffb2ec`` and ``50612af`` on ``slice-r11``: the repair of ``slice-e10`` with the upsized clock drivers held in place (504 instances changed, 624 nets touched), the touched nets routed globally around the kept wires, then every wire removed and the block routed in detail on the guides; a first attempt stopped on DPL-0033 and a second was killed for memory
+     - -49.5 before repair (extraction), +19.0 after legalizing, -156.3 after the global route, -115.3 after routing (extraction)
+     - -582.2 (extraction)
+     - -16.2 before repair, +5.0 after legalizing, -32.5 after the global route, -29.0 after routing (extraction)
+     - none
+     - 0 markers after the ninth pass (5,537 s); 373 slew and capacitance violations (extraction)
+     - not read
+     - slice-e12
+   * - slice-e12s
+     - slice, final
+     - the swap stage on the ECO database of ``slice-e12``, in a scratch folder (94 cells to SLVT); not on the path
+     - -117.0 before (extraction), +2.7 after
+     - not read
+     - -27.0 before and after (extraction)
+     - none
+     - not run
+     - not read
+     - slice-e12
    * - slice-c11
      - slice, base
      - trial in a scratch tree from synthesis: capture registers moved into their pair channels after global placement (192 of 512), and clock nets across a memory split with a buffer for each far side (22 nets, 31 buffers); taken to the global route; not taken
