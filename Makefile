@@ -69,7 +69,7 @@ SDC_FILES := $(FLOW_SDC) $(sort $(wildcard constraints/$(LEVEL).*.sdc /opt/signo
 SYNTH_INPUTS := flow/synth.tcl flow/lib/platform.tcl flow/$(LEVEL)/setup.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/$(LEVEL)/floorplan.tcl $(SETUP_FILES) $(SDC_FILES)
 PDN_INPUTS := flow/pdn.tcl $(SETUP_FILES) $(SDC_FILES)
-PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/$(LEVEL)/targets.tcl flow/layout_image.py \
+PLACE_INPUTS := flow/place.tcl $(wildcard flow/$(LEVEL)/place.tcl) flow/scan_stitch.tcl flow/$(LEVEL)/targets.tcl flow/layout_image.py \
   $(SETUP_FILES) $(SDC_FILES)
 CTS_INPUTS := flow/cts.tcl flow/lib/clock.tcl flow/$(LEVEL)/clock.tcl $(SETUP_FILES) $(SDC_FILES)
 ROUTE_INPUTS := flow/route.tcl flow/repair.tcl flow/$(LEVEL)/clock.tcl $(SETUP_FILES) $(SDC_FILES)

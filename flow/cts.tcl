@@ -25,10 +25,15 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $memory_clocks] memory clock pins set aside"
 
 # Build the tree
-# Leaves stay within the fanout limit of 32.
+# Leaves stay within the fanout limit of 32, and within the level's cluster
+# diameter where it sets one.
 estimate_parasitics -placement
+set cluster_args {}
+if {[info exists clock_cluster_diameter]} {
+  set cluster_args [list -sink_clustering_max_diameter $clock_cluster_diameter]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 24 -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 24 {*}$cluster_args -repair_clock_nets
 progress "cts: tree built"
 
 # Time with the built tree

@@ -9,6 +9,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 global_placement -timing_driven -density $place_density
 progress "place: global placement done"
 
+# The level's own step after global placement, where it has one
+if {[file exists flow/$::env(LEVEL)/place.tcl]} {
+  source flow/$::env(LEVEL)/place.tcl
+}
+
 # Stitch the scan chains by placement
 source flow/scan_stitch.tcl
 progress "scan: chains stitched"

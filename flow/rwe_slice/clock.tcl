@@ -16,6 +16,16 @@ set memory_clock_advance 30
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
+# Leaf clusters at most 20 um across, so that no leaf spans a replica
+# With the tree builder's own clusters, a broadcast leaf of the base slice
+# held registers on both sides of the east replica, and the routed slice's
+# worst hold path was captured there (-103 ps at FF, slice-r11b). With this
+# bound and the capture registers kept in their channels (flow/rwe_slice/
+# place.tcl), the base slice's global-route estimate read -106.5 ps of setup
+# and -9.4 ps of hold before repair, against -197.9 ps and -115.0 ps
+# (trial slice-c12).
+set clock_cluster_diameter 20
+
 # Long tree nets: a net whose loads span more than this (half-perimeter, um)
 # is split into groups of that span, each behind a buffer of its own
 set clock_split_span 100
