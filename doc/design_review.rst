@@ -111,7 +111,7 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
      - Clock slew at the clock pins misses at both levels (70.9 ps base slice, 280 ps final slice, 111.4 ps base top, against 60 ps at TT).
      - high
      - Clock drivers whose routed net gives a slow edge are upsized in the ECO stage on extracted parasitics.
-     - Run ``slice-e3`` (base slice); in ``slice-e9`` the stage upsized 16 clock drivers of the final slice, but its routed result is not on the path (record: slice-e9). A trial that split each clock net across a memory with a buffer for each far side (``slice-c11``) raised the tree's balance goal by 33 ps and read -559.7 ps on the base slice's global route, against -197.9 ps, and was not taken (record: slice-c11). Trees built for the routed wire, clock routing first and no clock net across a replica are open.
+     - Run ``slice-e3`` (base slice); in ``slice-e9`` the stage upsized 16 clock drivers of the final slice, but its routed result is not on the path (record: slice-e9). A trial that split each clock net across a memory with a buffer for each far side (``slice-c11``) raised the tree's balance goal by 33 ps and read -559.7 ps on the base slice's global route, against -197.9 ps, and was not taken (record: slice-c11). Holding the tree's leaf clusters to 20 um in diameter, with the capture registers kept in their channels, took the base slice's global-route estimate to -106.5 ps and -9.4 ps before repair, against -197.9 ps and -115.0 ps, and is in the flow; the routed result is not made yet (record: slice-c12). Trees built for the routed wire, clock routing first and no clock net across a replica are open.
    * - DR-21
      - The top's egress inputs miss hold at FF while their setup slack at SS is 45 to 70 ps.
      - high

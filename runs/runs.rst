@@ -996,6 +996,16 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - 1,589 markers after the third pass
      - not read
      - top-r9
+   * - slice-c12
+     - slice, base
+     - trial in a scratch folder on the placement of ``slice-c11``: leaf clusters held to 20 um in diameter, no splits at the memories; tree stage and global route; taken into the flow
+     - -1.3 after the tree, -106.5 on the global route before repair
+     - -1,854.7 (global route)
+     - +5.0 after the tree, -9.4 on the global route
+     - 0 after 7 extra rounds (108 s)
+     - not routed
+     - 43.7% (plan reading, tree)
+     - slice-c12
    * - slice-e12
      - slice, final
      - the ECO stage at commits ``3ffb2ec`` and ``50612af`` on ``slice-r11``: the repair of ``slice-e10`` with the upsized clock drivers held in place (504 instances changed, 624 nets touched), the touched nets routed globally around the kept wires, then every wire removed and the block routed in detail on the guides; a first attempt stopped on DPL-0033 and a second was killed for memory

@@ -38,4 +38,4 @@ A first form held the registers with placement regions (``INCLUSIVE``) over the 
      - not read
      - 1,329 and 3
 
-Each split buffer made its leaf later, so the balancing raised its goal by 33 ps and added 99 delay buffers; the hold repair then added 297 buffers more. The global route needed three times the extra rounds, and setup fell to -559.7 ps on the probe-select path from ``bc_bucket_q[1]`` to ``pb_data[1]``, which fans out to all four word channels. Hold improved by 15.7 ps only. The earlier trial ``slice-c10``, which held the leaf clusters to 20 um in diameter, read -165.3 ps and -89.1 ps on its global route, better on both. The two changes were made together, so their shares are not separated. Neither was taken into the flow. The base slice's clock nets across the replicas need a tree built with the memories in view rather than split afterwards; that is still open.
+Each split buffer made its leaf later, so the balancing raised its goal by 33 ps and added 99 delay buffers; the hold repair then added 297 buffers more. The global route needed three times the extra rounds, and setup fell to -559.7 ps on the probe-select path from ``bc_bucket_q[1]`` to ``pb_data[1]``, which fans out to all four word channels. Hold improved by 15.7 ps only. The earlier trial ``slice-c10``, which held the leaf clusters to 20 um in diameter, read -165.3 ps and -89.1 ps on its global route, better on both. The two changes were made together, so their shares are not separated. The splits were not taken into the flow. The move of the capture registers was kept for the next trial (``slice-c12``), which built the tree on the same placement with the leaf clusters held to 20 um in diameter.
