@@ -988,12 +988,12 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - top-r9
    * - top-r9
      - top, final
-     - every stage at commit ``b671b39`` on the views of ``slice-s2``'s final slice; stopped in the fourth detailed pass when the session ended, no routed database
-     - -82.0 before repair, +0.1 after (global route)
-     - not read
-     - -27.3 before and after repair (global route, egress inputs into the slices; RSZ-0064)
+     - every stage at commit ``b671b39`` on the views of ``slice-s2``'s final slice; the route run again from the tree stage, the final stage and GDS; partial sign-off ``top-final-r9``
+     - -82.0 before repair, +0.1 after (global route), -55.0 (flow extraction and sign-off)
+     - -833.3 (flow extraction)
+     - -27.3 before and after repair (global route; RSZ-0064), -37.2 (flow extraction), -38.1 at FF (sign-off, egress inputs into the slices)
      - 0 (after extra rounds)
-     - 1,589 markers after the third pass
+     - 0 markers after the ninth pass
      - not read
      - top-r9
    * - slice-c12

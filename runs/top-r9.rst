@@ -17,19 +17,22 @@ Both tops were built from synthesis at commit ``b671b39`` on 7 threads each, sid
      - +0.1 and -27.3 (the hold repair stopped with RSZ-0064)
    * - detailed route
      - 12,133, 2,308, 1,700, 222, 62, 27 and 0 markers after passes 0 to 6 (3 h 38 min)
-     - 11,003, 2,244 and 1,589 markers after passes 0 to 2; stopped in pass 3 when the session ended
+     - 11,003, 2,244, 1,589, 211, 50, 13, 9, 9 and 0 markers after passes 0 to 8 (4 h 29 min, routed again from the tree stage)
+   * - flow extraction (final stage)
+     - not read
+     - -55.0 and -37.2
    * - sign-off (``top-base-r9``, SS setup, FF hold)
      - -46.5 and -30.7
-     - not reached
+     - -55.0 and -38.1 (``top-final-r9``)
 
 Against ``top-r8``'s base top (on the views of ``slice-r7``: -94.3 ps and -58.5 ps before repair, -45.3 ps and -29.5 ps after it), the base top's global-route estimate reads 11.8 ps and 14.7 ps better before repair and -9.0 ps and -13.0 ps after it. The final top's hold miss at the egress inputs stays where the design review puts it (finding 5): its repair added no buffer that the estimate could credit.
 
-The base top's detailed route ended its seventh pass with no marker and saved its unfilled database just before the session ended, so the stage's tail (fill, supply connection, placement and antenna checks) was run in the next session from that database with the same commands, and the final stage and GDS followed at commit ``5c8a2f7``. The final top's route was started again from its tree stage in that session.
+The base top's detailed route ended its seventh pass with no marker and saved its unfilled database just before the session ended, so the stage's tail (fill, supply connection, placement and antenna checks) was run in the next session from that database with the same commands, and the final stage and GDS followed at commit ``5c8a2f7``. The final top's route was started again from its tree stage in that session, at the same commit's flow, and ended with no marker after 16,144 s of the stage; its final stage and GDS followed.
 
 Base top sign-off
 -----------------
 
-Sign-off of the routed base top (``top-base-r9``: every check but the bench, coverage, mutants, gate-level simulation, the RTL check and DRC, which were left out to save time) gave SIGNOFF FAIL with 18 checks passed, routing, LVS, IR, equivalence and crossings among them:
+Sign-off of the routed base top (``top-base-r9``: every check but the bench, coverage, mutants, gate-level simulation, the RTL check and DRC, which were left out to save time) gave SIGNOFF FAIL with 18 checks passed, routing, LVS, IR, equivalence and crossings among them. DRC, run on its own afterwards (``top-base-r9-drc``, 8,808 s at four jobs), passed on the 532 of 2,656 windows that the deck samples:
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +70,9 @@ Flat timing of the base level (``make VARIANT=base flat-timing`` on these databa
    func-ff            -          -       -   -102.6    -9917.5     544     526.6      542.0      107.3
 
 The worst setup path is broadcast data into the word-3 capture registers of ``u_slice4`` (``bc_west_data[386]``), and the worst hold paths are the base slice's own scan links into ``bc_data_q[491]`` in every copy (-103 ps at FF in the slice alone). 88 top registers lie more than 50 ps from the slices' mean at SS, the latest being ``bc_east_valid`` at +138 ps.
+
+Final top sign-off
+------------------
+
+The final top's sign-off (``top-final-r9``: the layout and timing checks, without DRC, LVS and the function checks) read -55.0 ps of setup at SS (``bc_west_data[359]`` into ``u_slice0``, against -157 ps in ``top-r6``), -38.1 ps of hold at FF and -1.2 ps at TT (``eg3_req_valid`` into ``u_slice3``), 573 slew pins at SS, and a clock-slew failure whose figure was not read before the record was written. IR drop read 1.90% (VDD) and 1.84% (VSS), within the 2%, so the final top's 3.47% on VSS of ``top-r6`` is gone and its pending row is removed. The routing, goals and levels checks had not ended when this record was written. Flat timing of the final level was not run.
+

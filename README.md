@@ -8,12 +8,12 @@ The engine is eight hardened rewrite slices (`rwe_slice`, each with eight 256x12
 
 ## Targets
 
-Nothing is signed off. The slice figures come from `slice-s2`: the routed databases of `slice-r11` (final) and `slice-r11b` (base), built from synthesis on this machine, through the threshold-swap stage, which changes no wire (records `runs/slice-r11.rst` and `runs/slice-e9.rst`). The final slice was routed with the flow of commit `77ff83f` and the base slice's routing stage with that of commit `d87f683`, which leaves the stage's repair out where the global-route estimate misses setup by more than 15% of the period; the final slice's repair runs under both, so the current flow rebuilds the same databases. The swaps ran at commit `36d0a0f`, and the slices' final database is theirs (`FINAL_SOURCE = 6_2_swap`). The ECO stage is not on the path: routing its touched nets stops on pins without access points (`slice-e9`, `slice-e10`), routing its repaired block again in full lost hold on the final slice and did not route the base slice (`slice-e11`), and routing it on the routing stage's guides lost setup on the final slice (`slice-e12`). The base top was routed on these slices in `top-r9` (commit `b671b39`, its final stage at `5c8a2f7`) and signed off without DRC and the function checks (`top-base-r9`); the final top's figures still come from `top-r8` and `top-r6`, on slices from before the per-word record reduction. Routed slice timing is sign-off's, on extracted parasitics; routed top timing is the flow's own extraction, or sign-off's where named. Since commit `bee9ae9` the slices' placement and tree stages move stray broadcast capture registers into their channels and hold leaf clusters to 20 um (`slice-c12`), so `make` now builds slices that differ from those of `slice-s2` and has not yet been run through routing with them.
+Nothing is signed off. The slice figures come from `slice-s2`: the routed databases of `slice-r11` (final) and `slice-r11b` (base), built from synthesis on this machine, through the threshold-swap stage, which changes no wire (records `runs/slice-r11.rst` and `runs/slice-e9.rst`). The final slice was routed with the flow of commit `77ff83f` and the base slice's routing stage with that of commit `d87f683`, which leaves the stage's repair out where the global-route estimate misses setup by more than 15% of the period; the final slice's repair runs under both, so the current flow rebuilds the same databases. The swaps ran at commit `36d0a0f`, and the slices' final database is theirs (`FINAL_SOURCE = 6_2_swap`). The ECO stage is not on the path: routing its touched nets stops on pins without access points (`slice-e9`, `slice-e10`), routing its repaired block again in full lost hold on the final slice and did not route the base slice (`slice-e11`), and routing it on the routing stage's guides lost setup on the final slice (`slice-e12`). The base top was routed on these slices in `top-r9` (commit `b671b39`, its final stage at `5c8a2f7`) and signed off without the function checks (`top-base-r9`, DRC in `top-base-r9-drc`); the final top was routed on them too and its layout and timing checks were run (`top-final-r9`). Routed slice timing is sign-off's, on extracted parasitics; routed top timing is the flow's own extraction, or sign-off's where named. Since commit `bee9ae9` the slices' placement and tree stages move stray broadcast capture registers into their channels and hold leaf clusters to 20 um (`slice-c12`), so `make` now builds slices that differ from those of `slice-s2` and has not yet been run through routing with them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, routed slice, sign-off | 1.0 GHz, hold at SS and FF | base: setup -12.3 ps at SS (3 endpoints, `rst_n` to a clock gate's enable), hold -103.2 ps at FF (140 endpoints, scan links into the word-3 capture registers); final: setup +11.3 ps, hold -10.4 ps at FF (11 endpoints, broadcast inputs into their capture registers), TT and SS pass | slice-s2 (sign-off runs slice-base-r11s, slice-final-r11s) |
-| Core clock, routed top | 1.0 GHz | sign-off, base: setup -46.5 ps (63 endpoints, the APB command decode into its clock gate), hold -30.7 ps at FF (25 endpoints, gather and egress inputs), TT and SS pass; flow extraction, final: -123.3 ps and -10.0 ps (`top-r8`); sign-off, final: setup -157 ps (455 endpoints), hold -36 ps at FF (`top-r6`), on older slice views | top-r9 (base), top-r8 and top-r6 (final) |
+| Core clock, routed top | 1.0 GHz | sign-off, base: setup -46.5 ps (63 endpoints, the APB command decode into its clock gate), hold -30.7 ps at FF (25 endpoints, gather and egress inputs), TT and SS pass; sign-off, final: setup -55.0 ps (broadcast data into the slices), hold -38.1 ps at FF and -1.2 ps at TT (egress inputs into the slices) | top-r9 |
 | Core clock, flat across both levels | 1.0 GHz | base: setup -89.3 ps (261 endpoints, broadcast data into word-3 capture registers), hold -93.6 ps (SS) and -102.6 ps (FF, the base slice's own scan links); final: -510.1 ps, hold -110.5 ps and -107.5 ps, on older slices | top-r9 (base), top-r6 (final), `make flat-timing` |
 | Port register skew, routed slice | at most 50 ps from the mean | base 121.8 ps (193 of 1,380 registers over); final within 50 ps | slice-s2 |
 | Clock slew at clock pins, routed slice | at most 60 ps at TT | base 142.1 ps (49 of 4,878 pins over); final 81.2 ps (25 of 5,035 pins over) | slice-s2 |
@@ -28,10 +28,10 @@ Nothing is signed off. The slice figures come from `slice-s2`: the routed databa
 | Slice routing layers, M6 reserved | M1 to M6, a third of M6 | M2 to M6, 731 of 2,109 M6 tracks reserved (34.7%) | slice-r11 |
 | Top routing and power layers | signals to M7, power on M8 and M9 | M2 to M7 for signals, M7 to M9 straps | top-p7 |
 | SLVT share | at most 32% at each level | slice 4.6% (base) and 1.7% (final), top 3.3% (base), routed | slice-s2, top-r9 |
-| Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice, final: 0.89% (VDD) and 0.81% (VSS); base: 0.89% (VDD) and 0.81% (VSS); top: base 1.89% (VDD) and 1.83% (VSS), both at points inside slice copies, final 0.46% and 3.47% (VSS, at one clock buffer in the centre of the spine) | slice-s2, top-r9, top-r6 |
+| Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice, final: 0.89% (VDD) and 0.81% (VSS); base: 0.89% (VDD) and 0.81% (VSS); top: base 1.89% (VDD) and 1.83% (VSS), both at points inside slice copies, final 1.90% (VDD) and 1.84% (VSS) | slice-s2, top-r9 |
 | Coverage | 90% of lines and branches | passes at both levels and revisions | CI on commit `7d17abb` |
-| Routing | no marker | 0 on both slices; base top 0; final top 0 on older slices | slice-s2, top-r9, top-r8 |
-| Sign-off | SIGNOFF PASS at both levels | final slice: SIGNOFF FAIL, 24 checks passed, setup, routing, DRC, LVS and IR among them; its one failure outside the pending rows was the setup row, which no longer fails and is removed; hold, clock slew and electrical open; base slice: SIGNOFF OPEN, 24 checks passed, routing, DRC, LVS, IR and the function checks among them; slack, clocks and electrical open; base top (`top-base-r9`, DRC and the function checks left out): SIGNOFF FAIL, 18 checks passed, LVS, routing, IR, equivalence and crossings among them; its failures outside the pending rows were the port skew of the slices' reset registers and the locked outline goal, which now have rows; slack, electrical, clock slew and levels open | slice-s2, top-r9 |
+| Routing | no marker | 0 on both slices and both tops (detailed router) | slice-s2, top-r9 |
+| Sign-off | SIGNOFF PASS at both levels | final slice: SIGNOFF FAIL, 24 checks passed, setup, routing, DRC, LVS and IR among them; its one failure outside the pending rows was the setup row, which no longer fails and is removed; hold, clock slew and electrical open; base slice: SIGNOFF OPEN, 24 checks passed, routing, DRC, LVS, IR and the function checks among them; slack, clocks and electrical open; base top (`top-base-r9`, the function checks left out, DRC in a run of its own): SIGNOFF FAIL, 18 checks passed, LVS, routing, IR, equivalence and crossings among them, and DRC passed on its sampled windows; its failures outside the pending rows were the port skew of the slices' reset registers and the locked outline goal, which now have rows; slack, electrical, clock slew and levels open | slice-s2, top-r9 |
 
 ## Signed off and open
 
@@ -40,7 +40,7 @@ No level is signed off. Each open check stands in `signoff/pending` with its fig
 - The final slice (`slice-s2`): hold -10.4 ps at FF (11 endpoints, broadcast inputs captured on a broadcast-clock leaf 59 ps after the input budget's reference register), clock slew 81.2 ps at TT (25 pins), 554 pins over the slew limit at SS (worst 0.533 ns at an inner-edge input buffer) and 2 over the capacitance limit. Setup (+11.3 ps), routing, DRC, LVS, IR, port skew and the function checks pass. These misses need repair on the routed block, which the ECO stage is for.
 - The base slice (`slice-s2`): setup -12.3 ps at SS (3 endpoints, after 1,015 threshold swaps took it from -215.9 ps) and hold -103.2 ps at FF (140 endpoints), port skew 121.8 ps, clock slew 142.1 ps at TT, 1,123 pins over the slew limit (worst 0.560 ns at an inner-edge input buffer) and 3 over the capacitance limit. Routing, DRC, LVS, IR (0.89%) and the function checks pass. Its global-route estimate misses by -197.9 ps before any repair. With the repair on the global routes its incremental global route took 48 minutes and read -1,565.8 ps (`slice-r11a`), so the repair waits for the ECO stage. The cause lies in the placement: word-3 nets and clock nets across the east replica (338 crossing nets, 31 detoured, in `slice-r10`), and pair channels 67 to 77% full before repair. With the capture registers kept in their channels and leaf clusters held to 20 um, its global-route estimate read -106.5 ps of setup and -9.4 ps of hold before repair (`slice-c12`, record `runs/slice-c12.rst`); that flow has not been routed yet.
 - The ECO stage has no result on the path. Routing only its touched nets around the kept wires stopped in the detailed route's third pass with DRT-1231 (a pin without access point) in each of four runs (`slice-e8` to `slice-e10`). Since commit `b671b39` it removes every signal wire after the repair and routes the block again (`slice-e11`): the final slice then routed with no marker and gained setup (-25.0 ps against -49.5 ps; +13.4 ps after the swap stage) and slew (436 violations against 560), but lost hold (-52.3 ps against -16.2 ps) on broadcast-clock leaves whose upsized drivers were routed anew along the pair channels, so it is not taken. The base slice's repaired placement did not route globally (total overflow 277 after 50 minutes). Since commit `3ffb2ec` the stage routes the touched nets globally around the kept wires and then routes every net in detail on its guide, with the upsized clock drivers held in place (`slice-e12`): the final slice routed with no marker and the fewest slew violations (373), but read -115.3 ps of setup through the repair's hold buffers at the broadcast inputs and -29.0 ps of hold, and +2.7 ps and -27.0 ps after the swap stage, so it is not taken either. Records `runs/slice-e9.rst`, `runs/slice-e11.rst` and `runs/slice-e12.rst`.
-- The base top was routed on the slices of `slice-s2` (`top-r9`, record `runs/top-r9.rst`). Its sign-off reads setup -46.5 ps at SS (the APB command decode into its clock gate; broadcast into the slices -35.9 ps), hold -30.7 ps at FF (gather registers clocked 140 ps after the top's mean, and the egress inputs at -18.8 ps), clock slew 215.4 ps at TT, port skew 111.2 ps on the slices' reset registers, and 675 pins over the slew limit. Flat timing reads -89.3 ps of setup on broadcast data into the slices' word-3 capture registers, and the base slice's own hold miss in every copy. IR drop is 1.89%, at points inside slice copies, as in `top-r7`. The locked outline goal reads the top's width as 826.96 um, while the outline frozen with the RTL is 826.956 um wide; that row stays pending as a misstated limit. The final top's figures come from older slices (`top-r8`, `top-r6`): setup -157 ps on broadcast data into the slices, hold -36 ps at FF, clock slew 131 ps, and 3.47% IR drop on VSS, not read again since its grid changed. The level checks need a passing slice.
+- The base top was routed on the slices of `slice-s2` (`top-r9`, record `runs/top-r9.rst`). Its sign-off reads setup -46.5 ps at SS (the APB command decode into its clock gate; broadcast into the slices -35.9 ps), hold -30.7 ps at FF (gather registers clocked 140 ps after the top's mean, and the egress inputs at -18.8 ps), clock slew 215.4 ps at TT, port skew 111.2 ps on the slices' reset registers, and 675 pins over the slew limit. Flat timing reads -89.3 ps of setup on broadcast data into the slices' word-3 capture registers, and the base slice's own hold miss in every copy. IR drop is 1.89%, at points inside slice copies, as in `top-r7`. The locked outline goal reads the top's width as 826.96 um, while the outline frozen with the RTL is 826.956 um wide; that row stays pending as a misstated limit. The final top, routed on the same slices, reads -55.0 ps of setup on broadcast data into the slices, -38.1 ps of hold at FF on the egress inputs, 573 slew pins, a clock-slew miss, and 1.90% and 1.84% of IR drop (`top-final-r9`, without DRC, LVS and the function checks; its flat timing was not run). The level checks need a passing slice.
 - The clock trees are built and repaired on placement estimates; trees built for the routed wire, with no clock net across a replica, are not in the flow yet.
 - The sequencer's code 14 (slice fault) is in the RTL and passes the bench at both levels, but has not been through the top's physical flow.
 - `make signoff` from a clean checkout has not been timed against the six-hour bound, and release 1.0 is not made, since closure has not ended.
