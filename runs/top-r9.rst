@@ -74,5 +74,5 @@ The worst setup path is broadcast data into the word-3 capture registers of ``u_
 Final top sign-off
 ------------------
 
-The final top's sign-off (``top-final-r9``: the layout and timing checks, without DRC, LVS and the function checks) read -55.0 ps of setup at SS (``bc_west_data[359]`` into ``u_slice0``, against -157 ps in ``top-r6``), -38.1 ps of hold at FF and -1.2 ps at TT (``eg3_req_valid`` into ``u_slice3``), 573 slew pins at SS, and a clock-slew failure whose figure was not read before the record was written. IR drop read 1.90% (VDD) and 1.84% (VSS), within the 2%, so the final top's 3.47% on VSS of ``top-r6`` is gone and its pending row is removed. The routing, goals and levels checks had not ended when this record was written. Flat timing of the final level was not run.
+The final top's sign-off (``top-final-r9``: the layout and timing checks, without DRC, LVS and the function checks) read -55.0 ps of setup at SS (``bc_west_data[359]`` into ``u_slice0``, against -157 ps in ``top-r6``), -38.1 ps of hold at FF and -1.2 ps at TT (``eg3_req_valid`` into ``u_slice3``), 572 slew pins at SS, and 115.0 ps of clock slew at TT (77 pins). IR drop read 1.90% (VDD) and 1.84% (VSS), within the 2%, so the final top's 3.47% on VSS of ``top-r6`` is gone and its pending row is removed. Routing passed; the levels check fails, since the final slice's own sign-off does not pass, and now has a pending row. Flat timing of the final level was not run.
 

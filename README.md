@@ -40,7 +40,7 @@ No level is signed off. Each open check stands in `signoff/pending` with its fig
 - The final slice (`slice-s2`): hold -10.4 ps at FF (11 endpoints, broadcast inputs captured on a broadcast-clock leaf 59 ps after the input budget's reference register), clock slew 81.2 ps at TT (25 pins), 554 pins over the slew limit at SS (worst 0.533 ns at an inner-edge input buffer) and 2 over the capacitance limit. Setup (+11.3 ps), routing, DRC, LVS, IR, port skew and the function checks pass. These misses need repair on the routed block, which the ECO stage is for.
 - The base slice (`slice-s2`): setup -12.3 ps at SS (3 endpoints, after 1,015 threshold swaps took it from -215.9 ps) and hold -103.2 ps at FF (140 endpoints), port skew 121.8 ps, clock slew 142.1 ps at TT, 1,123 pins over the slew limit (worst 0.560 ns at an inner-edge input buffer) and 3 over the capacitance limit. Routing, DRC, LVS, IR (0.89%) and the function checks pass. Its global-route estimate misses by -197.9 ps before any repair. With the repair on the global routes its incremental global route took 48 minutes and read -1,565.8 ps (`slice-r11a`), so the repair waits for the ECO stage. The cause lies in the placement: word-3 nets and clock nets across the east replica (338 crossing nets, 31 detoured, in `slice-r10`), and pair channels 67 to 77% full before repair. With the capture registers kept in their channels and leaf clusters held to 20 um, its global-route estimate read -106.5 ps of setup and -9.4 ps of hold before repair (`slice-c12`, record `runs/slice-c12.rst`); that flow has not been routed yet.
 - The ECO stage has no result on the path. Routing only its touched nets around the kept wires stopped in the detailed route's third pass with DRT-1231 (a pin without access point) in each of four runs (`slice-e8` to `slice-e10`). Since commit `b671b39` it removes every signal wire after the repair and routes the block again (`slice-e11`): the final slice then routed with no marker and gained setup (-25.0 ps against -49.5 ps; +13.4 ps after the swap stage) and slew (436 violations against 560), but lost hold (-52.3 ps against -16.2 ps) on broadcast-clock leaves whose upsized drivers were routed anew along the pair channels, so it is not taken. The base slice's repaired placement did not route globally (total overflow 277 after 50 minutes). Since commit `3ffb2ec` the stage routes the touched nets globally around the kept wires and then routes every net in detail on its guide, with the upsized clock drivers held in place (`slice-e12`): the final slice routed with no marker and the fewest slew violations (373), but read -115.3 ps of setup through the repair's hold buffers at the broadcast inputs and -29.0 ps of hold, and +2.7 ps and -27.0 ps after the swap stage, so it is not taken either. Records `runs/slice-e9.rst`, `runs/slice-e11.rst` and `runs/slice-e12.rst`.
-- The base top was routed on the slices of `slice-s2` (`top-r9`, record `runs/top-r9.rst`). Its sign-off reads setup -46.5 ps at SS (the APB command decode into its clock gate; broadcast into the slices -35.9 ps), hold -30.7 ps at FF (gather registers clocked 140 ps after the top's mean, and the egress inputs at -18.8 ps), clock slew 215.4 ps at TT, port skew 111.2 ps on the slices' reset registers, and 675 pins over the slew limit. Flat timing reads -89.3 ps of setup on broadcast data into the slices' word-3 capture registers, and the base slice's own hold miss in every copy. IR drop is 1.89%, at points inside slice copies, as in `top-r7`. The locked outline goal reads the top's width as 826.96 um, while the outline frozen with the RTL is 826.956 um wide; that row stays pending as a misstated limit. The final top, routed on the same slices, reads -55.0 ps of setup on broadcast data into the slices, -38.1 ps of hold at FF on the egress inputs, 573 slew pins, a clock-slew miss, and 1.90% and 1.84% of IR drop (`top-final-r9`, without DRC, LVS and the function checks; its flat timing was not run). The level checks need a passing slice.
+- The base top was routed on the slices of `slice-s2` (`top-r9`, record `runs/top-r9.rst`). Its sign-off reads setup -46.5 ps at SS (the APB command decode into its clock gate; broadcast into the slices -35.9 ps), hold -30.7 ps at FF (gather registers clocked 140 ps after the top's mean, and the egress inputs at -18.8 ps), clock slew 215.4 ps at TT, port skew 111.2 ps on the slices' reset registers, and 675 pins over the slew limit. Flat timing reads -89.3 ps of setup on broadcast data into the slices' word-3 capture registers, and the base slice's own hold miss in every copy. IR drop is 1.89%, at points inside slice copies, as in `top-r7`. The locked outline goal reads the top's width as 826.96 um, while the outline frozen with the RTL is 826.956 um wide; that row stays pending as a misstated limit. The final top, routed on the same slices, reads -55.0 ps of setup on broadcast data into the slices, -38.1 ps of hold at FF on the egress inputs, 572 slew pins, 115.0 ps of clock slew at TT, and 1.90% and 1.84% of IR drop (`top-final-r9`, without DRC, LVS and the function checks; its flat timing was not run). The level checks need a passing slice.
 - The clock trees are built and repaired on placement estimates; trees built for the routed wire, with no clock net across a replica, are not in the flow yet.
 - The sequencer's code 14 (slice fault) is in the RTL and passes the bench at both levels, but has not been through the top's physical flow.
 - `make signoff` from a clean checkout has not been timed against the six-hour bound, and release 1.0 is not made, since closure has not ended.
