@@ -56,21 +56,26 @@ proc slvt_twin {master} {
   return $twin
 }
 
-# Worst setup and hold slack at a cell's outputs
+# Worst setup and hold slack at a cell's outputs, in seconds
+# Pin properties come in the library's time unit (ps), while
+# sta::worst_slack_cmd returns seconds, so each slack is converted here.
 proc output_slacks {inst} {
-  set setup 1.0
-  set hold 1.0
+  set setup Inf
+  set hold Inf
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      set setup [expr {min($setup, [get_property $pin slack_max])}]
-      set hold [expr {min($hold, [get_property $pin slack_min])}]
+      set setup [expr {min($setup, [sta::time_ui_sta [get_property $pin slack_max]])}]
+      set hold [expr {min($hold, [sta::time_ui_sta [get_property $pin slack_min]])}]
     }
   }
   return [list $setup $hold]
 }
 
+# Margins in seconds
 set margin [expr {$swap_setup_margin * 1e-12}]
+set hold_keep [expr {$swap_hold_keep * 1e-12}]
+set setup_spare [expr {$swap_setup_spare * 1e-12}]
 set total 0
 for {set round 1} {$round <= $swap_rounds} {incr round} {
   set setup [sta::worst_slack_cmd max]
@@ -85,7 +90,7 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
       continue
     }
     lassign [output_slacks $inst] setup_slack hold_slack
-    if {$setup_slack < $margin && $hold_slack >= $swap_hold_keep * 1e-12} {
+    if {$setup_slack < $margin && $hold_slack >= $hold_keep} {
       lappend swaps [list $inst [[$inst getMaster] getName] $twin]
     }
   }
@@ -146,7 +151,7 @@ if {$hold < 0} {
       continue
     }
     lassign [output_slacks $inst] setup_slack hold_slack
-    if {$hold_slack < 0 && $setup_slack > $swap_setup_spare * 1e-12} {
+    if {$hold_slack < 0 && $setup_slack > $setup_spare} {
       lappend swaps [list $inst [[$inst getMaster] getName] $twin]
     }
   }
