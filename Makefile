@@ -26,7 +26,8 @@ OPENROAD := openroad -exit -no_init
 PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
 
 .PHONY: route-image help signoff clock-corners check-routed synth floorplan pdn place cts route eco swap final views congestion feed-points scan-shift reset-sim fault-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
-  crossings flat-timing flat-timing-fault scan-inputs scan-outputs slice-views handoff outline-pins outline-pins-fault
+  crossings flat-timing flat-timing-fault scan-inputs scan-outputs slice-views handoff outline-pins outline-pins-fault \
+  reserved-bands reserved-bands-fault
 
 help:
 	@echo "make [LEVEL=rwe_slice] [VARIANT=base|final] [THREADS=8] synth|floorplan|pdn|place"
@@ -84,7 +85,7 @@ stamp = $(shell mkdir -p $(BUILD_DIR) && \
   if [ "$$(cat $(BUILD_DIR)/$(1).stamp 2>/dev/null)" != "$$hash" ]; then \
     echo $$hash > $(BUILD_DIR)/$(1).stamp; fi)
 
-ifneq ($(filter-out help clean-flow handoff outline-pins outline-pins-fault,$(or $(MAKECMDGOALS),help)),)
+ifneq ($(filter-out help clean-flow handoff outline-pins outline-pins-fault reserved-bands reserved-bands-fault,$(or $(MAKECMDGOALS),help)),)
 STAMPS := $(call stamp,synth,$(SYNTH_INPUTS),$(VARIANT) $(CLOCK_PERIOD_PS) $(FLOW_HOME))
 STAMPS += $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_HOME))
 STAMPS += $(call stamp,pdn,$(PDN_INPUTS),$(FLOW_HOME))
@@ -197,7 +198,7 @@ VIEW_STAGE ?= 6_final
 VIEW_DIR ?= views
 views: $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_ff.lib $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_tt.lib
 $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL).lef $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_ss.lib $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_ss.clock: \
-  $(BUILD_DIR)/$(VIEW_STAGE).odb flow/abstract.tcl
+  $(BUILD_DIR)/$(VIEW_STAGE).odb flow/abstract.tcl flow/bands.tcl
 	VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=ss $(OPENROAD) flow/abstract.tcl 2>&1 \
 	  | tee $(BUILD_DIR)/$(VIEW_DIR)_ss.log | $(PROGRESS)
 $(BUILD_DIR)/$(VIEW_DIR)/$(LEVEL)_ff.lib: $(BUILD_DIR)/$(VIEW_STAGE).odb flow/abstract.tcl
@@ -238,7 +239,7 @@ $(HANDOFF_DIR)/$(LEVEL).%: $(HANDOFF_SOURCE).%
 $(HANDOFF_DIR)/$(LEVEL).lef: $(HANDOFF_DIR)/$(LEVEL)_ss.lib
 	test -s $@
 
-$(HANDOFF_DIR)/$(LEVEL)_%.lib: $(HANDOFF_SOURCE).odb $(HANDOFF_SOURCE).spef flow/handoff.tcl
+$(HANDOFF_DIR)/$(LEVEL)_%.lib: $(HANDOFF_SOURCE).odb $(HANDOFF_SOURCE).spef flow/handoff.tcl flow/bands.tcl
 	mkdir -p $(@D)
 	HANDOFF_VIEW=timing HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl 2>&1 \
 	  | tee $(HANDOFF_DIR)/timing_$*.log | $(PROGRESS)
@@ -250,6 +251,29 @@ $(HANDOFF_DIR)/$(LEVEL).%.sdc: $(HANDOFF_SOURCE).odb $(HANDOFF_SOURCE).spef flow
 	HANDOFF_VIEW=constraints HANDOFF_MODE=$* $(OPENROAD) flow/handoff.tcl 2>&1 \
 	  | tee $(HANDOFF_DIR)/constraints_$*.log | $(PROGRESS)
 	test -s $@
+
+# Reserved M6 bands, which the hand-off abstract must leave open
+# The slice's abstract for the top is checked with its hand-off abstract.
+BAND_LEFS_rwe_slice := $(HANDOFF_DIR)/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL).lef
+BAND_LEFS_rwe_top := $(HANDOFF_DIR)/$(LEVEL).lef
+reserved-bands:
+	@for lef in $(BAND_LEFS_$(LEVEL)); do \
+	  $(PYTHON_EXE) flow/reserved_bands.py --level $(LEVEL) $$lef || exit 1; \
+	done
+
+# The check must also fail on a copy of the hand-off abstract with one M6
+# obstruction laid across the lowest band
+BAND_FAULT_DIR := build/bands-fault-$(LEVEL)-$(VARIANT)
+BAND_FAULT_RECT_rwe_slice := 0 0 10 3
+BAND_FAULT_RECT_rwe_top := 0 6 10 9
+reserved-bands-fault:
+	mkdir -p $(BAND_FAULT_DIR)
+	awk '/^OBS/ {print; print "    LAYER M6 ;"; print "      RECT $(BAND_FAULT_RECT_$(LEVEL)) ;"; next} 1' \
+	  $(HANDOFF_DIR)/$(LEVEL).lef > $(BAND_FAULT_DIR)/$(LEVEL).lef
+	! $(PYTHON_EXE) flow/reserved_bands.py --level $(LEVEL) $(BAND_FAULT_DIR)/$(LEVEL).lef \
+	  > $(BAND_FAULT_DIR)/bands.log 2>&1
+	grep -q "bands: FAIL band .* closed by the obstruction RECT $(BAND_FAULT_RECT_$(LEVEL))" $(BAND_FAULT_DIR)/bands.log
+	@echo "bands: the check fails on an abstract with a band closed, as it must"
 
 # Outlines and pins, which both revisions must share
 outline-pins:
@@ -453,10 +477,13 @@ signoff:
 	  $(MAKE) LEVEL=rwe_top VARIANT=$$variant final || exit 1; \
 	  $(MAKE) LEVEL=rwe_slice VARIANT=$$variant SCAN_STAGE=6_final check-routed scan-shift scan-inputs scan-outputs || failed=1; \
 	  $(MAKE) LEVEL=rwe_top VARIANT=$$variant SCAN_STAGE=6_final check-routed scan-shift scan-inputs scan-outputs || failed=1; \
+	  $(MAKE) LEVEL=rwe_slice VARIANT=$$variant handoff reserved-bands reserved-bands-fault || failed=1; \
+	  $(MAKE) LEVEL=rwe_top VARIANT=$$variant handoff reserved-bands reserved-bands-fault || failed=1; \
 	  $(MAKE) VARIANT=$$variant flat-timing || failed=1; \
 	  signoff run signoff/rwe_slice.toml -D variant=$$variant --out build/signoff/rwe_slice-$$variant || failed=1; \
 	  signoff run signoff/rwe_top.toml -D variant=$$variant --out build/signoff/rwe_top-$$variant || failed=1; \
 	done; \
+	$(MAKE) outline-pins outline-pins-fault || failed=1; \
 	$(MAKE) reset-sim || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi
 	@echo "signoff: every level and revision built and checked"

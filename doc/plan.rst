@@ -153,7 +153,7 @@ A third of the M6 tracks is kept free for the traffic manager's packet buses: ba
 Top
 ~~~
 
-The top is 826.96 um wide and 313.2 um high. The upper row holds slices 0 to 3 upright, with their egress pins on the north edge. The lower row holds slices 4 to 7 mirrored about the horizontal axis, with their egress pins on the south edge. Both rows face a centre spine with their broadcast, gather and probe pins.
+The top is 826.956 um wide and 313.2 um high. The upper row holds slices 0 to 3 upright, with their egress pins on the north edge. The lower row holds slices 4 to 7 mirrored about the horizontal axis, with their egress pins on the south edge. Both rows face a centre spine with their broadcast, gather and probe pins.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,7 @@
 # Views of the hardened block
 
 source flow/lib/stage.tcl
+source flow/bands.tcl
 
 # Load one corner only
 # With two corners loaded, the fast view would get the slow corner's
@@ -131,11 +132,12 @@ publish $view_dir/${design_name}_$corner.lib
 progress "views: $view_dir/${design_name}_$corner.lib"
 
 # Write the abstract once, with the slow view
-# Every layer that the block uses is covered, so the top routes over the
-# block on M7 only.
+# Every layer that the block uses is covered apart from the pin bands and
+# the reserved M6 bands, so the top routes over the block on M7 only.
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef.new
   open_pin_bands $view_dir/$design_name.lef.new
+  open_reserved_bands $view_dir/$design_name.lef.new
   publish $view_dir/$design_name.lef
   progress "views: $view_dir/$design_name.lef"
 }

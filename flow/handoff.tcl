@@ -1,6 +1,7 @@
 # Hand-off views of a level
 
 source flow/lib/stage.tcl
+source flow/bands.tcl
 
 set view $::env(HANDOFF_VIEW)
 set corner [expr {$view eq "timing" ? $::env(HANDOFF_CORNER) : "ss"}]
@@ -250,5 +251,6 @@ proc open_pin_windows {path} {
 set lef_path $handoff_dir/$design_name.lef
 write_abstract_lef -bloat_occupied_layers $lef_path.new
 open_pin_windows $lef_path.new
+open_reserved_bands $lef_path.new
 file rename -force $lef_path.new $lef_path
 progress "handoff: $lef_path"
