@@ -50,7 +50,45 @@ Clocks
 
 ``pclk`` is asynchronous to ``clk``. Every clock has 30 ps of setup and 8 ps of hold uncertainty. Clocks are ideal until the tree is built and propagated after it, when the flow sets ``clock_tree_built``.
 
-Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF. Cells and nets are derated by 5% early and late. The three SRAMs (``fakeram_256x128``, ``fakeram7_128x64`` and ``fakeram7_64x28``) have a typical view only, so their cell delays are derated by 10% each way at every corner, and every figure that rests on them is an estimate.
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF. Cells and nets are derated by 5% early and late. The three SRAMs (``fakeram_256x128``, ``fakeram7_128x64`` and ``fakeram7_64x28``) have a typical view only. The constraints derate their cell delays by 10% each way at every corner, a figure that the kit does not give, so every setup figure at SS and every hold figure at FF on a path through an SRAM is an estimate on the typical model.
+
+The kit's own cells show what a memory built from them would do at the other corners. The table gives OpenSTA's delay of four RVT cells at 20 ps input transition and 2 fF load (rise and fall, in ps), from the kit's NLDM views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - TT
+     - SS
+     - FF
+     - SS / TT
+     - FF / TT
+   * - ``DFFHQNx1`` CLK to QN
+     - 44.5, 42.9
+     - 65.6, 65.5
+     - 32.0, 30.5
+     - 1.47, 1.53
+     - 0.72, 0.71
+   * - ``INVx1`` A to Y
+     - 10.1, 8.6
+     - 15.7, 13.4
+     - 6.7, 5.8
+     - 1.56, 1.56
+     - 0.66, 0.68
+   * - ``BUFx2`` A to Y
+     - 18.3, 18.8
+     - 27.2, 28.7
+     - 13.2, 13.4
+     - 1.49, 1.53
+     - 0.72, 0.71
+   * - ``NAND2xp5`` A to Y
+     - 19.0, 17.4
+     - 29.8, 26.6
+     - 13.1, 12.3
+     - 1.57, 1.53
+     - 0.69, 0.71
+
+A memory that scaled like these would need a late derate of about 1.57 at SS and an early derate of about 0.67 at FF, where the constraints use 1.10 and 0.90. At SS the 256x128 read would then take about 0.34 ns against the 0.24 ns that the constraints time, which is about 100 ps more on the slice's paths from the replica reads. The flow and sign-off keep the 10% derate. The slice's setup at SS and hold at FF on memory paths are therefore listed as estimates on the typical model, and the derived derate is not met by them.
 
 The design limits are a transition of 150 ps and a fanout of 32, on every net at both levels. At SS a BUFx4 that drives 100 um of wire gives 60 to 80 ps of slew, so the limit leaves room for a repeater stage every 100 um. Note that the fanout limit also binds the clock tree, so a tree leaf must not drive more than 32 sinks.
 
