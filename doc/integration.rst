@@ -175,9 +175,11 @@ While shifting you hold ``scan_en`` high and both resets inactive, and run ``clk
 Resets
 ------
 
-#. At power-up assert ``rst_n`` and ``presetn`` together, with both clocks running, for at least four ``pclk`` cycles.
-#. Release them. ``eg<k>_req_ready`` rises within 8 ``clk`` cycles after ``rst_n`` rises, and egress requests are served from then on.
-#. The slices then initialise for about 130 ``clk`` cycles. ``STATUS.ready`` is clear and ``CMD`` writes fail until they finish.
+The interface document gives the bounds of these steps (Springhare-RWE interface, Resets).
+
+#. At power-up assert ``rst_n`` and ``presetn`` together, with both clocks running, for at least the time given there.
+#. Release them. ``eg<k>_req_ready`` rises a few ``clk`` cycles later, and egress requests are served from then on.
+#. The slices then initialise. ``STATUS.ready`` is clear and ``CMD`` writes fail until they finish.
 
 Each reset asserts asynchronously and releases through its own synchronizer in every domain that it resets. Later either reset can be asserted alone, for any length of time. A core reset alone clears the template table but keeps the replicas and the staging record, and an APB reset alone resets only the APB slave.
 

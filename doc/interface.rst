@@ -172,7 +172,7 @@ The base revision ignores the ipv4 code apart from the validity rules, which bot
 APB registers
 -------------
 
-Every access waits (``apb_pready`` low) while it is carried to the core domain and back, so an access takes several ``pclk`` cycles. A byte address outside the table completes with ``apb_pslverr`` and read data 0.
+Every access waits (``apb_pready`` low) while it is carried to the core domain and back. At the rated clocks an access has at most five wait states, or at most seven if a core reset arrives while it waits. A byte address outside the table completes with ``apb_pslverr`` and read data 0.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ Every access waits (``apb_pready`` low) while it is carried to the core domain a
    * - 0x048
      - ``RESULT``
      - read
-     - template ID in [8:0], reference count in [31:12]
+     - template ID in [8:0] and reference count in [31:12] of the last command that has ended
    * - 0x04C
      - ``PROBE_DATA``
      - read
@@ -245,7 +245,7 @@ Every access waits (``apb_pready`` low) while it is carried to the core domain a
      - every slice has finished its initialisation after the last core reset
    * - [7:4]
      - ``code``
-     - outcome of the last command (table below); reads 13 while ``abandoned`` is set
+     - outcome of the last command that has ended (table below); reads 13 while ``abandoned`` is set
    * - [8]
      - ``core_reset``
      - a core reset has occurred; set by every core reset, cleared by writing 1 to this bit
@@ -296,7 +296,7 @@ Bits [31:10] and [3:2] read as 0. A write to ``STATUS`` with bit 8 set clears bi
      - ID, 0
    * - 13
      - abandoned by a core reset
-     - 0
+     - the last command's, 0 if none since the last core reset
    * - 14
      - slice fault
      - 0
@@ -310,7 +310,9 @@ An access completes with ``apb_pslverr`` and changes nothing in these cases:
 * a write to ``CMD`` while ``busy`` is set or ``ready`` is clear (the busy error),
 * a write to ``STAGE0`` to ``STAGE15`` while ``busy`` is set.
 
-A ``CMD`` write that completes without error has been accepted by the core, so a ``STATUS`` read after it shows ``busy`` or the command's outcome. A command is open from its accepted write until a ``STATUS`` read returns ``busy`` clear.
+A ``CMD`` write that completes without error has been accepted by the core, so a ``STATUS`` read after it shows ``busy`` or the command's outcome. A command keeps ``busy`` set for at most 47 core cycles, whatever the egress traffic. The longest is an insert whose three confirming reads all miss and which then writes the new template.
+
+A command is open from its accepted write until a ``STATUS`` read returns ``busy`` clear or an APB reset comes. A ``CMD`` write cut by an APB reset opens no command.
 
 Operations
 ----------
@@ -325,7 +327,7 @@ Insert (op 1) takes the record in ``STAGE0`` to ``STAGE15``:
 
 1. If the descriptor is invalid, the command ends with code 8.
 2. The record is masked: header bytes from hlen to 59 become zero. The descriptor bytes stay. The masked record is the one that is hashed, compared and stored. The staging registers keep what software wrote.
-3. The valid ways of the candidate buckets are taken in the order A way 0, A way 1, B way 0, B way 1. Each whose signature matches is confirmed by reading the stored record of its ID from slice s's replica and comparing all 64 bytes. The first confirmed way is a hit. Every confirming read costs slice s one request slot.
+3. The valid ways of the candidate buckets are taken in the order A way 0, A way 1, B way 0, B way 1. Each whose signature matches is confirmed by reading the stored record of its ID from slice s's replica and comparing all 64 bytes. The first confirmed way is a hit, and no later way is read. Every confirming read costs slice s one request slot.
 4. On a hit, a count of 1048575 ends the command with code 11. Otherwise the count is incremented and the command ends with code 2.
 5. On a miss, a shard with no free ID ends the command with code 10. Otherwise, if every candidate bucket has both ways valid, the command ends with code 9. Otherwise the template takes the candidate bucket with fewer valid ways (bucket A on a tie) and its first free way. The ID at the head of the shard's free list is taken, given a count of 1, and the masked record is written to all eight replicas, which costs every slice one request slot. The command ends with code 1.
 
@@ -333,7 +335,7 @@ Release (op 2) of ID t decrements its count. A count that is already 0 ends the 
 
 The free list of each shard holds its IDs in ascending order after a core reset and works last in, first out, so the first insert into shard s after a core reset receives ID 64s.
 
-Probe template (op 3) returns record word ``word`` of ID ``tid`` from the replica of slice ``slice`` in ``PROBE_DATA``, and costs that slice one request slot. Probe bucket (op 4) returns way ``way`` of bucket ``bucket`` of shard ``slice``: valid in bit 0, local ID in [6:1], signature in [28:7]. Probe reference (op 5) returns the reference entry of ``tid`` in its shard (``slice`` is not used): count in [19:0], bucket in [26:20], way in bit 27. A free entry has count 0, the next free local ID in [25:20] and bit 27 clear, with bit 26 set and [25:20] zero at the end of the list. An empty way reads as zero in all 32 bits. Bits of ``PROBE_DATA`` outside these fields read as 0. Probes end with code 5. Bucket and reference probes cost no request slot.
+Probe template (op 3) returns record word ``word``, in the byte order of ``STAGE0`` to ``STAGE15``, of ID ``tid`` from the replica of slice ``slice`` in ``PROBE_DATA``, and costs that slice one request slot. Probe bucket (op 4) returns way ``way`` of bucket ``bucket`` of shard ``slice``: valid in bit 0, local ID in [6:1], signature in [28:7]. Probe reference (op 5) returns the reference entry of ``tid`` in its shard (``slice`` is not used): count in [19:0], bucket in [26:20], way in bit 27. A free entry has count 0, the next free local ID in [25:20] and bit 27 clear, with bit 26 set and [25:20] zero at the end of the list. An empty way reads as zero in all 32 bits. Bits of ``PROBE_DATA`` outside these fields read as 0. Probes end with code 5. Bucket and reference probes cost no request slot.
 
 The top takes the outcome of an insert, of the template write that follows a new template and of a release from the gather status (``gt_status``) of the slices that answer. A working slice returns only the statuses below:
 
@@ -387,14 +389,17 @@ A core reset (``rst_n`` low) resets the core domain and the eight slices:
 * a request accepted in the 10 cycles before ``rst_n`` falls, or while the pipe is still open after it, may or may not give its header, and every header that it gives is correct; ``eg<k>_hdr_valid`` is low from at most 10 cycles after ``rst_n`` falls until the first header of a request accepted after the reset,
 * ``eg<k>_req_ready`` rises again within 8 cycles after ``rst_n`` rises,
 * every access during the reset completes with PSLVERR and is never run; an access that is waiting when the reset arrives completes with PSLVERR too, and the only lasting effect it can have had is a ``STAGE`` write, whose bytes then hold either value (every other register is cleared by the reset),
+* an access whose ``apb_pready`` is already high when ``rst_n`` falls completes as answered, and counts as made before the reset,
+* an access whose setup edge comes within 3 ``pclk`` cycles after ``rst_n`` rises may also complete with PSLVERR and change nothing,
 * ``STATUS.core_reset`` is set, and ``STATUS.abandoned`` too if a command was open,
-* after the reset the slices initialise for about 130 core cycles, during which ``STATUS.ready`` is clear and ``CMD`` writes fail; egress requests are served during that time,
+* after the reset the slices initialise, and ``STATUS.ready`` is set at most 135 core cycles after ``rst_n`` rises. Until then ``CMD`` writes fail, while egress requests are served,
 * ``CMD_COUNT``, ``CMD``, ``RESULT``, ``PROBE_DATA`` and the status code return to 0.
 
 An APB reset (``presetn`` low) resets only the APB slave. The staging record, like every register but the two flags, lives in the core domain and keeps its contents:
 
 * the core, the template table and the egress pipes keep running, and ``STATUS.core_reset`` and ``STATUS.abandoned`` keep their values,
 * an access reaches the crossing at the end of its setup phase (the first ``pclk`` edge at which ``apb_psel`` is high, once no earlier access is outstanding); one that had reached it is still run exactly once by the core, and its response is dropped, and one that had not is never run,
+* a ``STATUS`` write cut by an APB reset after its setup edge may or may not have cleared the flags,
 * the first access after the reset waits until any such access has finished in the core; software reads ``CMD_COUNT`` to learn whether a ``CMD`` write ran.
 
 No port accepts a transfer while the logic behind it is in reset: ``apb_pready`` is low during an APB reset, APB accesses fail during a core reset, and the egress pipes are closed during a core reset.
