@@ -282,6 +282,9 @@ class Engine:
         if launched is not None:
             self.apb_write(*launched)
 
+        # Close the open command, since the launched write's answer is dropped
+        self.open = False
+
     # Register writes
     def apb_write(self, addr, data, strb=0xF, busy=False):
         """Return PSLVERR of a write. busy marks a write that meets a running command."""
