@@ -9,7 +9,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 VARIANTS = ("base", "final")
 MACROS = ["fakeram_256x128", "fakeram7_128x64", "fakeram7_64x28"]
-CASES = ["workload", "inserts", "random", "core_reset", "apb_reset", "staging", "staging_fast", "collide"]
+CASES = ["workload", "inserts", "random", "core_reset", "apb_reset", "staging", "staging_fast", "collide",
+         "apb_reset_edge", "core_reset_status"]
 
 
 def sources(folder):

@@ -64,7 +64,9 @@
       "+case=base/apb_reset +pclk_ps=10000",
       "+case=base/staging +pclk_ps=10000",
       "+case=base/staging_fast +pclk_ps=2500",
-      "+case=base/collide +pclk_ps=9930"
+      "+case=base/collide +pclk_ps=9930",
+      "+case=base/apb_reset_edge +pclk_ps=10000",
+      "+case=base/core_reset_status +pclk_ps=10000"
     ],
     "instance": "dut.u_slice0"
   },

@@ -69,7 +69,9 @@
       "+case=final/apb_reset +pclk_ps=10000",
       "+case=final/staging +pclk_ps=10000",
       "+case=final/staging_fast +pclk_ps=2500",
-      "+case=final/collide +pclk_ps=10070"
+      "+case=final/collide +pclk_ps=10070",
+      "+case=final/apb_reset_edge +pclk_ps=10000",
+      "+case=final/core_reset_status +pclk_ps=10000"
     ]
   },
   "spec": "doc/interface.rst",

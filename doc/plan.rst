@@ -242,8 +242,14 @@ The reference model (``model/rwe_model.py``) implements the interface document a
      - the same steps at a ``pclk`` of 2.5 ns, where the access after a completed ``CMD`` write still meets the command
    * - ``collide``
      - egress requests around a template write of the same ID
+   * - ``apb_reset_edge``
+     - APB resets that fall during a read, one of them 0.5 ns after the slave has registered its answer; no ``pclk`` edge of the reset may see ``apb_pready`` high
+   * - ``core_reset_status``
+     - ``STATUS`` writes met by core resets of 60 ns and 87 ps at set times, and the other kinds of access during a core reset
 
 At a ``pclk`` of 10 ns the access that follows a completed ``CMD`` write reaches the core only after an insert with three confirming reads and a template write has ended, so that plain sequence cannot meet a running command. The ``staging`` case therefore cuts each such ``CMD`` write with a one-cycle APB reset once it has reached the crossing. The core still runs the command once, and the next access goes as soon as the core has taken it, early in the insert. The ``staging_fast`` case keeps the plain sequence at 2.5 ns, so both paths are checked.
+
+The ``apb_reset_edge`` and ``core_reset_status`` cases place each reset at a set time against one access, measured from the access's setup edge or from the edge at which the slave registers ``apb_pready`` high. The master holds an access cut by an APB reset until ``presetn`` rises and then withdraws it, so that a response during the reset shows as a completed transfer. A ``STATUS`` write whose setup edge comes 3.2 ns after an 87 ps core reset may either fail and change nothing or clear ``core_reset`` for good, and the next ``STATUS`` read is checked against the outcome that the write reported.
 
 The bench prints ``FIGURE header_rate_pct`` (accepted requests per cycle on every pipe in a window with requests held valid and no port operation, as a percentage), ``FIGURE latency_cycles`` (the largest accept-to-header distance) and ``FIGURE lost_cycles_per_op`` (for each pipe, egress cycles lost divided by port operations on its own replica, the largest over the pipes). A slice unit test in ``tests/shard/`` preloads a reference count near its limit and checks saturation, which no bench run could reach through the APB. No port sequence makes a slice answer with a status that its operation cannot return, so the ``fault`` case, which the sign-off bench does not list, runs in a test of its own in ``tests/fault/`` (``make fault-sim``): a module compiled only there forces one slice's ``gt_status`` on the case's ``S`` lines and releases it on its ``U`` lines, and a release and an insert so answered must end with code 14 (slice fault) and RESULT 0.
 

@@ -10,6 +10,7 @@ The clk cycle counts printed per case are estimates from nominal APB and
 command times, not simulation results.
 """
 
+import copy
 import os
 import random
 import sys
@@ -36,6 +37,9 @@ COMMAND_WAIT = 0x80
 POLL_LIMIT = 0x200
 RESET_CYCLES = 0x20
 APB_RESET_CYCLES = 0x4
+
+# Response code of a timed access that an APB reset cuts before it completes
+NOT_COMPLETED = 3
 
 # Longest pclk period at which the access after a completed CMD write still meets the command
 BACK_TO_BACK_PCLK_PS = 5000
@@ -286,6 +290,7 @@ class Case:
         self.accesses_apb = 0
         self.accesses_core = 0
         self.window_start = {}
+        self.other_outcome = None
 
         for revision in m.REVISIONS:
             self.lines[revision].append(
@@ -323,9 +328,26 @@ class Case:
             raise AssertionError(f"{self.name}: write {addr:03x} gives err {err}, expected {expect}")
         self.emit(f"W {addr:03x} {data:08x} {strb:x} {err}")
         self._count()
+        if self.other_outcome is not None:
+            if self.other_outcome.apb_write(addr, data, strb, busy) != err:
+                raise AssertionError(f"{self.name}: write {addr:03x} depends on the timed access's outcome")
+            self._settle()
         return err
 
+    def _settle(self):
+        # Drop the other outcome once every register reads the same in both
+        def state(engine):
+            return (engine.status(), bytes(engine.staging), tuple(engine.staging_known), engine.cmd,
+                    engine.cmd_count, engine.result, engine.probe_data, engine.open)
+        if state(self.other_outcome) == state(self.engine):
+            self.other_outcome = None
+
+    def _check_settled(self, addr):
+        if self.other_outcome is not None:
+            raise AssertionError(f"{self.name}: access to {addr:03x} while the timed access's outcomes differ")
+
     def read(self, addr, mask=0xFFFFFFFF):
+        self._check_settled(addr)
         data, err = self.engine.apb_read(addr)
         mask &= self.engine.read_mask()
         self.emit(f"R {addr:03x} {data:08x} {mask:08x} {err}")
@@ -334,6 +356,7 @@ class Case:
 
     def poll(self, addr, mask, value, reads=None):
         """Poll a register. reads is the number of reads when it is known."""
+        self._check_settled(addr)
         data, err = self.engine.apb_read(addr)
         if err or data & mask != value:
             raise AssertionError(f"{self.name}: poll of {addr:03x} can never succeed")
@@ -494,6 +517,72 @@ class Case:
         self.accesses_core = 0
         if self.accesses_apb is not None:
             self.accesses_apb += 1
+
+    # Accesses met by a reset at a set time
+    def timed_access(self, reset, anchor, offset_ps, length_ps, addr, data=None, strb=0xF):
+        """Access met by an APB or core reset of length_ps that falls offset_ps after the access's setup
+        edge, or after the edge that registers its apb_pready high (anchor "ready"). data None makes it
+        a read. Returns the expected response code."""
+        self._check_settled(addr)
+        write = data is not None
+        fields = (addr, data, strb) if write else None
+        period = max(self.pclk_ps.values())
+
+        if reset == "apb":
+            # An access that reached the crossing still runs once, and its response is dropped
+            launched = anchor == "ready" or offset_ps > 0
+            if launched and not write:
+                self.engine.apb_read(addr)
+            self.engine.apb_reset(fields if launched else None)
+            err = NOT_COMPLETED
+            self.accesses_apb = 0
+            if launched and self.accesses_core is not None:
+                self.accesses_core += 1
+        elif anchor == "setup" and offset_ps + length_ps < 0:
+            # A reset that is over before the setup edge leaves two outcomes: the access fails and
+            # changes nothing, or it takes effect. The engine follows the first, other_outcome the second.
+            if addr == m.REG_CMD:
+                raise AssertionError(f"{self.name}: a CMD write cannot have two outcomes here")
+            self.engine.core_reset()
+            self.other_outcome = copy.deepcopy(self.engine)
+            if write:
+                self.other_outcome.apb_write(*fields)
+            else:
+                self.other_outcome.apb_read(addr)
+            err = 2
+            self.accesses_core = 0
+            if self.accesses_apb is not None:
+                self.accesses_apb += 1
+        else:
+            low_at_setup = anchor == "setup" and offset_ps < 0 and offset_ps + length_ps > period
+            waiting = anchor == "ready" or 0 < offset_ps < period
+            if not (low_at_setup or waiting):
+                raise AssertionError(f"{self.name}: no stated outcome for a core reset at {offset_ps} ps")
+            self.engine.core_reset(waiting=fields if waiting else None)
+            err = 1
+            self.accesses_core = 0
+            if self.accesses_apb is not None:
+                self.accesses_apb += 1
+
+        access = f"W {addr:03x} {data:08x} {strb:x}" if write else f"R {addr:03x} {0:08x} {0:08x}"
+        self.emit(f"T {reset} {anchor} {offset_ps} {length_ps} {access} {err}")
+        self.clock += self.access_clk + (length_ps + 3 * period) / 1000
+        return err
+
+    def outcome_read(self, addr, mask=0xFFFFFFFF):
+        """Read whose value follows the outcome of the last timed access."""
+        if self.other_outcome is None:
+            raise AssertionError(f"{self.name}: read of {addr:03x} with no two-outcome access before it")
+        okay, okay_err = self.other_outcome.apb_read(addr)
+        mask &= self.other_outcome.read_mask()
+        error, error_err = self.engine.apb_read(addr)
+        mask &= self.engine.read_mask()
+        if okay_err or error_err:
+            raise AssertionError(f"{self.name}: outcome read of {addr:03x} fails")
+        self.emit(f"V {addr:03x} {okay:08x} {error:08x} {mask:08x}")
+        self._count()
+        self._settle()
+        return okay, error
 
     # Slice answer faults
     def force_answer(self, slice_index, status):
@@ -987,6 +1076,72 @@ def case_apb_reset():
     return case
 
 
+def case_apb_reset_edge():
+    case = Case("apb_reset_edge", seed=0x909)
+    period = case.pclk_ps["base"]
+    power_up(case)
+
+    case.comment("CMD_COUNT read cut by an APB reset 5 ns after its access edge")
+    case.timed_access("apb", "setup", period + 5000, 4 * period, m.REG_CMD_COUNT)
+    case.read(m.REG_CMD_COUNT)
+    case.read(m.REG_STATUS)
+
+    # The slave has registered apb_pready high for the next edge when presetn falls
+    case.comment("CMD_COUNT read cut by an APB reset 0.5 ns after the edge that registers its answer")
+    case.timed_access("apb", "ready", 500, 4 * period, m.REG_CMD_COUNT)
+    case.read(m.REG_CMD_COUNT)
+    case.read(m.REG_STATUS)
+
+    case.comment("a command after the APB resets")
+    case.probe_bucket(0, 0, 0)
+    case.read(m.REG_CMD_COUNT)
+    case.finish()
+    return case
+
+
+def case_core_reset_status():
+    case = Case("core_reset_status", seed=0xA0A)
+    rng = case.rng
+    period = case.pclk_ps["base"]
+    power_up(case)
+
+    def recover():
+        case.poll_ready()
+        case.read(m.REG_STATUS)
+        case.write(m.REG_STATUS, m.STATUS_CORE_RESET, expect=0)
+        case.read(m.REG_STATUS)
+
+    case.comment("STATUS write whose setup edge comes 5 ns into a 60 ns core reset")
+    case.timed_access("core", "setup", -5000, 60000, m.REG_STATUS, m.STATUS_CORE_RESET)
+    recover()
+
+    case.comment("STATUS write met by a 60 ns core reset 0.3 ns before its access edge")
+    case.timed_access("core", "setup", period - 300, 60000, m.REG_STATUS, m.STATUS_CORE_RESET)
+    recover()
+
+    # Either the write fails and the flag stays set, or it clears the flag for good
+    case.comment("STATUS write whose setup edge comes 3.2 ns after an 87 ps core reset")
+    case.timed_access("core", "setup", -3287, 87, m.REG_STATUS, m.STATUS_CORE_RESET)
+    case.outcome_read(m.REG_STATUS, mask=~READY & 0xFFFFFFFF)
+    case.write(m.REG_STATUS, m.STATUS_CORE_RESET, expect=0)
+    case.poll_ready()
+    case.read(m.REG_STATUS)
+
+    case.comment("other accesses whose setup edge comes 5 ns into a 60 ns core reset")
+    word = rng.getrandbits(32)
+    case.write(m.REG_STAGE + 8, word, expect=0)
+    case.timed_access("core", "setup", -5000, 60000, m.REG_STATUS)
+    case.timed_access("core", "setup", -5000, 60000, m.REG_STAGE + 8, word ^ 0xFFFFFFFF)
+    case.timed_access("core", "setup", -5000, 60000, m.REG_CMD, cmd_probe_bucket(0, 0, 0))
+    case.timed_access("core", "setup", -5000, 60000, m.REG_CMD_COUNT)
+    case.timed_access("core", "setup", -5000, 60000, 0x054)
+    recover()
+    case.read(m.REG_STAGE + 8)
+    case.read(m.REG_CMD_COUNT)
+    case.finish()
+    return case
+
+
 def start_command(case, word, cut):
     """Write CMD so that the next access can meet the command while it runs."""
     if cut:
@@ -1242,7 +1397,8 @@ def case_fault():
 
 
 CASES = [case_workload, case_inserts, case_random, case_core_reset, case_apb_reset,
-         case_staging, case_staging_fast, case_collide, case_fault]
+         case_staging, case_staging_fast, case_collide, case_fault, case_apb_reset_edge,
+         case_core_reset_status]
 
 
 def main():

@@ -488,12 +488,18 @@ module rwe_top_tb;
   logic apb_sampled_ready;
   logic apb_sampled_error;
   logic [31:0] apb_sampled_data;
+  logic apb_sampled_presetn;
+  logic apb_sampled_rst_n;
+  real pclk_edge_time = 0.0;
 
   task automatic pclk_edge();
     @(posedge pclk);
+    pclk_edge_time = $realtime;
     apb_sampled_ready = apb_pready;
     apb_sampled_error = apb_pslverr;
     apb_sampled_data = apb_prdata;
+    apb_sampled_presetn = presetn;
+    apb_sampled_rst_n = rst_n;
     #(pclk_ps * 0.1e-3);
     apb_aligned = 1'b1;
   endtask
@@ -531,6 +537,11 @@ module rwe_top_tb;
     return expect_error == 2 || slave_error == (expect_error == 1);
   endfunction
 
+  function automatic string response_name(logic slave_error);
+    if (slave_error) return "with pslverr";
+    return "OKAY";
+  endfunction
+
   // Core reset, entered a fraction of a cycle after a clk edge
   task automatic core_reset(longint cycles);
     #(period_ns * 0.3) rst_n = 1'b0;
@@ -564,6 +575,15 @@ module rwe_top_tb;
     return decimal ? $sscanf(token, "%d", value) == 1 : $sscanf(token, "%h", value) == 1;
   endfunction
 
+  function automatic bit parse_signed(string token, output longint number);
+    logic [511:0] magnitude;
+    bit negative = token.len() > 1 && token[0] == "-";
+    bit good = parse_number(negative ? token.substr(1, token.len() - 1) : token, 1'b1, magnitude);
+    good &= magnitude < 512'(NUMBER_LIMIT);
+    number = negative ? -longint'(magnitude) : longint'(magnitude);
+    return good;
+  endfunction
+
   function automatic int field_count(byte operation, int given);
     case (operation)
       "W", "R", "P": return 4;
@@ -571,6 +591,8 @@ module rwe_top_tb;
       "G", "Q", "S": return 2;
       "D", "I", "C", "A", "U": return 1;
       "X", "Y": return 5;
+      "T": return 9;
+      "V": return 4;
       "M": return given == 2 ? 2 : 10;
       "F": return 0;
       default: return -1;
@@ -615,6 +637,7 @@ module rwe_top_tb;
     logic slave_error;
     request_t request;
     int window;
+    longint offset_ps;
     bit good;
 
     // Split the line into numbers
@@ -628,7 +651,8 @@ module rwe_top_tb;
     end
     for (int i = 0; i < tokens.size() && i < 10; i++) begin
       if (operation == "M" && i == 1) continue;
-      good &= parse_number(tokens[i], operation == "G" && i == 1, value[i]);
+      if (operation == "T" && i inside {0, 1, 2, 4}) continue;
+      good &= parse_number(tokens[i], (operation == "G" && i == 1) || (operation == "T" && i == 3), value[i]);
       number[i] = value[i] > 512'(NUMBER_LIMIT) ? NUMBER_LIMIT : longint'(value[i]);
     end
 
@@ -729,6 +753,27 @@ module rwe_top_tb;
           end
         end
 
+        "T": begin
+          good = (tokens[0] == "apb" || tokens[0] == "core") && (tokens[1] == "setup" || tokens[1] == "ready")
+                 && (tokens[4] == "R" || tokens[4] == "W");
+          good &= parse_signed(tokens[2], offset_ps) && (tokens[1] == "setup" || offset_ps > 0) && number[3] > 0;
+          good &= tokens[0] == "apb" ? number[8] == longint'(NOT_COMPLETED) : number[8] <= 2;
+          if (good) begin
+            timed_access(tokens[0] == "core", tokens[1] == "ready", offset_ps, number[3], tokens[4] == "W",
+                         value[5][11:0], value[6][31:0], value[7][31:0], int'(number[8]));
+          end
+        end
+
+        "V": begin
+          if (!(timed_outcome inside {0, 1})) begin
+            fail(line_number, $sformatf("V %03h: no timed access completed before it", value[0][11:0]));
+          end else begin
+            apb_transfer(1'b0, value[0][11:0], 32'h0, 4'h0, read_data, slave_error);
+            outcome_read(value[0][11:0], timed_outcome == 0 ? value[1][31:0] : value[2][31:0], value[3][31:0],
+                         read_data, slave_error);
+          end
+        end
+
         "M": begin
           window = tokens[1] == "rate" ? 0 : tokens[1] == "mixed" ? 1 : -1;
           good = window >= 0 && number[0] == (tokens.size() == 2 ? 1 : 0);
@@ -795,6 +840,126 @@ module rwe_top_tb;
     apb_penable = 1'b0;
     repeat (int'(length)) pclk_edge();
     presetn = 1'b1;
+  endtask
+
+  // APB access met by a reset at a set time
+  //
+  // The reset falls offset_ps after the access's setup edge, or after the edge at which the slave
+  // registers apb_pready high, and stays low for length_ps. An access cut by an APB reset is held
+  // by the master until presetn rises, so that a response during the reset completes it.
+  localparam int NOT_COMPLETED = 3;
+  int timed_outcome = -1;
+
+  task automatic timed_access(bit core, bit from_ready, longint offset_ps, longint length_ps, bit write,
+                              logic [11:0] address, logic [31:0] data, logic [31:0] field, int expect_error);
+    real period = pclk_ps * 1.0e-3;
+    real offset = offset_ps * 1.0e-3;
+    real setup_time;
+    real fall_time = 0.0;
+    int lead = 0;
+    bit fallen = 1'b0;
+    bit over = 1'b0;
+    bit completed = 1'b0;
+    bit low_at_edge;
+    string when;
+    string label = $sformatf("T %s %03h", write ? "W" : "R", address);
+    string reset_name = core ? "rst_n" : "presetn";
+
+    progress($sformatf("%s met by %s low for %0d ps from %0d ps after its %s edge", label, reset_name, length_ps,
+                       offset_ps, from_ready ? "ready" : "setup"));
+    timed_outcome = -1;
+
+    // Leave whole idle cycles for a reset that falls ahead of the setup edge
+    if (!apb_aligned) pclk_edge();
+    if (!from_ready && offset_ps < 0) lead = int'($floor(-offset / period)) + 1;
+    setup_time = pclk_edge_time + real'(lead + 1) * period;
+
+    fork
+      begin
+        if (from_ready) begin
+          @(posedge apb_pready);
+          #(offset);
+        end else begin
+          #(setup_time + offset - $realtime);
+        end
+        fall_time = $realtime;
+        fallen = 1'b1;
+        if (core) rst_n = 1'b0;
+        else presetn = 1'b0;
+        #(length_ps * 1.0e-3);
+        if (core) begin
+          rst_n = 1'b1;
+        end else begin
+          // Withdraw the cut access as presetn rises, so that it cannot start again
+          presetn = 1'b1;
+          if (!completed) begin
+            apb_psel = 1'b0;
+            apb_penable = 1'b0;
+          end
+        end
+        over = 1'b1;
+      end
+
+      begin
+        repeat (lead) pclk_edge();
+        apb_setup(write, address, data, field[3:0]);
+        pclk_edge();
+        apb_penable = 1'b1;
+        apb_in_access = 1'b1;
+        do begin
+          pclk_edge();
+          completed = apb_sampled_ready === 1'b1;
+        end while (!completed && !(over && !core));
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_in_access = 1'b0;
+        low_at_edge = core ? !apb_sampled_rst_n : !apb_sampled_presetn;
+        if (!fallen) begin
+          when = $sformatf("before %s fell", reset_name);
+        end else if (low_at_edge) begin
+          when = $sformatf("at the pclk edge %0.3f ns after %s fell, with %s low", pclk_edge_time - fall_time,
+                           reset_name, reset_name);
+        end else begin
+          when = $sformatf("at the pclk edge %0.3f ns after %s fell, with %s high again", pclk_edge_time - fall_time,
+                           reset_name, reset_name);
+        end
+
+        // Check the response against the reset
+        if (completed) begin
+          timed_outcome = apb_sampled_error;
+          if (!core) begin
+            fail(line_number, $sformatf("%s: apb_pready high, completed %s %s", label,
+                                        response_name(apb_sampled_error), when));
+          end else if (!response_ok(apb_sampled_error, expect_error)) begin
+            fail(line_number, $sformatf("%s: pslverr expected %0d got %0d, completed %s %s", label, expect_error,
+                                        apb_sampled_error, response_name(apb_sampled_error), when));
+          end else if (!write && !apb_sampled_error && expect_error != 2
+                       && (apb_sampled_data & field) !== (data & field)) begin
+            fail(line_number, $sformatf("%s: data expected %08h got %08h mask %08h", label, data, apb_sampled_data,
+                                        field));
+          end
+        end else begin
+          timed_outcome = NOT_COMPLETED;
+        end
+      end
+    join
+    apb_aligned = 1'b0;
+    if (timed_outcome == NOT_COMPLETED) begin
+      progress($sformatf("%s withdrawn at the end of the APB reset", label));
+    end else begin
+      progress($sformatf("%s completed %s", label, response_name(timed_outcome[0])));
+    end
+  endtask
+
+  // Read whose expected value follows the outcome of the last timed access
+  task automatic outcome_read(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, logic [31:0] read_data,
+                              logic slave_error);
+    if (slave_error !== 1'b0) begin
+      fail(line_number, $sformatf("V %03h: pslverr expected 0 got %0d", address, slave_error));
+    end else if ((read_data & mask) !== (expected & mask)) begin
+      fail(line_number, $sformatf("V %03h: data expected %08h got %08h mask %08h, after the timed access completed %s",
+                                  address, expected, read_data, mask, response_name(timed_outcome[0])));
+    end
   endtask
 
   // Slice answer faults
