@@ -11,8 +11,8 @@ module rwe_top_tb;
 
   // Core reset windows, in clk cycles from the first edge that sees rst_n low or high. Each is
   // one cycle looser than the stated limit, because rst_n changes between clock edges. The
-  // slices initialise for 128 cycles after a reset (STATUS.ready at most 135 cycles after it), so no command can take a request
-  // slot in the first 64.
+  // slices initialise for 128 cycles after a reset, so no command can take a request slot
+  // in the first 64.
   localparam longint DROP_BEFORE_FALL = 11;
   localparam longint DROP_AFTER_FALL = 11;
   localparam longint READY_LOW_AFTER_FALL = 4;
