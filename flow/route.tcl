@@ -31,18 +31,20 @@ report_hold $build_dir/6_route_grt_hold.rpt
 # One round is kept.
 #
 # The repair mends what routed wire adds to a placement that met timing. A
-# block whose estimate misses setup by more than 15% of the period before
+# block whose estimate misses setup by more than 10% of the period before
 # it has a placement problem that the repair cannot mend, and there the
 # repair is left out for the ECO stage on the routed block. The repair
 # gained where the estimate read -34.4 ps (final slice, slice-r10) and
 # -94.3 ps (base top, top-r7). It lost at -531.7 ps (final slice of
 # slice-r7: 58 minutes, 2,881 cells changed, -500.1 ps, and an overflow the
-# global router had not cleared after 50 rounds) and at -197.9 ps (base
-# slice of slice-r10 and slice-r11: 520 buffers for slew and -56.6 ps after
-# the setup repair, but the incremental global route of the changed nets
-# then took 48 minutes and read -1,565.8 ps; the first global route had
-# already needed 12 extra rounds to clear its overflow).
-set repair_limit [expr {-0.15 * $::env(CLOCK_PERIOD_PS) * 1e-12}]
+# global router had not cleared after 50 rounds), at -197.9 ps (base slice
+# of slice-r10 and slice-r11: 520 buffers for slew and -56.6 ps after the
+# setup repair, but the incremental global route of the changed nets then
+# took 48 minutes and read -1,565.8 ps) and at -106.5 ps (base slice of
+# slice-r12: +1.8 ps and -3.8 ps of hold after the repair, but legalizing
+# moved cells up to 70 um out of the crowded pair channels, and after 50
+# minutes of incremental global route the estimate read -590.4 ps).
+set repair_limit [expr {-0.10 * $::env(CLOCK_PERIOD_PS) * 1e-12}]
 if {[sta::worst_slack_cmd max] < $repair_limit} {
   progress "route: no repair, the estimate misses setup by more than [expr {-$repair_limit * 1e12}] ps"
 } else {
