@@ -119,7 +119,9 @@ Clocks and resets
      - 10 ns on every clock
      - mode ``shift``
 
-Each reset is synchronized into the domains that use it. The request toggle, the held request and the acknowledge synchronizer on the APB side are reset only by the core reset, as synchronized into ``pclk``. An APB reset therefore can never create a request edge for the core. The reverse case is safe by construction: a core reset clears both toggles at once, asynchronously in both domains, and keeps them cleared until the core is out of reset. While the core is in reset, the APB side completes every access with PSLVERR. A core reset sets the sticky ``core_reset`` flag in the ``pclk`` domain, and ``abandoned`` too when a command was open.
+Each reset is synchronized into the domains that use it. The request toggle, the held request and the acknowledge synchronizers on the APB side are never touched by the APB reset, and only the core reset, as synchronized into ``pclk``, clears the toggle and the synchronizers. An APB reset therefore can never create a request edge for the core. The reverse case is safe by construction: a core reset clears both toggles and the first stage of each toggle synchronizer at once, asynchronously in both domains, and keeps them cleared until the core is out of reset. While the core is in reset, the APB side completes every access with PSLVERR. Every access crosses to the core, a ``STATUS`` write included, and a ``STATUS`` write clears the flags only when the core's acknowledge returns without error. A core reset sets the sticky ``core_reset`` flag in the ``pclk`` domain, and ``abandoned`` too when a command was open.
+
+A register may take the asynchronous assertion of a reset into its next state only if that reset clears it. The second stage of each toggle synchronizer therefore has no reset, and the APB slave's access logic reads each reset only through a register that changes at ``pclk`` edges: ``core_up``, two flops behind the core reset, and ``apb_sync_rst_n``, a second synchronizer on ``presetn`` that releases with the APB reset but asserts at the next ``pclk`` edge. ``apb_pready`` and ``apb_pslverr`` are masked with the APB reset itself, so they are low from the moment ``presetn`` falls.
 
 The slices take a synchronous reset from one top register per slice column, so every slice register can be a scan flop without an asynchronous reset.
 

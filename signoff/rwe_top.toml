@@ -78,7 +78,7 @@ reason = "every APB register is a 32-bit word, so the byte address bits 1 and 0 
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous resets from outside pins, each through its own rwe_reset_sync in every domain that it resets"
+reason = "asynchronous resets from outside pins, each through its own rwe_reset_sync in every domain that it resets; presetn also through a second pclk synchronizer whose last stage has no clear"
 
 [[crossing]]
 scheme = "other"
@@ -89,7 +89,7 @@ reason = "the resets are held inactive by the tester while the chains shift"
 [[crossing]]
 scheme = "synchroniser"
 from = ["request_toggle", "ack_toggle"]
-reason = "APB request toggle into clk and its acknowledge toggle into pclk, each through a two-flop rwe_sync"
+reason = "APB request toggle into clk and its acknowledge toggle into pclk, each through two flops whose first stage the core reset clears"
 
 [[crossing]]
 scheme = "qualified"

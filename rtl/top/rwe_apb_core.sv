@@ -32,17 +32,25 @@ module rwe_apb_core
   output logic [27:0] command_fields
 );
 
-  // Request detection
-  logic request_sync;
+  // Request synchronizer
+  // The core reset clears the first stage at once. The second stage has no reset, so request_seen, which opens the
+  // held-request gate, moves only at clk edges.
+  logic request_meta, request_sync;
   logic execute;
 
-  rwe_sync u_request_sync (
-    .clk  (clk),
-    .rst_n(rst_n),
-    .d    (request_toggle),
-    .q    (request_sync)
-  );
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_meta <= 1'b0;
+    end else begin
+      request_meta <= request_toggle;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    request_sync <= request_meta;
+  end
+
+  // Request detection
   logic request_seen;
 
   assign request_seen = (request_sync != ack_toggle) && !execute;
@@ -117,6 +125,7 @@ module rwe_apb_core
         end
         REG_STATUS[11:2]: begin
           read_data = {24'd0, code, 2'd0, ready, busy};
+          error = held_write && !full_strobe;
         end
         REG_RESULT[11:2]: begin
           read_data = {result_count, 3'd0, result_tid};

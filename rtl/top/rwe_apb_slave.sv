@@ -5,6 +5,7 @@ module rwe_apb_slave
 (
   input  logic pclk,
   input  logic apb_rst_n,
+  input  logic apb_sync_rst_n,
   input  logic core_rst_pclk_n,
   input  logic power_rst_pclk_n,
   input  logic scan_en,
@@ -29,55 +30,53 @@ module rwe_apb_slave
   input  logic response_error
 );
 
-  // Acknowledge and core state
-  // The core reset clears both toggles at once, but core_up falls only after its own two flops.
-  // The acknowledge is therefore synchronized twice, with opposite reset values, and compared
-  // through the copy whose reset value differs from the expected toggle. A toggle cleared by the
-  // reset then never reads as an acknowledge, and the compare does not move when the reset hits.
+  // Core reset at pclk edges
+  // The access logic takes the core reset only through core_up, and the APB reset only through apb_sync_rst_n, both
+  // of which change at pclk edges. A reset that asserts just before an edge then cannot split the toggle, its shadow
+  // and the request gate.
+  logic core_meta, core_up;
+
+  always_ff @(posedge pclk) begin
+    core_meta <= core_rst_pclk_n;
+    core_up <= core_meta;
+  end
+
+  // Acknowledge synchronizers
+  // The core reset clears the first stages at once, before the core clears ack_toggle, so the cleared toggle never
+  // reads as an acknowledge. The second stages have no reset, so the compare moves only at pclk edges. The chains
+  // reset to opposite values and the compare reads the one that differs from the expected toggle, so an access stays
+  // outstanding through a core reset until core_up has cleared the shadow.
+  logic ack_low_meta, ack_high_meta;
   logic ack_low, ack_high, ack_seen;
-  logic core_up;
 
-  rwe_sync #(
-    .RESET_VALUE(1'b0)
-  ) u_ack_sync_low (
-    .clk  (pclk),
-    .rst_n(core_rst_pclk_n),
-    .d    (ack_toggle),
-    .q    (ack_low)
-  );
+  always_ff @(posedge pclk or negedge core_rst_pclk_n) begin
+    if (!core_rst_pclk_n) begin
+      ack_low_meta <= 1'b0;
+      ack_high_meta <= 1'b1;
+    end else begin
+      ack_low_meta <= ack_toggle;
+      ack_high_meta <= ack_toggle;
+    end
+  end
 
-  rwe_sync #(
-    .RESET_VALUE(1'b1)
-  ) u_ack_sync_high (
-    .clk  (pclk),
-    .rst_n(core_rst_pclk_n),
-    .d    (ack_toggle),
-    .q    (ack_high)
-  );
-
-  rwe_sync u_core_view (
-    .clk  (pclk),
-    .rst_n(power_rst_pclk_n),
-    .d    (core_rst_pclk_n),
-    .q    (core_up)
-  );
+  always_ff @(posedge pclk) begin
+    ack_low <= ack_low_meta;
+    ack_high <= ack_high_meta;
+  end
 
   // Access decode
-  // A transfer is launched from its setup phase when the crossing is free, so that it has
-  // reached the core side by the first cycle of its access phase.
-  logic waiting;
+  // A transfer is launched from its setup phase when the crossing is free, so that it has reached the core side by
+  // the first cycle of its access phase. Every access crosses, STATUS writes included.
+  logic waiting, port_ready, port_error;
   logic request_shadow;
-  logic transfer, access, status_write, full_strobe, outstanding, launch;
-  logic status_clear;
+  logic transfer, access, outstanding, launch, answered;
 
   assign ack_seen = request_shadow ? ack_low : ack_high;
-  assign transfer = apb_psel && apb_rst_n && !waiting && !apb_pready;
-  assign access = transfer && apb_penable;
-  assign status_write = apb_pwrite && (apb_paddr == REG_STATUS[11:2]);
-  assign full_strobe = apb_pstrb == 4'hF;
   assign outstanding = ack_seen != request_shadow;
-  assign launch = transfer && core_up && !status_write && !outstanding;
-  assign status_clear = access && core_up && status_write && full_strobe && apb_pwdata[8];
+  assign transfer = apb_psel && apb_sync_rst_n && !waiting && !port_ready;
+  assign access = transfer && apb_penable;
+  assign launch = transfer && core_up && !outstanding;
+  assign answered = waiting && core_up && !outstanding;
 
   // Request toggle
   // Only the core reset clears the toggle, because a toggle cleared by presetn would look like a new request.
@@ -117,12 +116,14 @@ module rwe_apb_slave
 
   // Response selection
   logic core_reset, abandoned;
-  logic command_write, status_read;
+  logic command_write, status_read, status_write, status_clear;
   logic respond, respond_error;
   logic [31:0] status_data, respond_data;
 
   assign command_write = request_write && (request_address == REG_CMD[11:2]);
   assign status_read = !request_write && (request_address == REG_STATUS[11:2]);
+  assign status_write = request_write && (request_address == REG_STATUS[11:2]);
+  assign status_clear = answered && !response_error && status_write && request_data[8];
 
   always_comb begin
     status_data = response_data;
@@ -139,10 +140,7 @@ module rwe_apb_slave
     respond_data = '0;
     if ((access || waiting) && !core_up) begin
       respond = 1'b1;
-    end else if (access && status_write) begin
-      respond = 1'b1;
-      respond_error = !full_strobe;
-    end else if (waiting && !outstanding) begin
+    end else if (answered) begin
       respond = 1'b1;
       respond_error = response_error;
       respond_data = status_read ? status_data : response_data;
@@ -151,16 +149,21 @@ module rwe_apb_slave
 
   // Access state and response
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n) begin
+    if (!apb_sync_rst_n) begin
       waiting <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      port_ready <= 1'b0;
+      port_error <= 1'b0;
     end else begin
       waiting <= launch || (waiting && !respond);
-      apb_pready <= respond;
-      apb_pslverr <= respond && respond_error;
+      port_ready <= respond;
+      port_error <= respond && respond_error;
     end
   end
+
+  // Mask the response during an APB reset
+  // The registers above see the reset only at the next edge, so the port is masked with apb_rst_n itself.
+  assign apb_pready = port_ready && apb_rst_n;
+  assign apb_pslverr = port_error && apb_rst_n;
 
   logic response_clk;
 
@@ -179,9 +182,9 @@ module rwe_apb_slave
   logic command_open;
 
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n) begin
+    if (!apb_sync_rst_n) begin
       command_open <= 1'b0;
-    end else if (waiting && core_up && !outstanding && !response_error) begin
+    end else if (answered && !response_error) begin
       if (command_write) begin
         command_open <= 1'b1;
       end else if (status_read && !response_data[0]) begin

@@ -9,6 +9,7 @@ module rwe_reset_ctrl (
   output logic [3:0] slice_rst_n,
   output logic core_rst_pclk_n,
   output logic apb_rst_n,
+  output logic apb_sync_rst_n,
   output logic power_rst_pclk_n
 );
 
@@ -41,6 +42,23 @@ module rwe_reset_ctrl (
     .rst_n_async(presetn),
     .rst_n      (apb_rst_n)
   );
+
+  // APB reset asserted at the next pclk edge
+  // It releases with apb_rst_n, but only its first stage clears at once, so it changes only at pclk edges. The APB
+  // slave's access state takes this one, and its port takes apb_rst_n.
+  logic apb_meta;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      apb_meta <= 1'b0;
+    end else begin
+      apb_meta <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    apb_sync_rst_n <= apb_meta;
+  end
 
   // Power-up reset, asserted only while both resets are low
   // It clears the pclk status flags, which neither reset alone may do.

@@ -119,7 +119,7 @@ module rwe_top
   logic core_rst_n;
   logic core_rst_pclk_n, power_rst_pclk_n;
   /* verilator lint_on SYNCASYNCNET */
-  logic apb_rst_n;
+  logic apb_rst_n, apb_sync_rst_n;
   logic [3:0] slice_rst_n;
 
   rwe_reset_ctrl u_reset (
@@ -131,6 +131,7 @@ module rwe_top
     .slice_rst_n     (slice_rst_n),
     .core_rst_pclk_n (core_rst_pclk_n),
     .apb_rst_n       (apb_rst_n),
+    .apb_sync_rst_n  (apb_sync_rst_n),
     .power_rst_pclk_n(power_rst_pclk_n)
   );
 
@@ -146,6 +147,7 @@ module rwe_top
   rwe_apb_slave u_apb_slave (
     .pclk            (pclk),
     .apb_rst_n       (apb_rst_n),
+    .apb_sync_rst_n  (apb_sync_rst_n),
     .core_rst_pclk_n (core_rst_pclk_n),
     .power_rst_pclk_n(power_rst_pclk_n),
     .scan_en         (scan_en),
