@@ -170,7 +170,7 @@ Scan
 
 The block has 172 chains, all stitched by placement. Bits [20k+19:20k] of ``scan_in`` and ``scan_out`` belong to slice k, whose 20 chains hold at most 244 flops (base) and 252 (final). Bits [171:160] belong to the top, with eleven chains of 334 to 335 flops on ``clk`` and one of 86 on ``pclk``. The scan outputs of a chain invert the data shifted in when its length is odd.
 
-While shifting you hold ``scan_en`` high and both resets inactive, and run ``clk`` and ``pclk`` at 10 ns from the same edge, because the chains of both clocks shift together. ``scan_en`` is also the test enable of every integrated clock gate, so every gated register shifts. In functional operation ``scan_en`` is held low. Flops with an asynchronous reset, which are the reset and crossing synchronizers, are not in any chain.
+While shifting you hold ``scan_en`` high and both resets inactive, and run ``clk`` and ``pclk`` at 10 ns from the same edge, because the chains of both clocks shift together. ``scan_en`` is also the test enable of every integrated clock gate, so every gated register shifts. In functional operation ``scan_en`` is held low. Only flops with an asynchronous set or reset are left out of the chains. These are both stages of every reset synchronizer, the first stage of ``apb_sync_rst_n`` and of each toggle synchronizer, and the request toggle. The second stages of those synchronizers and both flops behind ``core_up`` have no reset, so they are scan flops in a chain of their clock like any other register.
 
 Resets
 ------

@@ -172,7 +172,7 @@ The base revision ignores the ipv4 code apart from the validity rules, which bot
 APB registers
 -------------
 
-Every access waits (``apb_pready`` low) while it is carried to the core domain and back. At the rated clocks an access has at most five wait states, or at most seven if a core reset arrives while it waits. A byte address outside the table completes with ``apb_pslverr`` and read data 0.
+Every access waits (``apb_pready`` low) while it is carried to the core domain and back. At the rated clocks an access has three wait states. The first access after a reset can have up to five, and an access that a core reset meets while it waits up to six. A byte address outside the table completes with ``apb_pslverr`` and read data 0.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +253,7 @@ Every access waits (``apb_pready`` low) while it is carried to the core domain a
      - ``abandoned``
      - a core reset came while a command was open; cleared with ``core_reset``
 
-Bits [31:10] and [3:2] read as 0. A write to ``STATUS`` with bit 8 set clears bits 8 and 9, and every other bit of the write is ignored.
+Bits [31:10] and [3:2] read as 0. A write to ``STATUS`` with bit 8 set clears bits 8 and 9 at the ``pclk`` edge at which its ``apb_pready`` rises, and every other bit of the write is ignored.
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -303,12 +303,13 @@ Bits [31:10] and [3:2] read as 0. A write to ``STATUS`` with bit 8 set clears bi
 
 An access completes with ``apb_pslverr`` and changes nothing in these cases:
 
-* the core domain is in reset, or enters reset while the access waits,
 * the address is not in the register table, or the access writes ``RESULT``, ``PROBE_DATA`` or ``CMD_COUNT``,
 * a write to ``CMD`` or ``STATUS`` has a strobe other than 4'hF,
 * a write to ``CMD`` has an op outside 1 to 5,
 * a write to ``CMD`` while ``busy`` is set or ``ready`` is clear (the busy error),
 * a write to ``STAGE0`` to ``STAGE15`` while ``busy`` is set.
+
+Accesses also fail during a core reset, as described under Resets.
 
 A ``CMD`` write that completes without error has been accepted by the core, so a ``STATUS`` read after it shows ``busy`` or the command's outcome. A command keeps ``busy`` set for at most 47 core cycles, whatever the egress traffic. The longest is an insert whose three confirming reads all miss and which then writes the new template.
 
@@ -388,8 +389,8 @@ A core reset (``rst_n`` low) resets the core domain and the eight slices:
 * the hash table is cleared and every count is 0; the replicas keep their contents, and the staging record keeps its contents,
 * a request accepted in the 10 cycles before ``rst_n`` falls, or while the pipe is still open after it, may or may not give its header, and every header that it gives is correct; ``eg<k>_hdr_valid`` is low from at most 10 cycles after ``rst_n`` falls until the first header of a request accepted after the reset,
 * ``eg<k>_req_ready`` rises again within 8 cycles after ``rst_n`` rises,
-* every access during the reset completes with PSLVERR and is never run; an access that is waiting when the reset arrives completes with PSLVERR too, and the only lasting effect it can have had is a ``STAGE`` write, whose bytes then hold either value (every other register is cleared by the reset),
-* an access whose ``apb_pready`` is already high when ``rst_n`` falls completes as answered, and counts as made before the reset,
+* every access during the reset completes with PSLVERR and is never run. An access that is waiting when the reset arrives completes with PSLVERR too, unless the core has answered it (next item). The only lasting effect that such a failed access can have had is a ``STAGE`` write, whose bytes then hold either value (every other register is cleared by the reset),
+* an access whose ``apb_pready`` is already high when ``rst_n`` falls completes as answered, and counts as made before the reset. So does an access whose ``apb_pready`` rises at the first ``pclk`` edge after ``rst_n`` falls, because the core had answered it before the reset. After such a ``STATUS`` write, ``core_reset`` reads set again, as after any later reset,
 * an access whose setup edge comes within 3 ``pclk`` cycles after ``rst_n`` rises may also complete with PSLVERR and change nothing,
 * ``STATUS.core_reset`` is set, and ``STATUS.abandoned`` too if a command was open,
 * after the reset the slices initialise, and ``STATUS.ready`` is set at most 135 core cycles after ``rst_n`` rises. Until then ``CMD`` writes fail, while egress requests are served,
@@ -398,11 +399,11 @@ A core reset (``rst_n`` low) resets the core domain and the eight slices:
 An APB reset (``presetn`` low) resets only the APB slave. The staging record, like every register but the two flags, lives in the core domain and keeps its contents:
 
 * the core, the template table and the egress pipes keep running, and ``STATUS.core_reset`` and ``STATUS.abandoned`` keep their values,
-* an access reaches the crossing at the end of its setup phase (the first ``pclk`` edge at which ``apb_psel`` is high, once no earlier access is outstanding); one that had reached it is still run exactly once by the core, and its response is dropped, and one that had not is never run,
+* an access reaches the crossing at the end of its setup phase (the first ``pclk`` edge at which ``apb_psel`` is high, once no earlier access is outstanding and the slave is out of reset). One that had reached it is still run exactly once by the core, and its response is dropped, and one that had not is never run. The slave registers the reset at the first ``pclk`` edge after ``presetn`` falls, so if the master keeps ``apb_psel`` high, an access whose setup edge is that edge still reaches the crossing, is run once and has its response dropped,
 * a ``STATUS`` write cut by an APB reset after its setup edge may or may not have cleared the flags,
 * the first access after the reset waits until any such access has finished in the core; software reads ``CMD_COUNT`` to learn whether a ``CMD`` write ran.
 
-No port accepts a transfer while the logic behind it is in reset: ``apb_pready`` is low during an APB reset, APB accesses fail during a core reset, and the egress pipes are closed during a core reset.
+No port accepts a transfer while the logic behind it is in reset: ``apb_pready`` is low during an APB reset, an APB access that the core has not answered fails during a core reset, and the egress pipes close within 3 cycles after ``rst_n`` falls.
 
 Slice ports
 -----------

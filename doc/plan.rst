@@ -119,9 +119,9 @@ Clocks and resets
      - 10 ns on every clock
      - mode ``shift``
 
-Each reset is synchronized into the domains that use it. The request toggle, the held request and the acknowledge synchronizers on the APB side are never touched by the APB reset, and only the core reset, as synchronized into ``pclk``, clears the toggle and the synchronizers. An APB reset therefore can never create a request edge for the core. The reverse case is safe by construction: a core reset clears both toggles and the first stage of each toggle synchronizer at once, asynchronously in both domains, and keeps them cleared until the core is out of reset. While the core is in reset, the APB side completes every access with PSLVERR. Every access crosses to the core, a ``STATUS`` write included, and a ``STATUS`` write clears the flags only when the core's acknowledge returns without error. A core reset sets the sticky ``core_reset`` flag in the ``pclk`` domain, and ``abandoned`` too when a command was open.
+Each reset is synchronized into the domains that use it. The APB reset never touches the request toggle, its shadow, the held request or the acknowledge synchronizers, so it can never create a request edge for the core. The reverse case is safe by construction: a core reset clears the request toggle and the first stage of each toggle synchronizer at once, asynchronously in both domains, and the acknowledge toggle at the next ``clk`` edge, and keeps them cleared until the core is out of reset. While the core is in reset, the APB side completes every access with PSLVERR. Every access crosses to the core, a ``STATUS`` write included, and a ``STATUS`` write clears the flags only when the core's acknowledge returns without error. A core reset sets the sticky ``core_reset`` flag in the ``pclk`` domain, and ``abandoned`` too when a command was open.
 
-A register may take the asynchronous assertion of a reset into its next state only if that reset clears it. The second stage of each toggle synchronizer therefore has no reset, and the APB slave's access logic reads each reset only through a register that changes at ``pclk`` edges: ``core_up``, two flops behind the core reset, and ``apb_sync_rst_n``, a second synchronizer on ``presetn`` that releases with the APB reset but asserts at the next ``pclk`` edge. ``apb_pready`` and ``apb_pslverr`` are masked with the APB reset itself, so they are low from the moment ``presetn`` falls.
+Apart from synchronizer stages, a register may take the asynchronous assertion of a reset into its next state only if that reset clears it. The APB slave's access logic therefore reads each reset only through a register that changes at ``pclk`` edges: ``core_up``, two flops behind the core reset, and ``apb_sync_rst_n``, a second synchronizer on ``presetn`` that releases with the APB reset but asserts at the next ``pclk`` edge. For the same reason the second stage of each toggle synchronizer has no reset, so the acknowledge and request compares change only at clock edges. ``apb_pready`` and ``apb_pslverr`` are masked with the APB reset itself, so they are low from the moment ``presetn`` falls.
 
 The slices take a synchronous reset from one top register per slice column, so every slice register can be a scan flop without an asynchronous reset.
 
@@ -195,7 +195,7 @@ The static IR-drop limit of 3% per rail is shared out as 1% inside the slice and
 Scan
 ~~~~
 
-Every flop without an asynchronous reset is a scan flop (SDFH). The flow swaps them in before placement and stitches the chains by location after it. Flops with an asynchronous reset are the reset and crossing synchronizers, which stay out of the chains. The chain count of each level is set from its flop count at the chain limit of 400 with at least 10% to spare, and is the same in both revisions.
+Every flop without an asynchronous reset is a scan flop (SDFH). The flow swaps them in before placement and stitches the chains by location after it. Flops with an asynchronous set or reset stay out of the chains. They are both stages of each reset synchronizer, the first stage of each toggle synchronizer and of ``apb_sync_rst_n``, and the request toggle. The chain count of each level is set from its flop count at the chain limit of 400 with at least 10% to spare, and is the same in both revisions.
 
 .. list-table::
    :header-rows: 1
