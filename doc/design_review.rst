@@ -135,7 +135,7 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
    * - DR-25
      - An APB reset that asserts a few tens of picoseconds before the setup edge of an access reaches ``request_toggle``, ``request_shadow`` and the enable latch of the request gate through ``transfer`` and ``launch``, each on its own path. When they split, the core runs a request that software never issued, or none, and ``outstanding`` stays high, so every later access but a ``STATUS`` write waits until a core reset. The assertion of the core reset reached ``respond`` and the request gate in the same way through the acknowledge synchronizers, and the held-request gate of the core through its request synchronizer.
      - high
-     - No register takes the asynchronous assertion of a reset that does not clear it. The access logic reads the APB reset through ``apb_sync_rst_n``, which asserts at the next ``pclk`` edge and releases with ``apb_rst_n``, and the core reset through ``core_up``. The registers that the APB reset clears (``waiting``, the response registers and ``command_open``) take ``apb_sync_rst_n`` as well. The acknowledge synchronizers and the core's request synchronizer keep a first stage that the core reset clears at once, and their second stage has no reset. The toggle, its shadow and the synchronizers stay out of the APB reset, so DR-13 holds.
+     - Apart from the second stages of synchronizers, no register samples the assertion of a reset that does not clear it. The access logic reads the APB reset through ``apb_sync_rst_n``, which asserts at the next ``pclk`` edge and releases with ``apb_rst_n``, and the core reset through ``core_up``. The registers that the APB reset clears (``waiting``, the response registers and ``command_open``) take ``apb_sync_rst_n`` as well. The acknowledge synchronizers and the core's request synchronizer keep a first stage that the core reset clears at once, and their second stage has no reset. The toggle, its shadow and the synchronizers stay out of the APB reset, so DR-13 holds.
      - The argument, since a simulation without delays cannot show the race. ``launch``, ``respond`` and ``request_seen`` depend only on registers and on APB inputs timed to ``pclk``, so the toggle, the shadow and both gates sample one settled value at every edge. Only the second synchronizer stages sample a reset's assertion, and each has the rest of its clock period to settle before another register reads it. An access whose setup edge comes before ``apb_sync_rst_n`` falls is launched and run once, with its response dropped, and a later one is never launched. Through the opposite reset values of the two acknowledge chains, a core reset holds ``outstanding`` high until ``core_up`` has fallen and cleared the shadow. The bench cases ``apb_reset`` and ``core_reset`` pass in both revisions.
    * - DR-26
      - ``presetn`` falls just after the edge at which the slave registers ``apb_pready`` high. The response registers were cleared only at the next edge, so ``apb_pready`` was high there, 9.5 ns into the reset, and a master that still selected the slave completed the transfer during the reset.

@@ -20,8 +20,9 @@ set side_pin_macros {}
 set maximum_channel 12.0
 
 # Scan chains
-# Flops with an asynchronous reset are the reset and crossing synchronizers,
-# which stay out of the chains.
+# Flops with an asynchronous set or reset stay out of the chains: the reset
+# synchronizers, the first stages of the crossing synchronizers and the
+# request toggle.
 set scan_chain_parameter TOP_SCAN_CHAINS
 set scan_port_parameter ALL_SCAN_CHAINS
 set max_chain_length 400
