@@ -79,11 +79,12 @@ Flow stages, each saved in `build/LEVEL-VARIANT/` and rerun when the content of 
     make LEVEL=rwe_top SCAN_STAGE=6_final scan-outputs  # proof that each scan output copies its chain's last flop
     make VARIANT=base slice-views              # the slice views that the top reads against the netlist proven
     make LEVEL=rwe_slice VARIANT=base handoff  # the views that the chip reads, in build/LEVEL-VARIANT/handoff/
+    make LEVEL=rwe_top VARIANT=base reserved-bands   # the hand-off abstract leaves every reserved M6 band open
     make outline-pins                          # both revisions share outlines and pins
     make fault-sim                             # the forced slice-fault test (part of make unit)
     make signoff                               # every level and revision to GDS, sign-off and own checks
 
-`FINAL_SOURCE` names the stage that becomes `6_final` (`6_route`, `6_1_eco` or `6_2_swap`; the slices take `6_2_swap` and the top `6_route`), and `SWAP_SOURCE` the input of the threshold swaps. The top places on views written from the slice's clock-tree stage (`views_cts/`) and builds its tree, routes and signs off on those of the routed slice (`views/`). `build/` is a link to a folder outside the checkout on the development machine; a fresh checkout creates it as a folder.
+`make signoff` also writes the hand-off views of each level and revision and runs the band check on them, and the outline and pin check, each with its fault case, and fails if any of them fails. `FINAL_SOURCE` names the stage that becomes `6_final` (`6_route`, `6_1_eco` or `6_2_swap`; the slices take `6_2_swap` and the top `6_route`), and `SWAP_SOURCE` the input of the threshold swaps. The top places on views written from the slice's clock-tree stage (`views_cts/`) and builds its tree, routes and signs off on those of the routed slice (`views/`). `build/` is a link to a folder outside the checkout on the development machine; a fresh checkout creates it as a folder.
 
 ## Tools
 
