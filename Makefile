@@ -268,7 +268,7 @@ BAND_FAULT_RECT_rwe_slice := 0 0 10 3
 BAND_FAULT_RECT_rwe_top := 0 6 10 9
 reserved-bands-fault:
 	mkdir -p $(BAND_FAULT_DIR)
-	awk '/^OBS/ {print; print "    LAYER M6 ;"; print "      RECT $(BAND_FAULT_RECT_$(LEVEL)) ;"; next} 1' \
+	awk '/^[[:space:]]*OBS/ {print; print "    LAYER M6 ;"; print "      RECT $(BAND_FAULT_RECT_$(LEVEL)) ;"; next} 1' \
 	  $(HANDOFF_DIR)/$(LEVEL).lef > $(BAND_FAULT_DIR)/$(LEVEL).lef
 	! $(PYTHON_EXE) flow/reserved_bands.py --level $(LEVEL) $(BAND_FAULT_DIR)/$(LEVEL).lef \
 	  > $(BAND_FAULT_DIR)/bands.log 2>&1
