@@ -1036,6 +1036,46 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - not routed
      - not read
      - slice-c11
+   * - slice-r12
+     - slice, base
+     - every stage again on a new machine, with the placement and tree of slice-c12; routing stage with its repair under the 15% gate, stopped after the in-place swaps
+     - -106.5 before repair, +1.8 after, -590.4 after legalizing, -368.4 after the swaps (global route)
+     - not read
+     - -9.4 before repair, -3.8 after, -5.3 after legalizing (global route)
+     - 0 after 7 extra rounds; the incremental route took 50 minutes
+     - not routed
+     - 43.7% (plan reading, tree)
+     - slice-r12
+   * - slice-r12
+     - slice, base
+     - routing stage again with the 10% gate (no repair), routed with no marker, threshold swaps (521 to SLVT), final database, GDS, views, hand-off views, sign-off ``slice-base-r12``
+     - -116.6 before the swaps, -2.0 after (extraction); -3.4 (sign-off, SS, 1 endpoint)
+     - not read
+     - -14.0 (extraction); -14.0 (sign-off, FF, 29 endpoints)
+     - 0 after 7 extra rounds
+     - deck clean on 56 of 280 windows, LVS clean, routing check passed
+     - 43.7% (plan reading), SLVT 3.5%
+     - slice-r12
+   * - slice-r12
+     - slice, final
+     - every stage again on a new machine; routing stage with its repair (-26.6 to +0.8 on the global routes), routed with no marker, threshold swaps (90 to SLVT), final database, GDS, views, hand-off views, sign-off ``slice-final-r12``
+     - -42.1 before the swaps, +9.5 after (extraction); passes (sign-off, SS)
+     - not read
+     - -16.7 (extraction); -16.6 (sign-off, FF, 13 endpoints)
+     - 0 after 4 extra rounds
+     - deck clean on 56 of 280 windows, LVS clean, routing check passed
+     - 46.2% (plan reading), SLVT 2.3%
+     - slice-r12
+   * - top-p9
+     - top, both
+     - synthesis with the mended APB slave, placement on the tree-stage views of slice-r12, and the tree on its routed views; not routed
+     - 0.0 after placement and after the tree (placement estimates)
+     - 0.0
+     - -32.4 (base) and -7.4 (final) after the tree
+     - not run
+     - not run
+     - 9.9% and 9.8% (plan reading, placement)
+     - slice-r12
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 

@@ -2,35 +2,35 @@ name,figure,value
 rwe_slice-base,bench_header_rate_pct,100
 rwe_slice-base,bench_latency_cycles,7
 rwe_slice-base,bench_lost_cycles_per_op,1
-rwe_slice-base,cell_area_um2,5021.07
+rwe_slice-base,cell_area_um2,5032.42
 rwe_slice-base,core_area_um2,26182.8
 rwe_slice-base,die_area_um2,26608.5
 rwe_slice-base,excepted_endpoints,76
 rwe_slice-base,exceptions,4
-rwe_slice-base,hold_slack_ns,-0.103146
+rwe_slice-base,hold_slack_ns,-0.013965
 rwe_slice-base,max_delays_ns,1
 rwe_slice-base,period_ns,1
-rwe_slice-base,power_mw,64.7066
-rwe_slice-base,setup_slack_ns,-0.012264
+rwe_slice-base,power_mw,64.6555
+rwe_slice-base,setup_slack_ns,-0.003377
 rwe_slice-base,synth_cells,24591
 rwe_slice-base,timed_endpoints,23220
-rwe_slice-base,wire_length_um,423000
+rwe_slice-base,wire_length_um,412190
 rwe_slice-final,bench_header_rate_pct,100
 rwe_slice-final,bench_latency_cycles,7
 rwe_slice-final,bench_lost_cycles_per_op,1
-rwe_slice-final,cell_area_um2,5287.19
+rwe_slice-final,cell_area_um2,5312.75
 rwe_slice-final,core_area_um2,26182.8
 rwe_slice-final,die_area_um2,26608.5
 rwe_slice-final,excepted_endpoints,76
 rwe_slice-final,exceptions,4
-rwe_slice-final,hold_slack_ns,-0.010392
+rwe_slice-final,hold_slack_ns,-0.016554
 rwe_slice-final,max_delays_ns,1
 rwe_slice-final,period_ns,1
-rwe_slice-final,power_mw,65.1254
-rwe_slice-final,setup_slack_ns,0.011267
+rwe_slice-final,power_mw,65.2269
+rwe_slice-final,setup_slack_ns,0.009674
 rwe_slice-final,synth_cells,26219
 rwe_slice-final,timed_endpoints,23848
-rwe_slice-final,wire_length_um,432774
+rwe_slice-final,wire_length_um,449501
 rwe_top-base,bench_header_rate_pct,100
 rwe_top-base,bench_latency_cycles,7
 rwe_top-base,bench_lost_cycles_per_op,1

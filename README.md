@@ -4,50 +4,51 @@ Springhare-RWE is the encapsulation-template rewrite engine of a router ASIC, bu
 
 The engine is eight hardened rewrite slices (`rwe_slice`, each with eight 256x128 replica SRAMs, a 128x64 bucket SRAM and a 64x28 reference SRAM) around a shared top (`rwe_top`). Two revisions come from one source tree: `base`, and `final`, which adds outer IPv4 total-length and checksum fill in the same outlines and pins.
 
-![Routed final slice, run slice-s2](runs/images/rwe_slice-final-route.png)
+![Routed final slice, run slice-r12](runs/images/rwe_slice-final-route.png)
 
 ## Targets
 
-Nothing is signed off. The slice figures come from `slice-s2`: the routed databases of `slice-r11` (final) and `slice-r11b` (base), built from synthesis on this machine, through the threshold-swap stage, which changes no wire (records `runs/slice-r11.rst` and `runs/slice-e9.rst`). The final slice was routed with the flow of commit `77ff83f` and the base slice's routing stage with that of commit `d87f683`, which leaves the stage's repair out where the global-route estimate misses setup by more than 15% of the period; the final slice's repair runs under both, so the current flow rebuilds the same databases. The swaps ran at commit `36d0a0f`, and the slices' final database is theirs (`FINAL_SOURCE = 6_2_swap`). The ECO stage is not on the path: routing its touched nets stops on pins without access points (`slice-e9`, `slice-e10`), routing its repaired block again in full lost hold on the final slice and did not route the base slice (`slice-e11`), and routing it on the routing stage's guides lost setup on the final slice (`slice-e12`). The base top was routed on these slices in `top-r9` (commit `b671b39`, its final stage at `5c8a2f7`) and signed off without the function checks (`top-base-r9`, DRC in `top-base-r9-drc`); the final top was routed on them too and its layout and timing checks were run (`top-final-r9`). Routed slice timing is sign-off's, on extracted parasitics; routed top timing is the flow's own extraction, or sign-off's where named. Since commit `bee9ae9` the slices' placement and tree stages move stray broadcast capture registers into their channels and hold leaf clusters to 20 um (`slice-c12`), so `make` now builds slices that differ from those of `slice-s2` and has not yet been run through routing with them.
+Nothing is signed off. The development machine was replaced and its build folder lost, so both slices were built again from synthesis in run `slice-r12` (record `runs/slice-r12.rst`): placement and tree with the flow of commit `bee9ae9`, routing with the 10% repair gate of commit `dafc842`, and the threshold swaps with the unit fix of commit `71657f6`, through the final database, GDS, views and hand-off views. Later commits change no slice stage, so `make` at the present commit rebuilds the same slice databases. The slice figures below come from its sign-off runs `slice-base-r12` and `slice-final-r12`, on extracted parasitics. The APB slave's reset handling was mended in commit `603ef5f`. Both tops were synthesized and placed on that RTL and on the slices' tree-stage views of `slice-r12`, and their trees were built on the routed slices' views, but neither top has been routed with them. The top figures are therefore from `top-r9`, the last routed tops, which were built from the RTL before the mend and on the slices of `slice-s2` (record `runs/top-r9.rst`); they are marked as such and describe no database that `make` now builds.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed slice, sign-off | 1.0 GHz, hold at SS and FF | base: setup -12.3 ps at SS (3 endpoints, `rst_n` to a clock gate's enable), hold -103.2 ps at FF (140 endpoints, scan links into the word-3 capture registers); final: setup +11.3 ps, hold -10.4 ps at FF (11 endpoints, broadcast inputs into their capture registers), TT and SS pass | slice-s2 (sign-off runs slice-base-r11s, slice-final-r11s) |
-| Core clock, routed top | 1.0 GHz | sign-off, base: setup -46.5 ps (63 endpoints, the APB command decode into its clock gate), hold -30.7 ps at FF (25 endpoints, gather and egress inputs), TT and SS pass; sign-off, final: setup -55.0 ps (broadcast data into the slices), hold -38.1 ps at FF and -1.2 ps at TT (egress inputs into the slices) | top-r9 |
-| Core clock, flat across both levels | 1.0 GHz | base: setup -89.3 ps (261 endpoints, broadcast data into word-3 capture registers), hold -93.6 ps (SS) and -102.6 ps (FF, the base slice's own scan links); final: -510.1 ps, hold -110.5 ps and -107.5 ps, on older slices | top-r9 (base), top-r6 (final), `make flat-timing` |
-| Port register skew, routed slice | at most 50 ps from the mean | base 121.8 ps (193 of 1,380 registers over); final within 50 ps | slice-s2 |
-| Clock slew at clock pins, routed slice | at most 60 ps at TT | base 142.1 ps (49 of 4,878 pins over); final 81.2 ps (25 of 5,035 pins over) | slice-s2 |
-| Slice insertion delay, routed | recorded | mean register arrival 328.4 ps (SS), 256.4 ps (TT) and 217.7 ps (FF) in the base slice, 323.9 ps (SS), 252.6 ps (TT) and 214.5 ps (FF) in the final, from the timing views | slice-s2 |
-| Top registers at the slices' register arrival | within 50 ps (plan) | flat, base: top mean 816.7 ps against the slices' 811.2 ps at SS, 526.6 against 542.0 ps at FF; 88 top registers over 50 ps at SS (worst +138.0 ps at `bc_east_valid`), 86 at FF | top-r9, `make flat-timing` |
+| Core clock, routed slice, sign-off | 1.0 GHz, hold at SS and FF | base: setup -3.4 ps at SS (1 endpoint, `rst_n` to a clock gate's enable), hold -14.0 ps at FF (29 endpoints, `req_tid` into a replica SRAM's address); final: setup passes at SS, hold -16.6 ps at FF (13 endpoints, scan inputs into broadcast capture registers), TT passes. Setup at SS and hold at FF on memory paths are estimates on the SRAMs' typical view with a 10% derate (`doc/constraints.rst`) | slice-r12 (sign-off slice-base-r12, slice-final-r12) |
+| Core clock, routed top | 1.0 GHz | not routed with the present RTL and slices; `top-r9` (old RTL, slices of `slice-s2`): base setup -46.5 ps, hold -30.7 ps at FF; final setup -55.0 ps, hold -38.1 ps at FF | top-r9 |
+| Core clock, flat across both levels | 1.0 GHz | not run on the present design; `top-r9` base: setup -89.3 ps, hold -102.6 ps at FF | top-r9 |
+| Port register skew, routed slice | at most 50 ps from the mean | base passes; final 65.5 ps at SS (7 of 1,384 registers over, broadcast capture registers; it passed in `slice-s2`) | slice-r12 |
+| Clock slew at clock pins, routed slice | at most 60 ps at TT | base 147.9 ps (34 of 4,878 pins over); final 105.3 ps (24 of 5,035 pins over) | slice-r12 |
+| Slice insertion delay, routed | recorded | mean register arrival 312.7 ps (SS), 243.8 ps (TT) and 206.9 ps (FF) in the base slice, 317.5 ps (SS), 247.4 ps (TT) and 209.8 ps (FF) in the final, from the timing views | slice-r12 |
+| Top registers at the slices' register arrival | within 50 ps (plan) | not run on the present design; `top-r9` base: 88 top registers over 50 ps at SS | top-r9 |
 | Header rate, sustained | 100% | 100% | bench, both revisions |
 | Latency, request to header | at most 7 cycles | 7 | bench, both revisions |
 | Cycles lost per port operation | at most 1.0 | 1.0 | bench, both revisions |
-| Slice utilization, plan reading | 47% final, about 44% base | 45.9% final, 43.6% base (routed) | slice-s2, `make check-routed` |
+| Slice utilization, plan reading | 47% final, about 44% base | 46.2% final, 43.7% base (routed) | slice-r12, `make check-routed` |
 | Plain channels between slices | at most 12 um | 4.212 um | top-p7 |
-| Scan chains | at most 400 flops each | slice 20 chains of at most 244 (base) and 252 (final); top 12 chains of at most 315 (base) | slice-r11, slice-r11b, top-r9 |
-| Slice routing layers, M6 reserved | M1 to M6, a third of M6 | M2 to M6, 731 of 2,109 M6 tracks reserved (34.7%) | slice-r11 |
+| Scan chains | at most 400 flops each | slice 20 chains of at most 244 (base) and 252 (final); top, placed: 11 chains of 335 on `clk` and one of 91 on `pclk` (base) | slice-r12, top-p9 |
+| Slice routing layers, M6 reserved | M1 to M6, a third of M6 | M2 to M6, 731 of 2,109 M6 tracks reserved (34.7%), every band open in both abstracts (`make reserved-bands`) | slice-r12 |
 | Top routing and power layers | signals to M7, power on M8 and M9 | M2 to M7 for signals, M7 to M9 straps | top-p7 |
-| SLVT share | at most 32% at each level | slice 4.6% (base) and 1.7% (final), top 3.3% (base), routed | slice-s2, top-r9 |
-| Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice, final: 0.89% (VDD) and 0.81% (VSS); base: 0.89% (VDD) and 0.81% (VSS); top: base 1.89% (VDD) and 1.83% (VSS), both at points inside slice copies, final 1.90% (VDD) and 1.84% (VSS) | slice-s2, top-r9 |
-| Coverage | 90% of lines and branches | passes at both levels and revisions | CI on commit `7d17abb` |
-| Routing | no marker | 0 on both slices and both tops (detailed router) | slice-s2, top-r9 |
-| Sign-off | SIGNOFF PASS at both levels | final slice: SIGNOFF FAIL, 24 checks passed, setup, routing, DRC, LVS and IR among them; its one failure outside the pending rows was the setup row, which no longer fails and is removed; hold, clock slew and electrical open; base slice: SIGNOFF OPEN, 24 checks passed, routing, DRC, LVS, IR and the function checks among them; slack, clocks and electrical open; base top (`top-base-r9`, the function checks left out, DRC in a run of its own): SIGNOFF FAIL, 18 checks passed, LVS, routing, IR, equivalence and crossings among them, and DRC passed on its sampled windows; its failures outside the pending rows were the port skew of the slices' reset registers and the locked outline goal, which now have rows; slack, electrical, clock slew and levels open | slice-s2, top-r9 |
+| SLVT share | at most 32% at each level | slice 3.5% (base) and 2.3% (final), routed; top 3.3% (base, `top-r9`) | slice-r12, top-r9 |
+| Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice: base 0.89% (VDD) and 0.81% (VSS); final 0.89% (VDD) and 0.81% (VSS); top (`top-r9`): 1.89% (VDD) and 1.83% (VSS) | slice-r12, top-r9 |
+| Coverage | 90% of lines and branches | passes at both levels and revisions | slice-r12 sign-off, CI |
+| Routing | no marker | 0 on both slices | slice-r12 |
+| Sign-off | SIGNOFF PASS at both levels | base slice: SIGNOFF FAIL, 25 checks passed, routing, DRC on its sampled windows, LVS, IR, equivalence and the function checks among them; it failed on clocks and electrical only for the pending rows of port skew and capacitance, which no longer failed and are removed; slack, clock slew and slew open. Final slice: SIGNOFF FAIL, 25 checks passed; it failed on clocks for its new port skew miss, which now has a pending row; slack, clock slew, slew and capacitance open. Tops: not signed off on the present design | slice-r12 |
 
 ## Signed off and open
 
 No level is signed off. Each open check stands in `signoff/pending` with its figure and cause.
 
-- The final slice (`slice-s2`): hold -10.4 ps at FF (11 endpoints, broadcast inputs captured on a broadcast-clock leaf 59 ps after the input budget's reference register), clock slew 81.2 ps at TT (25 pins), 554 pins over the slew limit at SS (worst 0.533 ns at an inner-edge input buffer) and 2 over the capacitance limit. Setup (+11.3 ps), routing, DRC, LVS, IR, port skew and the function checks pass. These misses need repair on the routed block, which the ECO stage is for.
-- The base slice (`slice-s2`): setup -12.3 ps at SS (3 endpoints, after 1,015 threshold swaps took it from -215.9 ps) and hold -103.2 ps at FF (140 endpoints), port skew 121.8 ps, clock slew 142.1 ps at TT, 1,123 pins over the slew limit (worst 0.560 ns at an inner-edge input buffer) and 3 over the capacitance limit. Routing, DRC, LVS, IR (0.89%) and the function checks pass. Its global-route estimate misses by -197.9 ps before any repair. With the repair on the global routes its incremental global route took 48 minutes and read -1,565.8 ps (`slice-r11a`), so the repair waits for the ECO stage. The cause lies in the placement: word-3 nets and clock nets across the east replica (338 crossing nets, 31 detoured, in `slice-r10`), and pair channels 67 to 77% full before repair. With the capture registers kept in their channels and leaf clusters held to 20 um, its global-route estimate read -106.5 ps of setup and -9.4 ps of hold before repair (`slice-c12`, record `runs/slice-c12.rst`); that flow has not been routed yet.
-- The ECO stage has no result on the path. Routing only its touched nets around the kept wires stopped in the detailed route's third pass with DRT-1231 (a pin without access point) in each of four runs (`slice-e8` to `slice-e10`). Since commit `b671b39` it removes every signal wire after the repair and routes the block again (`slice-e11`): the final slice then routed with no marker and gained setup (-25.0 ps against -49.5 ps; +13.4 ps after the swap stage) and slew (436 violations against 560), but lost hold (-52.3 ps against -16.2 ps) on broadcast-clock leaves whose upsized drivers were routed anew along the pair channels, so it is not taken. The base slice's repaired placement did not route globally (total overflow 277 after 50 minutes). Since commit `3ffb2ec` the stage routes the touched nets globally around the kept wires and then routes every net in detail on its guide, with the upsized clock drivers held in place (`slice-e12`): the final slice routed with no marker and the fewest slew violations (373), but read -115.3 ps of setup through the repair's hold buffers at the broadcast inputs and -29.0 ps of hold, and +2.7 ps and -27.0 ps after the swap stage, so it is not taken either. Records `runs/slice-e9.rst`, `runs/slice-e11.rst` and `runs/slice-e12.rst`.
-- The base top was routed on the slices of `slice-s2` (`top-r9`, record `runs/top-r9.rst`). Its sign-off reads setup -46.5 ps at SS (the APB command decode into its clock gate; broadcast into the slices -35.9 ps), hold -30.7 ps at FF (gather registers clocked 140 ps after the top's mean, and the egress inputs at -18.8 ps), clock slew 215.4 ps at TT, port skew 111.2 ps on the slices' reset registers, and 675 pins over the slew limit. Flat timing reads -89.3 ps of setup on broadcast data into the slices' word-3 capture registers, and the base slice's own hold miss in every copy. IR drop is 1.89%, at points inside slice copies, as in `top-r7`. The locked outline goal reads the top's width as 826.96 um, while the outline frozen with the RTL is 826.956 um wide; that row stays pending as a misstated limit. The final top, routed on the same slices, reads -55.0 ps of setup on broadcast data into the slices, -38.1 ps of hold at FF on the egress inputs, 572 slew pins, 115.0 ps of clock slew at TT, and 1.90% and 1.84% of IR drop (`top-final-r9`, without DRC, LVS and the function checks; its flat timing was not run). The level checks need a passing slice.
-- The clock trees are built and repaired on placement estimates; trees built for the routed wire, with no clock net across a replica, are not in the flow yet.
+- The base slice (`slice-r12`): setup -3.4 ps at SS (one endpoint, after 521 threshold swaps took it from -116.6 ps), hold -14.0 ps at FF (29 endpoints), clock slew 147.9 ps at TT (34 pins) and 988 pins over the slew limit at SS (worst 0.537 ns at an inner-edge input buffer). Routing, DRC (on 56 of 280 windows), LVS, IR (0.89%), port skew, capacitance and the function checks pass. Its sign-off run read SIGNOFF FAIL on clocks and electrical only because the pending rows of port skew and capacitance no longer failed; those rows are removed. Its global-route estimate missed setup by -106.5 ps. With the routing stage's repair, legalizing the repaired cells moved cells up to 70 um out of the full pair channels and the estimate read -590.4 ps after a 50-minute incremental global route, so the stage now leaves its repair out beyond 10% of the period and the base slice goes to detailed routing unrepaired.
+- The final slice (`slice-r12`): hold -16.6 ps at FF (13 endpoints), port skew 65.5 ps at SS (7 of 1,384 port registers, broadcast capture registers on leaves 65 ps after the mean, where `slice-s2` passed), clock slew 105.3 ps at TT (24 pins), 768 pins over the slew limit at SS (worst 0.552 ns at an inner-edge input buffer) and 2 over the capacitance limit (25.4 fF against 23.0 fF at hold buffers). Setup passes after 90 threshold swaps (+9.5 ps in the flow's extraction). Routing, DRC (on 56 of 280 windows), LVS, IR (0.89%) and the function checks pass. Its sign-off run read SIGNOFF FAIL on clocks because the port skew miss had no pending row; the row is added.
+- Both slices' slew and hold misses sit at the broadcast inputs, whose input and hold buffers drive routed wire into the pair channels. The ECO stage, which is to repair them on the routed block, is not on the path: routing only its touched nets stopped on pins without access points (`slice-e9`, `slice-e10`), routing its repaired block again in full lost hold (`slice-e11`), and routing it on the routing stage's guides lost setup through the repair's hold buffers (`slice-e12`); a second round that sizes hold buffers on the routed wire is not written yet.
+- The SRAMs have a typical view only. The kit's own cells slow by 1.47 to 1.57 from TT to SS, so a memory built from them would read in about 0.34 ns at SS against the 0.24 ns that the constraints time with their 10% derate (`doc/constraints.rst`). The slices' setup at SS and hold at FF on memory paths are estimates on that model, and the derate that the kit implies is not met.
+- The tops have not been routed with the mended APB slave or the slices of `slice-r12`. Their synthesis, placement (`top-p9`) and trees ran in this build, with a `pclk` chain of 91 flops. The last routed tops (`top-r9`, old RTL, slices of `slice-s2`) read, for the base, setup -46.5 ps, hold -30.7 ps at FF, clock slew 215.4 ps, port skew 111.2 ps on the slices' reset registers and 675 slew pins, and for the final setup -55.0 ps, hold -38.1 ps at FF, clock slew 115.0 ps and 572 slew pins. Their rows in `signoff/pending` keep those figures. A top route takes 3.6 to 4.5 hours at 7 threads, which this build's time did not leave.
+- The hand-off abstracts of both levels now leave the reserved M6 bands open (`flow/bands.tcl`), checked by `make reserved-bands` on the slices' hand-off and view abstracts (25 bands open in each). The tops' hand-off abstracts have not been written, since the tops are not routed.
 - The sequencer's code 14 (slice fault) is in the RTL and passes the bench at both levels, but has not been through the top's physical flow.
-- `make signoff` from a clean checkout has not been timed against the six-hour bound, and release 1.0 is not made, since closure has not ended.
+- A full `make signoff` from a clean checkout has not been run, and it cannot meet the six-hour bound: the slices' routing stages took 2.1 hours (base) and 2.5 hours (final) in `slice-r12`, and a top's 3.6 to 4.5 hours in `top-r9`. Release 1.0 is not made, since closure has not ended.
 
 Known weaknesses:
 
-- The routing stage's repair is gated at 150 ps of setup, 15% of the period, set between the blocks where it gained (-34.4 ps final slice, -94.3 ps base top) and those where it lost (-197.9 ps base slice, -531.7 ps final slice of `slice-r7`).
+- The routing stage's repair is gated at 100 ps of setup, 10% of the period, set between the blocks where it gained (-34.4 ps final slice, -94.3 ps base top) and those where it lost (-106.5 ps and -197.9 ps base slice, -531.7 ps final slice of `slice-r7`). The base top's -94.3 ps lies close to the gate, so a rebuilt base top may fall on either side of it.
 - The routing stage's threshold swaps act on setup alone, and took a hold buffer of the final slice to SLVT on its worst hold path.
 - Sign-off's deck runs on a sample of windows (56 of the final slice's 280 windows, 532 of the base top's 2,656), so a clean DRC covers that sample only.
 - Global-route timing estimates of the same slice database differed between sessions (-657 ps and -357 ps of setup for `slice-c8a`), so the tree trials in `runs/slice-clock-tree.rst` compare only within one session.
@@ -55,8 +56,11 @@ Known weaknesses:
 - At the specified `pclk` of 10 ns, the `staging` case lands its accesses during a command only by cutting the `CMD` write with an APB reset; the plain sequence meets the command only at the 2.5 ns of `staging_fast`.
 - The `fault` test (`make fault-sim`) forces a slice's status for an insert and a release and checks code 14; it runs outside the sign-off bench, so sign-off's coverage of the base top lists the three code-14 branches as missed, and no mutant check has run on them.
 - The slice's mutant check leaves four survivors, each shown unreachable from the ports in `tests/mutants/survivors.rst`, two of them by a script of their own. Two of those reasons rest on records with a zero tail past the header length, which holds for every ID written since power-up; an ID never written, or an insert before software first writes byte 60 of the staging buffer, can hold power-up contents.
-- The scan shift simulation has no delays, so it checks connections, inversion and length but not shift timing. The top's `pclk` chain holds 86 flops against 335 on `clk`.
+- The scan shift simulation has no delays, so it checks connections, inversion and length but not shift timing. The top's `pclk` chain holds 91 flops against 335 on `clk` (placed, `top-p9`).
 - The four-state reset simulation checks the top's control outputs with all data inputs low, and only the ports, not the slices' internal controls.
+- The APB crossing has a window that no synchronizer can close: an access that the core has answered when `rst_n` falls within the last `pclk` cycle before `apb_pready` rises completes OKAY, and after such a `STATUS` write `core_reset` reads set again. The interface states it. The race that an APB reset near a setup edge could start is ruled out by argument (design review DR-25), since a simulation without delays cannot show it.
+- `rtl/common/rwe_sync.sv` is no longer instantiated since the APB slave's mend. It stays until the slices are next synthesized, because removing it changes their synthesis inputs; the comment "(the synchronizers)" in `flow/scan_stitch.tcl` stays loose for the same reason.
+- The placement and tree of `slice-c12` were chosen on the base slice; on the final slice they cost port skew (65.5 ps) and some hold and slew against `slice-s2`.
 - Flat timing in shift mode sets the clock gates' test enable to 0 where the constraints hold it at 1, because OpenSTA passes no clock edge through a gate whose enable is held high.
 
 ## Use
