@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. DR-13 to DR-16 come from a second review of the plan, and DR-17 to DR-24 from a review of the routed levels at commit ``3fdddef``. DR-25 to DR-27 are faults of the APB slave in the RTL of commit ``f1c71a7``.
+The plan was reviewed before design work by reviewers who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. DR-13 to DR-16 come from a second review of the plan, and DR-17 to DR-24 from a review of the routed levels at commit ``3fdddef``. DR-25 to DR-27 are faults of the APB slave in the RTL of commit ``f1c71a7``, and DR-28 a fault of the mend of DR-25 in the RTL of commit ``7dcda9c``.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +135,7 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
    * - DR-25
      - An APB reset that asserts a few tens of picoseconds before the setup edge of an access reaches ``request_toggle``, ``request_shadow`` and the enable latch of the request gate through ``transfer`` and ``launch``, each on its own path. When they split, the core runs a request that software never issued, or none, and ``outstanding`` stays high, so every later access but a ``STATUS`` write waits until a core reset. The assertion of the core reset reached ``respond`` and the request gate in the same way through the acknowledge synchronizers, and the held-request gate of the core through its request synchronizer.
      - high
-     - Apart from the second stages of synchronizers, no register samples the assertion of a reset that does not clear it. The access logic reads the APB reset through ``apb_sync_rst_n``, which asserts at the next ``pclk`` edge and releases with ``apb_rst_n``, and the core reset through ``core_up``. The registers that the APB reset clears (``waiting``, the response registers and ``command_open``) take ``apb_sync_rst_n`` as well. The acknowledge synchronizers and the core's request synchronizer keep a first stage that the core reset clears at once, and their second stage has no reset. The toggle, its shadow and the synchronizers stay out of the APB reset, so DR-13 holds.
+     - Apart from the second stages of synchronizers, no register samples the assertion of a reset that does not clear it. The access logic reads the APB reset through ``apb_sync_rst_n``, which asserts at the next ``pclk`` edge and releases with ``apb_rst_n`` or one edge apart from it (DR-28), and the core reset through ``core_up``. The registers that the APB reset clears (``waiting``, the response registers and ``command_open``) take ``apb_sync_rst_n`` as well. The acknowledge synchronizers and the core's request synchronizer keep a first stage that the core reset clears at once, and their second stage has no reset. The toggle, its shadow and the synchronizers stay out of the APB reset, so DR-13 holds.
      - The argument, since a simulation without delays cannot show the race. ``launch``, ``respond`` and ``request_seen`` depend only on registers and on APB inputs timed to ``pclk``, so the toggle, the shadow and both gates sample one settled value at every edge. Only the second synchronizer stages sample a reset's assertion, and each has the rest of its clock period to settle before another register reads it. An access whose setup edge comes before ``apb_sync_rst_n`` falls is launched and run once, with its response dropped, and a later one is never launched. Through the opposite reset values of the two acknowledge chains, a core reset holds ``outstanding`` high until ``core_up`` has fallen and cleared the shadow. The bench cases ``apb_reset`` and ``core_reset`` pass in both revisions.
    * - DR-26
      - ``presetn`` falls just after the edge at which the slave registers ``apb_pready`` high. The response registers were cleared only at the next edge, so ``apb_pready`` was high there, 9.5 ns into the reset, and a master that still selected the slave completed the transfer during the reset.
@@ -147,3 +147,8 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
      - high
      - A ``STATUS`` write crosses to the core like every other access. The core fails it for a strobe other than 4'hF, and the flags are cleared when its acknowledge returns without error. A core reset clears the toggles and the first stages of the acknowledge synchronizers at once, so a write that waits at the reset fails and changes nothing, and no write is acknowledged after a reset until ``core_up`` has fallen and set ``core_reset``. A reset that falls after the acknowledge has reached the ``pclk`` side finds the write done and sets the flag again, as a later reset. A ``STATUS`` write now takes as many wait states as every other access.
      - Bench case ``core_reset_status``.
+   * - DR-28
+     - ``apb_sync_rst_n`` had a first stage on ``presetn`` of its own in the RTL, equal to the first stage of the APB reset synchronizer (asynchronous clear, constant 1), and synthesis merged the two. The merged stage fed both second stages, ``apb_rst_n`` and ``apb_sync_rst_n``, which can resolve a metastable first stage differently. Sign-off's crossings check failed on both routed tops of ``7dcda9c`` (``top-base-r10``, ``top-final-r10``): "stage 1 of 2 (u_reset.apb_meta) must feed one flip-flop of its own clock and nothing else, and feeds apb_rst_n, apb_sync_rst_n".
+     - medium
+     - The two APB synchronizers are written out in ``rwe_reset_ctrl``, each first stage marked to be kept, so each feeds only its own second stage. The two may release one ``pclk`` edge apart; either order only adds a wait state to the first access, since the port is masked while the response registers are held, and the access state launches an access from its access phase when it missed the setup edge.
+     - Sign-off's crossings check on the top's netlist of this RTL (base, floorplan database) passed 6 of 6 items, where the routed tops of ``7dcda9c`` failed it. The bench passes in both revisions. The tops have not been laid out again with this RTL.

@@ -36,28 +36,39 @@ module rwe_reset_ctrl (
     .rst_n      (core_rst_pclk_n)
   );
 
-  // APB reset
-  rwe_reset_sync u_apb_sync (
-    .clk        (pclk),
-    .rst_n_async(presetn),
-    .rst_n      (apb_rst_n)
-  );
+  // APB reset, for the port
+  // Both APB synchronizers have a first stage of their own, kept apart, because synthesis would otherwise merge the
+  // two equal first stages into one that feeds two flops.
+  logic apb_port_meta;
 
-  // APB reset asserted at the next pclk edge
-  // It releases with apb_rst_n, but only its first stage clears at once, so it changes only at pclk edges. The APB
-  // slave's access state takes this one, and its port takes apb_rst_n.
-  logic apb_meta;
-
+  (* keep *)
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      apb_meta <= 1'b0;
+      apb_port_meta <= 1'b0;
+      apb_rst_n <= 1'b0;
     end else begin
-      apb_meta <= 1'b1;
+      apb_port_meta <= 1'b1;
+      apb_rst_n <= apb_port_meta;
+    end
+  end
+
+  // APB reset asserted at the next pclk edge, for the access state
+  // Only its first stage clears at once, so it changes only at pclk edges. It releases at the same edge as apb_rst_n
+  // unless one of the two first stages resolves a late release one edge later. The APB slave's access state takes
+  // this one, and its port takes apb_rst_n.
+  logic apb_state_meta;
+
+  (* keep *)
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      apb_state_meta <= 1'b0;
+    end else begin
+      apb_state_meta <= 1'b1;
     end
   end
 
   always_ff @(posedge pclk) begin
-    apb_sync_rst_n <= apb_meta;
+    apb_sync_rst_n <= apb_state_meta;
   end
 
   // Power-up reset, asserted only while both resets are low
