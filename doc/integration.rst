@@ -195,38 +195,47 @@ Nothing is signed off. The figures below are sign-off's unless they name the flo
      - Figure
      - Run
    * - base slice setup and hold
-     - setup -12.3 ps at SS (3 endpoints), hold -103.2 ps at FF (140 endpoints, scan links into the word-3 broadcast capture registers)
-     - ``slice-s2``
+     - setup -3.4 ps at SS (1 endpoint, ``rst_n`` to a clock gate's enable), hold -14.0 ps at FF (29 endpoints, ``req_tid`` into a replica SRAM's address)
+     - ``slice-r12``
    * - base slice clocks and electrical
-     - port skew 121.8 ps against 50 ps, clock slew 142.1 ps against 60 ps at TT (49 pins), 1,123 pins over the slew limit at SS and 3 over the capacitance limit
-     - ``slice-s2``
+     - clock slew 147.9 ps against 60 ps at TT (34 pins), 988 pins over the slew limit at SS; port skew and capacitance pass
+     - ``slice-r12``
    * - final slice hold
-     - -10.4 ps at FF (11 endpoints, broadcast inputs); setup passes (+11.3 ps)
-     - ``slice-s2``
+     - -16.6 ps at FF (13 endpoints, scan inputs into broadcast capture registers); setup passes
+     - ``slice-r12``
    * - final slice clocks and electrical
-     - clock slew 81.2 ps at TT (25 pins), 554 pins over the slew limit at SS and 2 over the capacitance limit; port skew passes
-     - ``slice-s2``
+     - port skew 65.5 ps against 50 ps (7 of 1,384 registers), clock slew 105.3 ps at TT (24 pins), 768 pins over the slew limit at SS and 2 over the capacitance limit
+     - ``slice-r12``
+   * - slice SS setup and FF hold on memory paths
+     - estimates on the SRAMs' typical view with a 10% derate; the kit's cells imply more (see the constraints)
+     - ``slice-r12``
    * - slice IR drop
      - 0.89% (VDD) and 0.81% (VSS), within the slice's 1%
-     - ``slice-r11``, ``slice-s2``
+     - ``slice-r12``
    * - base top setup and hold
-     - -85 ps at SS (254 endpoints), hold -37 ps at FF (478 endpoints) and -14 ps at TT
-     - ``top-r7``
+     - setup -44.7 ps at SS (87 endpoints, broadcast data into the slices), hold -32.3 ps at FF (92 endpoints, egress inputs into the slices), -10.1 ps at TT and -7.7 ps at SS
+     - ``top-r10``
    * - base top electrical and clocks
-     - 74 pins over the slew limit and clock slew 111 ps at TT (47 pins). The level check fails while the base slice does.
-     - ``top-r7``
-   * - base top IR drop
-     - 1.89% (VDD), within 2% but up from 0.40% in ``top-r6``, cause not found
-     - ``top-r7``
-   * - final top timing
-     - -123.3 ps setup and -10.0 ps hold on the flow's extraction. Sign-off and flat timing are not run.
-     - ``top-r8``
-   * - final top sign-off figures
-     - setup -157 ps, hold -36 ps at FF, 165 pins over the slew limit, clock slew 131 ps and 3.47% of IR drop on VSS. ``top-r8`` has the changed grid, and its IR drop is not read.
-     - ``top-r6``
+     - 543 pins over the slew limit at SS and clock slew 90.7 ps at TT (43 pins); port skew passes. The level check fails while the base slice does.
+     - ``top-r10``
+   * - final top setup and hold
+     - setup -41.1 ps at SS (130 endpoints), hold -7.2 ps at FF (12 endpoints, scan links)
+     - ``top-r10``
+   * - final top electrical and clocks
+     - 543 pins over the slew limit at SS and clock slew 73.7 ps at TT (27 pins); port skew passes. The level check fails while the final slice does.
+     - ``top-r10``
+   * - top IR drop
+     - 1.89% (base) and 1.91% (final), within the top's 2%
+     - ``top-r10``
+   * - top reset synchronizers
+     - the routed tops have one first stage feeding both APB reset synchronizers' second stages, which sign-off's crossings check fails; the RTL has it mended and the tops are to be laid out again
+     - ``top-r10``
+   * - top DRC
+     - not run on the routed tops of ``top-r10``; the base top of ``top-r9`` passed on the 532 windows that the deck samples
+     - ``top-r9``
    * - flat timing across both levels
-     - base setup -139.6 ps, hold -32.6 ps at FF and 40 top registers over 50 ps from the slices' mean at SS. Final setup -510.1 ps and hold -110.5 ps.
-     - ``top-r7``, ``top-r6``
+     - base setup -88.9 ps, hold -42.7 ps at FF, 55 top registers over 50 ps from the slices' mean at SS; final setup -84.9 ps, hold -15.0 ps at FF, 32 registers over 50 ps
+     - ``top-r10``
    * - scan outputs in ``func``
      - ``make scan-outputs`` proves at both levels that each scan output equals its chain's last flop, and ``make slice-views`` ties the top's slice views to the proven netlist by ports, loads and input capacitances, not by timing arcs
      - ``make scan-outputs``, ``make slice-views``

@@ -1076,6 +1076,26 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - not run
      - 9.9% and 9.8% (plan reading, placement)
      - slice-r12
+   * - top-r10
+     - top, base
+     - routing stage from the tree of ``top-p9`` at commit ``7dcda9c`` (mended APB slave, slices of ``slice-r12``), final stage and GDS; sign-off ``top-base-r10`` without DRC and the function checks; flat timing
+     - -69.9 before repair, -12.9 after (global route), -44.7 (flow extraction and sign-off), -88.9 (flat)
+     - -6,052.7 before repair (global route)
+     - -23.0 before repair, -24.3 after (global route; RSZ-0064), -31.2 (flow extraction), -32.3 at FF (sign-off), -42.7 at FF (flat)
+     - 0
+     - 0 markers after the sixth pass (14,500 s into the stage); sign-off routing and LVS pass; DRC not run
+     - SLVT 3.7% (``make check-routed``)
+     - top-r10
+   * - top-r10
+     - top, final
+     - routing stage from the tree of ``top-p9`` at commit ``7dcda9c``, final stage and GDS; sign-off ``top-final-r10`` without DRC and the function checks; flat timing
+     - -78.0 before repair, -7.9 after (global route), -41.1 (flow extraction and sign-off), -84.9 (flat)
+     - -10,418.0 before repair (global route)
+     - -12.0 before repair, -5.8 after (global route), -7.2 (flow extraction), -7.2 at FF (sign-off), -15.0 at FF (flat)
+     - 0
+     - 0 markers after the seventh pass (14,776 s); sign-off routing and LVS pass; DRC not run
+     - SLVT 4.0% (``make check-routed``)
+     - top-r10
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 

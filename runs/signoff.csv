@@ -37,14 +37,23 @@ rwe_top-base,bench_lost_cycles_per_op,1
 rwe_top-base,cell_area_um2,3917.14
 rwe_top-base,core_area_um2,258110
 rwe_top-base,die_area_um2,259003
-rwe_top-base,excepted_endpoints,1052
+rwe_top-base,excepted_endpoints,1060
 rwe_top-base,exceptions,12
-rwe_top-base,hold_slack_ns,-0.037269
+rwe_top-base,hold_slack_ns,-0.03227
 rwe_top-base,max_delays_ns,1
 rwe_top-base,multicycles,19
 rwe_top-base,period_ns,1
 rwe_top-base,power_mw,521.655
-rwe_top-base,setup_slack_ns,-0.084687
+rwe_top-base,setup_slack_ns,-0.044712
 rwe_top-base,synth_cells,10649
-rwe_top-base,timed_endpoints,36094
-rwe_top-base,wire_length_um,767011
+rwe_top-base,timed_endpoints,36100
+rwe_top-base,wire_length_um,737021
+rwe_top-final,excepted_endpoints,1060
+rwe_top-final,exceptions,12
+rwe_top-final,hold_slack_ns,-0.007234
+rwe_top-final,max_delays_ns,1
+rwe_top-final,multicycles,19
+rwe_top-final,period_ns,1
+rwe_top-final,setup_slack_ns,-0.041102
+rwe_top-final,timed_endpoints,36100
+rwe_top-final,wire_length_um,735508

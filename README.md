@@ -8,30 +8,30 @@ The engine is eight hardened rewrite slices (`rwe_slice`, each with eight 256x12
 
 ## Targets
 
-Nothing is signed off. The development machine was replaced and its build folder lost, so both slices were built again from synthesis in run `slice-r12` (record `runs/slice-r12.rst`): placement and tree with the flow of commit `bee9ae9`, routing with the 10% repair gate of commit `dafc842`, and the threshold swaps with the unit fix of commit `71657f6`, through the final database, GDS, views and hand-off views. Later commits change no slice stage, so `make` at the present commit rebuilds the same slice databases. The slice figures below come from its sign-off runs `slice-base-r12` and `slice-final-r12`, on extracted parasitics. The APB slave's reset handling was mended in commit `603ef5f`. Both tops were synthesized and placed on that RTL and on the slices' tree-stage views of `slice-r12`, and their trees were built on the routed slices' views, but neither top has been routed with them. The top figures are therefore from `top-r9`, the last routed tops, which were built from the RTL before the mend and on the slices of `slice-s2` (record `runs/top-r9.rst`); they are marked as such and describe no database that `make` now builds.
+Nothing is signed off. Both slices were built from synthesis in run `slice-r12` (record `runs/slice-r12.rst`): placement and tree with the flow of commit `bee9ae9`, routing with the 10% repair gate of commit `dafc842`, and the threshold swaps with the unit fix of commit `71657f6`. Both tops were built on them at commit `7dcda9c` (placement `top-p9`, routing `top-r10`, record `runs/top-r10.rst`), with the APB slave as mended in commit `603ef5f`. The figures below come from the sign-off runs `slice-base-r12`, `slice-final-r12`, `top-base-r10` and `top-final-r10`, on extracted parasitics, and from flat timing of both routed levels. Sign-off of the tops found that synthesis had merged two reset synchronizer stages of that RTL (design review DR-28); commit `a7cce6e` mends it in the RTL, and the tops have not been laid out again with it. So `make` at the present commit rebuilds the same slices but synthesizes the tops anew, and the top figures describe the tops of commit `7dcda9c`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, routed slice, sign-off | 1.0 GHz, hold at SS and FF | base: setup -3.4 ps at SS (1 endpoint, `rst_n` to a clock gate's enable), hold -14.0 ps at FF (29 endpoints, `req_tid` into a replica SRAM's address); final: setup passes at SS, hold -16.6 ps at FF (13 endpoints, scan inputs into broadcast capture registers), TT passes. Setup at SS and hold at FF on memory paths are estimates on the SRAMs' typical view with a 10% derate (`doc/constraints.rst`) | slice-r12 (sign-off slice-base-r12, slice-final-r12) |
-| Core clock, routed top | 1.0 GHz | not routed with the present RTL and slices; `top-r9` (old RTL, slices of `slice-s2`): base setup -46.5 ps, hold -30.7 ps at FF; final setup -55.0 ps, hold -38.1 ps at FF | top-r9 |
-| Core clock, flat across both levels | 1.0 GHz | not run on the present design; `top-r9` base: setup -89.3 ps, hold -102.6 ps at FF | top-r9 |
+| Core clock, routed top | 1.0 GHz | base: setup -44.7 ps at SS (87 endpoints, broadcast data into the slices), hold -32.3 ps at FF (92 endpoints, egress inputs into the slices), -10.1 ps at TT and -7.7 ps at SS (a scan link); final: setup -41.1 ps at SS (130 endpoints), hold -7.2 ps at FF (12 endpoints, scan links), TT passes | top-r10 (sign-off top-base-r10, top-final-r10) |
+| Core clock, flat across both levels | 1.0 GHz | base: setup -88.9 ps at SS, hold -42.7 ps at FF; final: setup -84.9 ps, hold -15.0 ps at FF (broadcast data into word-3 capture registers; egress inputs) | top-r10, `make flat-timing` |
 | Port register skew, routed slice | at most 50 ps from the mean | base passes; final 65.5 ps at SS (7 of 1,384 registers over, broadcast capture registers; it passed in `slice-s2`) | slice-r12 |
 | Clock slew at clock pins, routed slice | at most 60 ps at TT | base 147.9 ps (34 of 4,878 pins over); final 105.3 ps (24 of 5,035 pins over) | slice-r12 |
 | Slice insertion delay, routed | recorded | mean register arrival 312.7 ps (SS), 243.8 ps (TT) and 206.9 ps (FF) in the base slice, 317.5 ps (SS), 247.4 ps (TT) and 209.8 ps (FF) in the final, from the timing views | slice-r12 |
-| Top registers at the slices' register arrival | within 50 ps (plan) | not run on the present design; `top-r9` base: 88 top registers over 50 ps at SS | top-r9 |
+| Top registers at the slices' register arrival | within 50 ps (plan) | base: 55 top registers over 50 ps at SS (latest +82.8 ps), slice copies' means spread 58.7 ps at FF; final: 32 over (latest +88.6 ps), spread 49.7 ps | top-r10, `make flat-timing` |
 | Header rate, sustained | 100% | 100% | bench, both revisions |
 | Latency, request to header | at most 7 cycles | 7 | bench, both revisions |
 | Cycles lost per port operation | at most 1.0 | 1.0 | bench, both revisions |
 | Slice utilization, plan reading | 47% final, about 44% base | 46.2% final, 43.7% base (routed) | slice-r12, `make check-routed` |
 | Plain channels between slices | at most 12 um | 4.212 um | top-p7 |
-| Scan chains | at most 400 flops each | slice 20 chains of at most 244 (base) and 252 (final); top, placed: 11 chains of 335 on `clk` and one of 91 on `pclk` (base) | slice-r12, top-p9 |
+| Scan chains | at most 400 flops each | slice 20 chains of at most 244 (base) and 252 (final); top, routed: 11 chains of 335 on `clk` and one of 91 on `pclk`, all 12 shift in both revisions | slice-r12, top-r10 |
 | Slice routing layers, M6 reserved | M1 to M6, a third of M6 | M2 to M6, 731 of 2,109 M6 tracks reserved (34.7%), every band open in both abstracts (`make reserved-bands`) | slice-r12 |
 | Top routing and power layers | signals to M7, power on M8 and M9 | M2 to M7 for signals, M7 to M9 straps | top-p7 |
-| SLVT share | at most 32% at each level | slice 3.5% (base) and 2.3% (final), routed; top 3.3% (base, `top-r9`) | slice-r12, top-r9 |
-| Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice: base 0.89% (VDD) and 0.81% (VSS); final 0.89% (VDD) and 0.81% (VSS); top (`top-r9`): 1.89% (VDD) and 1.83% (VSS) | slice-r12, top-r9 |
+| SLVT share | at most 32% at each level | slice 3.5% (base) and 2.3% (final), routed; top 3.7% (base) and 4.0% (final), routed | slice-r12, top-r10 |
+| Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice: base 0.89% (VDD) and 0.81% (VSS); final 0.89% (VDD) and 0.81% (VSS); top: 1.89% (base) and 1.91% (final) | slice-r12, top-r10 |
 | Coverage | 90% of lines and branches | passes at both levels and revisions | slice-r12 sign-off, CI |
-| Routing | no marker | 0 on both slices | slice-r12 |
-| Sign-off | SIGNOFF PASS at both levels | base slice: SIGNOFF FAIL, 25 checks passed, routing, DRC on its sampled windows, LVS, IR, equivalence and the function checks among them; it failed on clocks and electrical only for the pending rows of port skew and capacitance, which no longer failed and are removed; slack, clock slew and slew open. Final slice: SIGNOFF FAIL, 25 checks passed; it failed on clocks for its new port skew miss, which now has a pending row; slack, clock slew, slew and capacitance open. Tops: not signed off on the present design | slice-r12 |
+| Routing | no marker | 0 on both slices and both tops; sign-off's routing check passes | slice-r12, top-r10 |
+| Sign-off | SIGNOFF PASS at both levels | base slice: SIGNOFF FAIL, 25 checks passed, routing, DRC on its sampled windows, LVS, IR, equivalence and the function checks among them; it failed on clocks and electrical only for the pending rows of port skew and capacitance, which no longer failed and are removed; slack, clock slew and slew open. Final slice: SIGNOFF FAIL, 25 checks passed; it failed on clocks for its new port skew miss, which now has a pending row; slack, clock slew, slew and capacitance open. Tops (`top-base-r10`, `top-final-r10`, without DRC and the function checks, which passed in a first run stopped for memory): SIGNOFF FAIL on crossings (DR-28, mended in the RTL since), clocks and goals (not measured in that run); slack, slew and clock slew open; 11 checks passed at the base top, routing, LVS and IR among them | slice-r12, top-r10 |
 
 ## Signed off and open
 
@@ -41,14 +41,16 @@ No level is signed off. Each open check stands in `signoff/pending` with its fig
 - The final slice (`slice-r12`): hold -16.6 ps at FF (13 endpoints), port skew 65.5 ps at SS (7 of 1,384 port registers, broadcast capture registers on leaves 65 ps after the mean, where `slice-s2` passed), clock slew 105.3 ps at TT (24 pins), 768 pins over the slew limit at SS (worst 0.552 ns at an inner-edge input buffer) and 2 over the capacitance limit (25.4 fF against 23.0 fF at hold buffers). Setup passes after 90 threshold swaps (+9.5 ps in the flow's extraction). Routing, DRC (on 56 of 280 windows), LVS, IR (0.89%) and the function checks pass. Its sign-off run read SIGNOFF FAIL on clocks because the port skew miss had no pending row; the row is added.
 - Both slices' slew and hold misses sit at the broadcast inputs, whose input and hold buffers drive routed wire into the pair channels. The ECO stage, which is to repair them on the routed block, is not on the path: routing only its touched nets stopped on pins without access points (`slice-e9`, `slice-e10`), routing its repaired block again in full lost hold (`slice-e11`), and routing it on the routing stage's guides lost setup through the repair's hold buffers (`slice-e12`); a second round that sizes hold buffers on the routed wire is not written yet.
 - The SRAMs have a typical view only. The kit's own cells slow by 1.47 to 1.57 from TT to SS, so a memory built from them would read in about 0.34 ns at SS against the 0.24 ns that the constraints time with their 10% derate (`doc/constraints.rst`). The slices' setup at SS and hold at FF on memory paths are estimates on that model, and the derate that the kit implies is not met.
-- The tops have not been routed with the mended APB slave or the slices of `slice-r12`. Their synthesis, placement (`top-p9`) and trees ran in this build, with a `pclk` chain of 91 flops. The last routed tops (`top-r9`, old RTL, slices of `slice-s2`) read, for the base, setup -46.5 ps, hold -30.7 ps at FF, clock slew 215.4 ps, port skew 111.2 ps on the slices' reset registers and 675 slew pins, and for the final setup -55.0 ps, hold -38.1 ps at FF, clock slew 115.0 ps and 572 slew pins. Their rows in `signoff/pending` keep those figures. A top route takes 3.6 to 4.5 hours at 7 threads, which this build's time did not leave.
-- The hand-off abstracts of both levels now leave the reserved M6 bands open (`flow/bands.tcl`), checked by `make reserved-bands` on the slices' hand-off and view abstracts (25 bands open in each). The tops' hand-off abstracts have not been written, since the tops are not routed.
-- The sequencer's code 14 (slice fault) is in the RTL and passes the bench at both levels, but has not been through the top's physical flow.
-- A full `make signoff` from a clean checkout has not been run, and it cannot meet the six-hour bound: the slices' routing stages took 2.1 hours (base) and 2.5 hours (final) in `slice-r12`, and a top's 3.6 to 4.5 hours in `top-r9`. Release 1.0 is not made, since closure has not ended.
+- The tops (`top-r10`, RTL of commit `7dcda9c`, slices of `slice-r12`): both routed with no marker. Base: setup -44.7 ps at SS (87 endpoints, broadcast data from the top's `bc_east_data` registers into the slices), hold -32.3 ps at FF (92 endpoints, `eg7_req_valid` into `u_slice7`), -10.1 ps at TT and -7.7 ps at SS (a scan link), clock slew 90.7 ps at TT (43 pins) and 543 slew pins at SS (worst 0.295 ns). Final: setup -41.1 ps at SS (130 endpoints), hold -7.2 ps at FF (12 endpoints, scan links between top broadcast registers), clock slew 73.7 ps at TT (27 pins, a slice reset register) and 543 slew pins at SS (worst 0.274 ns). The base top's port skew now passes, and its pending row is removed. Grid, LVS, macros, parasitics, corners, IR, routing, SDC, exceptions and the constrained check pass at both tops; the bench, coverage, mutants, gate-level simulation, equivalence, RTL, structure, placement, size and power checks passed in a first run of each that was stopped when the machine ran out of memory while preparing DRC. DRC was then left out: it has not run on these tops (`top-r9`'s base passed on its 532 sampled windows). The goals check erred in the second run, since the bench and size figures that it judges were not measured there. Flat timing reads -88.9 and -84.9 ps of setup and -42.7 and -15.0 ps of hold at FF (base and final).
+- Sign-off's crossings check failed at both tops: synthesis had merged the first stage of `apb_sync_rst_n` with the equal first stage of the APB reset synchronizer, so one first stage fed two flops. Commit `a7cce6e` writes the two synchronizers out with their first stages kept apart; the crossings check passes 6 of 6 items on the top's netlist of that RTL (base, floorplan database), and the bench and the four-state reset simulation pass. The tops have not been laid out again with it, so that row stays open until they are.
+- The hand-off abstracts of both levels leave the reserved M6 bands open (`flow/bands.tcl`): `make reserved-bands` passes on the slices' hand-off and view abstracts (25 bands) and on both tops' hand-off abstracts (50 bands from x = 0 to 826.956 um), and fails on a copy with a band closed.
+- The top's scan-input and scan-output proofs pass on both routed tops and fail on their faulty copies. The pairing of the slice netlist with the views that the top reads (`make slice-views`, which `make scan-inputs` runs first) fails on the base slice's TT view: its `scan_en` capacitance reads 4.9304 fF against 4.9316 fF rebuilt from the netlist and parasitics, 0.0012 fF over a tolerance of 0.00075 fF; the SS and FF views, and all of the final slice's, pass. The cause is not found. The top proofs read only the SS view, so they were run with the target's commands by hand.
+- The sequencer's code 14 (slice fault) is in the RTL, passes the bench at both levels, and is in the routed tops of `top-r10`.
+- A full `make signoff` from a clean checkout has not been run, and it cannot meet the six-hour bound: the slices' routing stages took 2.1 hours (base) and 2.5 hours (final) in `slice-r12`, and a top's 4.0 and 4.1 hours in `top-r10`. Release 1.0 is not made, since closure has not ended.
 
 Known weaknesses:
 
-- The routing stage's repair is gated at 100 ps of setup, 10% of the period, set between the blocks where it gained (-34.4 ps final slice, -94.3 ps base top) and those where it lost (-106.5 ps and -197.9 ps base slice, -531.7 ps final slice of `slice-r7`). The base top's -94.3 ps lies close to the gate, so a rebuilt base top may fall on either side of it.
+- The routing stage's repair is gated at 100 ps of setup, 10% of the period, set between the blocks where it gained (-34.4 ps final slice, -94.3 ps base top of `top-r8`, -69.9 ps and -78.0 ps for the tops of `top-r10`) and those where it lost (-106.5 ps and -197.9 ps base slice, -531.7 ps final slice of `slice-r7`).
 - The routing stage's threshold swaps act on setup alone, and took a hold buffer of the final slice to SLVT on its worst hold path.
 - Sign-off's deck runs on a sample of windows (56 of the final slice's 280 windows, 532 of the base top's 2,656), so a clean DRC covers that sample only.
 - Global-route timing estimates of the same slice database differed between sessions (-657 ps and -357 ps of setup for `slice-c8a`), so the tree trials in `runs/slice-clock-tree.rst` compare only within one session.
