@@ -569,6 +569,26 @@ class Case:
         self.clock += self.access_clk + (length_ps + 3 * period) / 1000
         return err
 
+    def access_after_apb_pulse(self, offset_ps, length_ps, addr, data=None, strb=0xF, max_wait=5):
+        """Access whose setup edge is the first pclk edge after an APB reset that falls offset_ps after a
+        pclk edge and lasts length_ps, so that no edge sees it. The master begins the access as presetn
+        rises and holds it until apb_pready. data None makes it a read. Returns the expected response code."""
+        self._check_settled(addr)
+        period = min(self.pclk_ps.values())
+        if not (0.15 * period < offset_ps and offset_ps + length_ps < 0.95 * period):
+            raise AssertionError(f"{self.name}: APB reset pulse not between two pclk edges")
+        self.engine.apb_reset()
+        self.accesses_apb = 0
+        if data is None:
+            data, err = self.engine.apb_read(addr)
+            access = f"R {addr:03x} {data:08x} 0"
+        else:
+            err = self.engine.apb_write(addr, data, strb)
+            access = f"W {addr:03x} {data:08x} {strb:x}"
+        self.emit(f"B {offset_ps} {length_ps} {access} {err} {max_wait}")
+        self._count()
+        return err
+
     def outcome_read(self, addr, mask=0xFFFFFFFF):
         """Read whose value follows the outcome of the last timed access."""
         if self.other_outcome is None:
@@ -1091,6 +1111,15 @@ def case_apb_reset_edge():
     case.timed_access("apb", "ready", 500, 4 * period, m.REG_CMD_COUNT)
     case.read(m.REG_CMD_COUNT)
     case.read(m.REG_STATUS)
+
+    # No pclk edge sees these resets low, and the slave registers each at the write's setup edge
+    for offset_ps, length_ps in ((2000, 1), (1600, 7800)):
+        case.comment(f"CMD write begun as a {length_ps} ps APB reset ends, between two pclk edges")
+        case.read(m.REG_CMD_COUNT)
+        case.access_after_apb_pulse(offset_ps, length_ps, m.REG_CMD, cmd_probe_reference(case.rng.randrange(512)))
+        case.poll(m.REG_STATUS, BUSY, 0)
+        case.read(m.REG_CMD_COUNT)
+        case.read(m.REG_STATUS)
 
     case.comment("a command after the APB resets")
     case.probe_bucket(0, 0, 0)

@@ -592,6 +592,7 @@ module rwe_top_tb;
       "D", "I", "C", "A", "U": return 1;
       "X", "Y": return 5;
       "T": return 9;
+      "B": return 8;
       "V": return 4;
       "M": return given == 2 ? 2 : 10;
       "F": return 0;
@@ -652,7 +653,9 @@ module rwe_top_tb;
     for (int i = 0; i < tokens.size() && i < 10; i++) begin
       if (operation == "M" && i == 1) continue;
       if (operation == "T" && i inside {0, 1, 2, 4}) continue;
-      good &= parse_number(tokens[i], (operation == "G" && i == 1) || (operation == "T" && i == 3), value[i]);
+      if (operation == "B" && i == 2) continue;
+      good &= parse_number(tokens[i], (operation == "G" && i == 1) || (operation == "T" && i == 3)
+                                      || (operation == "B" && i inside {0, 1, 7}), value[i]);
       number[i] = value[i] > 512'(NUMBER_LIMIT) ? NUMBER_LIMIT : longint'(value[i]);
     end
 
@@ -761,6 +764,15 @@ module rwe_top_tb;
           if (good) begin
             timed_access(tokens[0] == "core", tokens[1] == "ready", offset_ps, number[3], tokens[4] == "W",
                          value[5][11:0], value[6][31:0], value[7][31:0], int'(number[8]));
+          end
+        end
+
+        "B": begin
+          good = (tokens[2] == "R" || tokens[2] == "W") && number[0] > 0 && number[1] > 0 && number[6] <= 1;
+          good &= real'(number[0] + number[1]) < 0.95 * pclk_ps && real'(number[0]) > 0.15 * pclk_ps;
+          if (good) begin
+            pulse_access(number[0], number[1], tokens[2] == "W", value[3][11:0], value[4][31:0], value[5][3:0],
+                         int'(number[6]), int'(number[7]));
           end
         end
 
@@ -948,6 +960,54 @@ module rwe_top_tb;
       progress($sformatf("%s withdrawn at the end of the APB reset", label));
     end else begin
       progress($sformatf("%s completed %s", label, response_name(timed_outcome[0])));
+    end
+  endtask
+
+  // Access begun as a short APB reset ends
+  //
+  // presetn falls offset_ps after a pclk edge and rises length_ps later, before the next edge, so no
+  // pclk edge sees it low. As it rises the master begins the access, whose setup edge is the next edge,
+  // and holds its access phase until apb_pready. The access must complete with the expected response
+  // within max_wait wait states; a read's data is compared in full.
+  task automatic pulse_access(longint offset_ps, longint length_ps, bit write, logic [11:0] address,
+                              logic [31:0] data, logic [3:0] strobe, int expect_error, int max_wait);
+    int waits = 0;
+    string label = $sformatf("B %s %03h", write ? "W" : "R", address);
+
+    progress($sformatf("%s begun as presetn rises, %0d ps after it fell %0d ps after a pclk edge", label, length_ps,
+                       offset_ps));
+    pclk_edge();
+    #(pclk_edge_time + offset_ps * 1.0e-3 - $realtime);
+    presetn = 1'b0;
+    #(length_ps * 1.0e-3);
+    presetn = 1'b1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : 32'h0;
+    apb_pstrb = write ? strobe : 4'h0;
+    pclk_edge();
+    apb_penable = 1'b1;
+    apb_in_access = 1'b1;
+    pclk_edge();
+    while (apb_sampled_ready !== 1'b1 && waits <= max_wait + 8) begin
+      waits++;
+      pclk_edge();
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_in_access = 1'b0;
+    if (apb_sampled_ready !== 1'b1) begin
+      fail(line_number, $sformatf("%s: no apb_pready in %0d wait states", label, waits));
+    end else if (waits > max_wait) begin
+      fail(line_number, $sformatf("%s: %0d wait states, at most %0d expected", label, waits, max_wait));
+    end else if (apb_sampled_error !== expect_error[0]) begin
+      fail(line_number, $sformatf("%s: pslverr expected %0d got %0d", label, expect_error, apb_sampled_error));
+    end else if (!write && apb_sampled_data !== data) begin
+      fail(line_number, $sformatf("%s: data expected %08h got %08h", label, data, apb_sampled_data));
+    end else begin
+      progress($sformatf("%s completed %s after %0d wait states", label, response_name(apb_sampled_error), waits));
     end
   endtask
 

@@ -66,14 +66,17 @@ module rwe_apb_slave
 
   // Access decode
   // A transfer is launched from its setup phase when the crossing is free, so that it has reached the core side by
-  // the first cycle of its access phase. Every access crosses, STATUS writes included.
+  // the first cycle of its access phase. Every access crosses, STATUS writes included. A transfer is launched at
+  // most once: waiting, and then the response, are held for as long as the master holds its access phase, and an
+  // access phase never launches while either is held. Only a setup phase (apb_penable low) begins a new transfer.
   logic waiting, port_ready, port_error;
   logic request_shadow;
-  logic transfer, access, outstanding, launch, answered;
+  logic held, transfer, access, outstanding, launch, answered;
 
   assign ack_seen = request_shadow ? ack_low : ack_high;
   assign outstanding = ack_seen != request_shadow;
-  assign transfer = apb_psel && apb_sync_rst_n && !waiting && !port_ready;
+  assign held = apb_psel && apb_penable;
+  assign transfer = apb_psel && apb_sync_rst_n && !waiting && !(port_ready && apb_penable);
   assign access = transfer && apb_penable;
   assign launch = transfer && core_up && !outstanding;
   assign answered = waiting && core_up && !outstanding;
@@ -148,20 +151,25 @@ module rwe_apb_slave
   end
 
   // Access state and response
+  // The APB reset does not clear these registers: an access launched at the edge that registers the reset stays
+  // waiting while the master holds its access phase, and its response stays in port_ready until the master leaves
+  // the access phase, so that a master that goes on after the reset completes the access with its own response
+  // and never launches it again. A master that withdraws clears them at the next edge, and its response is dropped.
+  // Their next state takes only registers and ports sampled at pclk edges.
   always_ff @(posedge pclk) begin
-    if (!apb_sync_rst_n) begin
-      waiting <= 1'b0;
+    waiting <= launch || (waiting && held && !respond);
+    if (respond) begin
+      port_ready <= 1'b1;
+      port_error <= respond_error;
+    end else if (!held) begin
       port_ready <= 1'b0;
       port_error <= 1'b0;
-    end else begin
-      waiting <= launch || (waiting && !respond);
-      port_ready <= respond;
-      port_error <= respond && respond_error;
     end
   end
 
   // Mask the response during an APB reset
-  // The registers above see the reset only at the next edge, so the port is masked with apb_rst_n itself.
+  // The port is masked with apb_rst_n itself, which clears at once, so apb_pready is low at every pclk edge while
+  // presetn is low, and a response held through the reset is given once apb_rst_n has risen.
   assign apb_pready = port_ready && apb_rst_n;
   assign apb_pslverr = port_error && apb_rst_n;
 
