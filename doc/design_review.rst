@@ -80,7 +80,7 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
    * - DR-14
      - An access cut off by an APB reset may already be running in the core, while the plan says it never runs.
      - high
-     - Specified: an access that reached the crossing runs exactly once and its response is dropped; ``CMD_COUNT`` tells software whether a command ran.
+     - Specified: an access that reached the crossing runs exactly once; its response is dropped when the master withdraws the access during the reset, and given when the master holds the access phase through it (DR-29). ``CMD_COUNT`` tells software whether a command ran.
      - Bench case ``apb_reset``: an insert cut after its access phase began runs once, one cut in its setup phase never runs.
    * - DR-15
      - The egress output budget of 0.570 ns seems to leave no room for the clock insertion delay of both levels.
@@ -135,8 +135,8 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
    * - DR-25
      - An APB reset that asserts a few tens of picoseconds before the setup edge of an access reaches ``request_toggle``, ``request_shadow`` and the enable latch of the request gate through ``transfer`` and ``launch``, each on its own path. When they split, the core runs a request that software never issued, or none, and ``outstanding`` stays high, so every later access but a ``STATUS`` write waits until a core reset. The assertion of the core reset reached ``respond`` and the request gate in the same way through the acknowledge synchronizers, and the held-request gate of the core through its request synchronizer.
      - high
-     - Apart from the second stages of synchronizers, no register samples the assertion of a reset that does not clear it. The access logic reads the APB reset through ``apb_sync_rst_n``, which asserts at the next ``pclk`` edge and releases with ``apb_rst_n`` or one edge apart from it (DR-28), and the core reset through ``core_up``. The registers that the APB reset clears (``waiting``, the response registers and ``command_open``) take ``apb_sync_rst_n`` as well. The acknowledge synchronizers and the core's request synchronizer keep a first stage that the core reset clears at once, and their second stage has no reset. The toggle, its shadow and the synchronizers stay out of the APB reset, so DR-13 holds.
-     - The argument, since a simulation without delays cannot show the race. ``launch``, ``respond`` and ``request_seen`` depend only on registers and on APB inputs timed to ``pclk``, so the toggle, the shadow and both gates sample one settled value at every edge. Only the second synchronizer stages sample a reset's assertion, and each has the rest of its clock period to settle before another register reads it. An access whose setup edge comes before ``apb_sync_rst_n`` falls is launched and run once, with its response dropped, and a later one is never launched. Through the opposite reset values of the two acknowledge chains, a core reset holds ``outstanding`` high until ``core_up`` has fallen and cleared the shadow. The bench cases ``apb_reset`` and ``core_reset`` pass in both revisions.
+     - Apart from the second stages of synchronizers, no register samples the assertion of a reset that does not clear it. The access logic reads the APB reset through ``apb_sync_rst_n``, which asserts at the next ``pclk`` edge and releases with ``apb_rst_n`` or one edge apart from it (DR-28), and the core reset through ``core_up``. ``command_open``, which the APB reset clears, takes ``apb_sync_rst_n`` as well; ``waiting`` and the response registers take no reset (DR-29). The acknowledge synchronizers and the core's request synchronizer keep a first stage that the core reset clears at once, and their second stage has no reset. The toggle, its shadow and the synchronizers stay out of the APB reset, so DR-13 holds.
+     - The argument, since a simulation without delays cannot show the race. ``launch``, ``respond`` and ``request_seen`` depend only on registers and on APB inputs timed to ``pclk``, so the toggle, the shadow and both gates sample one settled value at every edge. Only the second synchronizer stages sample a reset's assertion, and each has the rest of its clock period to settle before another register reads it. An access whose setup edge comes before ``apb_sync_rst_n`` falls is launched and run once, and one whose setup edge comes later is launched only from its access phase after the reset. The argument takes the APB inputs as timed to ``pclk``, as the constraints state; a master whose ``apb_psel`` falls asynchronously with ``presetn`` puts the reset's assertion on ``launch`` through that port, which no register of the slave can exclude. Through the opposite reset values of the two acknowledge chains, a core reset holds ``outstanding`` high until ``core_up`` has fallen and cleared the shadow. The bench cases ``apb_reset`` and ``core_reset`` pass in both revisions.
    * - DR-26
      - ``presetn`` falls just after the edge at which the slave registers ``apb_pready`` high. The response registers were cleared only at the next edge, so ``apb_pready`` was high there, 9.5 ns into the reset, and a master that still selected the slave completed the transfer during the reset.
      - medium
@@ -152,3 +152,8 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
      - medium
      - The two APB synchronizers are written out in ``rwe_reset_ctrl``, each first stage marked to be kept, so each feeds only its own second stage. The two may release one ``pclk`` edge apart; either order only adds a wait state to the first access, since the port is masked while the response registers are held, and the access state launches an access from its access phase when it missed the setup edge.
      - Sign-off's crossings check on the top's netlist of this RTL (base, floorplan database) passed 6 of 6 items, where the routed tops of ``7dcda9c`` failed it. The bench passes in both revisions. The tops have not been laid out again with this RTL.
+   * - DR-29
+     - ``presetn`` low for 1 ps to about 9 ns between two ``pclk`` edges, and a ``CMD`` write whose setup edge is the next edge, held by the master through its access phase. The write was launched at its setup edge, where ``apb_sync_rst_n`` was still high; at the next edge ``apb_sync_rst_n`` cleared ``waiting``, and once the acknowledge was back the slave launched the same access again from its access phase. The write ran twice (``CMD_COUNT`` moved by 2) and completed after six wait states.
+     - high
+     - An access is launched at most once per APB transfer. The APB reset no longer clears ``waiting`` and the response registers: ``waiting`` is held, and then the response, while the master holds its access phase, and an access phase never launches while either is held; only a setup phase begins a new transfer. A master that goes on after the reset completes the access with its own response, and one that withdraws drops it. The next state of these registers takes only registers and APB inputs sampled at ``pclk`` edges, so DR-25 holds, and the port stays masked with ``apb_rst_n``.
+     - Bench case ``apb_reset_edge``: ``CMD`` writes begun as 1 ps and 7.8 ns APB resets end, each checked for at most five wait states and for ``CMD_COUNT`` moving by one. Both failed before the change (six wait states, one run too many) and pass in both revisions after it, with three wait states.

@@ -172,7 +172,7 @@ The base revision ignores the ipv4 code apart from the validity rules, which bot
 APB registers
 -------------
 
-Every access waits (``apb_pready`` low) while it is carried to the core domain and back. At the rated clocks an access has three wait states. The first access after a reset can have up to five, and an access that a core reset meets while it waits up to six. A byte address outside the table completes with ``apb_pslverr`` and read data 0.
+Every access waits (``apb_pready`` low) while it is carried to the core domain and back. At the rated clocks an access has three wait states. The first access after an APB reset, and an access whose setup edge comes within 4 ``pclk`` cycles after ``rst_n`` rises, can have up to five, and an access that a core reset meets while it waits up to six. These figures hold when each reset synchronizer takes the release at the first ``pclk`` edge after the reset rises; one that resolves it an edge late moves the first figure to six and the window to 5 ``pclk`` cycles. An access whose setup edge is the first ``pclk`` edge after an APB reset that no ``pclk`` edge saw low has three. A byte address outside the table completes with ``apb_pslverr`` and read data 0.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +399,8 @@ A core reset (``rst_n`` low) resets the core domain and the eight slices:
 An APB reset (``presetn`` low) resets only the APB slave. The staging record, like every register but the two flags, lives in the core domain and keeps its contents:
 
 * the core, the template table and the egress pipes keep running, and ``STATUS.core_reset`` and ``STATUS.abandoned`` keep their values,
-* an access reaches the crossing at the end of its setup phase (the first ``pclk`` edge at which ``apb_psel`` is high, once no earlier access is outstanding and the slave is out of reset). One that had reached it is still run exactly once by the core, and its response is dropped, and one that had not is never run. The slave registers the reset at the first ``pclk`` edge after ``presetn`` falls, so if the master keeps ``apb_psel`` high, an access whose setup edge is that edge still reaches the crossing, is run once and has its response dropped,
+* an access reaches the crossing at the end of its setup phase (the first ``pclk`` edge at which ``apb_psel`` is high, once no earlier access is outstanding and the slave is out of reset), and at most once in its transfer. One that had reached it is still run exactly once by the core, and one that had not is never run. The slave registers the reset at the first ``pclk`` edge after ``presetn`` falls, so an access whose setup edge is that edge still reaches the crossing, also when ``presetn`` rises again before that edge,
+* an access that had reached the crossing keeps its place while the master holds its access phase (``apb_psel`` and ``apb_penable`` high) through the reset: it completes with its own response once ``apb_pready`` is no longer masked, at the third ``pclk`` edge after ``presetn`` rises at the earliest. An access that the master withdraws during the reset (``apb_psel`` or ``apb_penable`` low at a ``pclk`` edge) has its response dropped. An access phase that had not reached the crossing is launched once the slave is out of reset, as the first access after the reset,
 * a ``STATUS`` write cut by an APB reset after its setup edge may or may not have cleared the flags,
 * the first access after the reset waits until any such access has finished in the core; software reads ``CMD_COUNT`` to learn whether a ``CMD`` write ran.
 

@@ -121,7 +121,7 @@ Clocks and resets
 
 Each reset is synchronized into the domains that use it. The APB reset never touches the request toggle, its shadow, the held request or the acknowledge synchronizers, so it can never create a request edge for the core. The reverse case is safe by construction: a core reset clears the request toggle and the first stage of each toggle synchronizer at once, asynchronously in both domains, and the acknowledge toggle at the next ``clk`` edge, and keeps them cleared until the core is out of reset. While the core is in reset, the APB side completes every access with PSLVERR. Every access crosses to the core, a ``STATUS`` write included, and a ``STATUS`` write clears the flags only when the core's acknowledge returns without error. A core reset sets the sticky ``core_reset`` flag in the ``pclk`` domain, and ``abandoned`` too when a command was open.
 
-Apart from synchronizer stages, a register may take the asynchronous assertion of a reset into its next state only if that reset clears it. The APB slave's access logic therefore reads each reset only through a register that changes at ``pclk`` edges: ``core_up``, two flops behind the core reset, and ``apb_sync_rst_n``, a second synchronizer on ``presetn`` with a first stage of its own, which asserts at the next ``pclk`` edge and releases at the edge where the APB reset releases, or one edge apart from it when a first stage resolves late. For the same reason the second stage of each toggle synchronizer has no reset, so the acknowledge and request compares change only at clock edges. ``apb_pready`` and ``apb_pslverr`` are masked with the APB reset itself, so they are low from the moment ``presetn`` falls.
+Apart from synchronizer stages, a register may take the asynchronous assertion of a reset into its next state only if that reset clears it. The APB slave's access logic therefore reads each reset only through a register that changes at ``pclk`` edges: ``core_up``, two flops behind the core reset, and ``apb_sync_rst_n``, a second synchronizer on ``presetn`` with a first stage of its own, which asserts at the next ``pclk`` edge and releases at the edge where the APB reset releases, or one edge apart from it when a first stage resolves late. For the same reason the second stage of each toggle synchronizer has no reset, so the acknowledge and request compares change only at clock edges. ``apb_pready`` and ``apb_pslverr`` are masked with the APB reset itself, so they are low from the moment ``presetn`` falls. An access is launched at most once per APB transfer: the APB reset does not clear ``waiting`` or the response registers, which are held while the master holds its access phase, so a master that goes on with an access after a reset completes it with its own response and never runs it twice.
 
 The slices take a synchronous reset from one top register per slice column, so every slice register can be a scan flop without an asynchronous reset.
 
