@@ -24,6 +24,23 @@ set channel [open $block_clock_file]
 set block_clock_latency [lindex [read $channel] 1]
 close $channel
 
+# Lag of the slices' registers behind the top's in the balance chain, in ps
+# The chain sets the slices' registers level with the top's on placement
+# parasitics, and left them 19 to 39 ps ahead of the top's mean in the tops
+# of top-r10 and top-p10 even there. On global routes the register tree then
+# reads later again: its budget reference mean moved from 841.1 to 887.6 ps
+# (base) and 799.7 to 851.0 ps (final) in top-r10, and from 873.9 to 981.2 ps
+# and 897.6 to 935.1 ps in the first trees of top-p10, while the slice spine
+# moved less. The broadcast paths from the top's registers into the slices
+# then missed setup by 135.3 ps (base) and 116.8 ps (final) at global route,
+# while every path from a slice into the top kept at least 207.7 ps of setup
+# slack (base). The chain therefore aims the slices' registers this much
+# later than the top's; its log lines count the slices' registers with the
+# lag taken off.
+set block_clock_lag 50
+set block_clock_latency [expr {$block_clock_latency - $block_clock_lag}]
+puts "clock: the chain aims the slices' registers $block_clock_lag ps after the top's"
+
 # Tree buffers, in SLVT as in the slice
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
