@@ -26,20 +26,24 @@ close $channel
 
 # Lag of the slices' registers behind the top's in the balance chain, in ps
 # The chain sets the slices' registers level with the top's on placement
-# parasitics, and left them 19 to 39 ps ahead of the top's mean in the tops
-# of top-r10 and top-p10 even there. On global routes the register tree then
-# reads later again: its budget reference mean moved from 841.1 to 887.6 ps
-# (base) and 799.7 to 851.0 ps (final) in top-r10, and from 873.9 to 981.2 ps
-# and 897.6 to 935.1 ps in the first trees of top-p10, while the slice spine
-# moved less. The broadcast paths from the top's registers into the slices
-# then missed setup by 135.3 ps (base) and 116.8 ps (final) at global route,
-# while every path from a slice into the top kept at least 207.7 ps of setup
-# slack (base). The chain therefore aims the slices' registers this much
-# later than the top's; its log lines count the slices' registers with the
-# lag taken off.
-set block_clock_lag 50
+# parasitics. It counts 20 ps a delay buffer, while the buffers in its
+# column chains give about 15.5 ps each (-8 buffers moved the base top's
+# slices from 770.3 to 894.5 ps in top-p10), so it left them 19 to 39 ps
+# ahead of the top's mean in the tops of top-r10 and top-p10. On global
+# routes the top's register tree then reads later again: its budget
+# reference mean moved from 841.1 to 887.6 ps (base) and 799.7 to 851.0 ps
+# (final) in top-r10, and from 873.9 to 981.2 ps and 897.6 to 935.1 ps in
+# the first trees of top-p10, while the slice spine moved less. There the
+# broadcast paths from the top's registers into the slices missed setup by
+# 135.3 ps (base) and 116.8 ps (final) at global route, while every path from
+# a slice into the top kept at least 207.7 ps of setup slack (base). The
+# chain's goal is therefore set this much later, which at 15.5 ps for every
+# 20 ps counted puts the slices' registers about 50 ps after the top's on
+# placement parasitics (top-p10: a goal 50 ps later moved them 31 ps). The
+# chain's log lines count the slices' registers with the lag taken off.
+set block_clock_lag 110
 set block_clock_latency [expr {$block_clock_latency - $block_clock_lag}]
-puts "clock: the chain aims the slices' registers $block_clock_lag ps after the top's"
+puts "clock: the chain's goal for the slices' registers lies $block_clock_lag ps after the top's"
 
 # Tree buffers, in SLVT as in the slice
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
