@@ -2,7 +2,12 @@
 
 LEVEL ?= rwe_slice
 VARIANT ?= base
-THREADS ?= 7
+# Threads of the place, tree, routing, ECO and swap stages, which their
+# stamps record, so a level always runs at its own count: the slices at 7,
+# two side by side, and the tops at 14. THREADS on the command line sets all.
+THREADS_rwe_slice ?= 7
+THREADS_rwe_top ?= 14
+THREADS := $(THREADS_$(LEVEL))
 CLOCK_PERIOD_PS ?= 1000
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -30,7 +35,7 @@ PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
   reserved-bands reserved-bands-fault
 
 help:
-	@echo "make [LEVEL=rwe_slice] [VARIANT=base|final] [THREADS=8] synth|floorplan|pdn|place"
+	@echo "make [LEVEL=rwe_slice] [VARIANT=base|final] synth|floorplan|pdn|place"
 	@echo "make ci-flow       slice through placement, with the flow checks"
 	@echo "make early         signoff --early on the placed slice, or the top's netlist"
 	@echo "make ci            the continuous integration checks"
