@@ -128,7 +128,7 @@ The slices take a synchronous reset from one top register per slice column, so e
 Clock tree plan
 ~~~~~~~~~~~~~~~
 
-The top builds a balanced ``clk`` tree from the west pin along the spine to one tap point for each slice column, which feeds both slices' ``clk`` pins. Every ``clk`` register at the top is clocked at the slices' register arrival (tap delay plus the slice's mean register arrival, which the slice's views record), so no path between two top registers carries the slice insertion as skew. In the flow, the slice pins are set aside while the tree builder clocks the top's registers, a repeated spine then drives one buffer for each column, and a common delay chain ahead of the register tree brings the top's registers to the slices' arrival.
+The top builds a balanced ``clk`` tree from the west pin along the spine to one tap point for each slice column, which feeds both slices' ``clk`` pins. Every ``clk`` register at the top is clocked at the slices' register arrival (tap delay plus the slice's mean register arrival, which the slice's views record), so no path between two top registers carries the slice insertion as skew. In the flow, the slice pins are set aside while the tree builder clocks the top's registers, a repeated spine then drives one buffer for each column, and a delay chain, ahead of the register tree or of each column's driver, brings the two together. The chain sets the slices' registers about 50 ps after the top's on placement parasitics, because on routed wire the top's register tree reads later than the slice spine does (run records ``top-p10`` and ``top-r11``).
 
 In the slice, the tree builder clocks the registers and clock gates in SLVT buffers, and delay chains ahead of early branches and leaves bring every branch near one arrival. Each SRAM has its own clock buffer beside its pin, clocked 30 ps (SS) ahead of the registers, so that the SRAMs' input hold needs few buffers in the pin channels. Every register group with an enable sits behind an integrated clock gate whose test enable is ``scan_en``.
 
