@@ -172,7 +172,7 @@ The base revision ignores the ipv4 code apart from the validity rules, which bot
 APB registers
 -------------
 
-Every access waits (``apb_pready`` low) while it is carried to the core domain and back. At the rated clocks an access has three wait states. The first access after an APB reset, and an access whose setup edge comes within 4 ``pclk`` cycles after ``rst_n`` rises, can have up to five, and an access that a core reset meets while it waits up to six. These figures hold when each reset synchronizer takes the release at the first ``pclk`` edge after the reset rises; one that resolves it an edge late moves the first figure to six and the window to 5 ``pclk`` cycles. An access whose setup edge is the first ``pclk`` edge after an APB reset that no ``pclk`` edge saw low has three. A byte address outside the table completes with ``apb_pslverr`` and read data 0.
+Every access waits (``apb_pready`` low) while it is carried to the core domain and back. At the rated clocks an access has three wait states. The first access after an APB reset, and an access whose setup edge comes within 4 ``pclk`` cycles after ``rst_n`` rises, can have up to five, and an access that a core reset meets while it waits up to six. These figures hold when each reset synchronizer takes the release at the first ``pclk`` edge after the reset rises; one that resolves it an edge late moves the first figure to six and the window to 5 ``pclk`` cycles. An access whose setup edge is the first ``pclk`` edge after an APB reset that no ``pclk`` edge saw low has three. A byte address outside the table completes with ``apb_pslverr`` and read data 0. ``apb_pready``, and ``apb_pslverr`` with it, stays high for the ``pclk`` cycle after the edge at which an access completes, while the master is idle or in its next setup phase, where APB does not sample it.
 
 .. list-table::
    :header-rows: 1

@@ -8,12 +8,12 @@ The engine is eight hardened rewrite slices (`rwe_slice`, each with eight 256x12
 
 ## Targets
 
-Nothing is signed off. Both slices were built from synthesis in run `slice-r12` (record `runs/slice-r12.rst`): placement and tree with the flow of commit `bee9ae9`, routing with the 10% repair gate of commit `dafc842`, and the threshold swaps with the unit fix of commit `71657f6`. Both tops were built on them at commit `7dcda9c` (placement `top-p9`, routing `top-r10`, record `runs/top-r10.rst`), with the APB slave as mended in commit `603ef5f`. The figures below come from the sign-off runs `slice-base-r12`, `slice-final-r12`, `top-base-r10` and `top-final-r10`, on extracted parasitics, and from flat timing of both routed levels. Sign-off of the tops found that synthesis had merged two reset synchronizer stages of that RTL (design review DR-28); commit `a7cce6e` mends it in the RTL, and the tops have not been laid out again with it. So `make` at the present commit rebuilds the same slices but synthesizes the tops anew, and the top figures describe the tops of commit `7dcda9c`.
+Nothing is signed off. Both slices were built from synthesis in run `slice-r12` (record `runs/slice-r12.rst`): placement and tree with the flow of commit `bee9ae9`, routing with the 10% repair gate of commit `dafc842`, and the threshold swaps with the unit fix of commit `71657f6`. The final top was built on them from the RTL of commit `b534e00` (the APB slave that launches an access once per transfer) with the flow of commit `850fa65` (placement and trees `top-p10`, routing `top-r11`, records `runs/top-p10.rst` and `runs/top-r11.rst`). The base top has not been laid out on the present RTL: its tree of `top-p10` missed setup by 143.5 ps at global route, beyond the routing stage's repair bar, and it was not routed. Its figures below describe the base top of commit `7dcda9c` (`top-r10`, record `runs/top-r10.rst`), whose RTL had the APB reset faults mended since. The figures come from the sign-off runs `slice-base-r12`, `slice-final-r12`, `top-base-r10` and `top-final-r11`, on extracted parasitics, and from flat timing of the routed levels. `make` at the present commit rebuilds the same slices and the final top of `top-r11`, and synthesizes, places and routes the base top anew.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, routed slice, sign-off | 1.0 GHz, hold at SS and FF | base: setup -3.4 ps at SS (1 endpoint, `rst_n` to a clock gate's enable), hold -14.0 ps at FF (29 endpoints, `req_tid` into a replica SRAM's address); final: setup passes at SS, hold -16.6 ps at FF (13 endpoints, scan inputs into broadcast capture registers), TT passes. Setup at SS and hold at FF on memory paths are estimates on the SRAMs' typical view with a 10% derate (`doc/constraints.rst`) | slice-r12 (sign-off slice-base-r12, slice-final-r12) |
-| Core clock, routed top | 1.0 GHz | base: setup -44.7 ps at SS (87 endpoints, broadcast data into the slices), hold -32.3 ps at FF (92 endpoints, egress inputs into the slices), -10.1 ps at TT and -7.7 ps at SS (a scan link); final: setup -41.1 ps at SS (130 endpoints), hold -7.2 ps at FF (12 endpoints, scan links), TT passes | top-r10 (sign-off top-base-r10, top-final-r10) |
+| Core clock, routed top | 1.0 GHz | final (present RTL): setup -51.8 ps at SS (101 endpoints, broadcast data into the slices), hold -39.3 ps at FF (105 endpoints), -24.3 ps at TT and -12.3 ps at SS (egress `req_valid` inputs into the slices); base (RTL of `7dcda9c`): setup -44.7 ps at SS (87 endpoints), hold -32.3 ps at FF (92 endpoints, egress inputs), -10.1 ps at TT and -7.7 ps at SS (a scan link) | top-r11 (sign-off top-final-r11), top-r10 (top-base-r10) |
 | Core clock, flat across both levels | 1.0 GHz | base: setup -88.9 ps at SS, hold -42.7 ps at FF; final: setup -84.9 ps, hold -15.0 ps at FF (broadcast data into word-3 capture registers; egress inputs) | top-r10, `make flat-timing` |
 | Port register skew, routed slice | at most 50 ps from the mean | base passes; final 65.5 ps at SS (7 of 1,384 registers over, broadcast capture registers; it passed in `slice-s2`) | slice-r12 |
 | Clock slew at clock pins, routed slice | at most 60 ps at TT | base 147.9 ps (34 of 4,878 pins over); final 105.3 ps (24 of 5,035 pins over) | slice-r12 |
@@ -41,12 +41,12 @@ No level is signed off. Each open check stands in `signoff/pending` with its fig
 - The final slice (`slice-r12`): hold -16.6 ps at FF (13 endpoints), port skew 65.5 ps at SS (7 of 1,384 port registers, broadcast capture registers on leaves 65 ps after the mean, where `slice-s2` passed), clock slew 105.3 ps at TT (24 pins), 768 pins over the slew limit at SS (worst 0.552 ns at an inner-edge input buffer) and 2 over the capacitance limit (25.4 fF against 23.0 fF at hold buffers). Setup passes after 90 threshold swaps (+9.5 ps in the flow's extraction). Routing, DRC (on 56 of 280 windows), LVS, IR (0.89%) and the function checks pass. Its sign-off run read SIGNOFF FAIL on clocks because the port skew miss had no pending row; the row is added.
 - Both slices' slew and hold misses sit at the broadcast inputs, whose input and hold buffers drive routed wire into the pair channels. The ECO stage, which is to repair them on the routed block, is not on the path: routing only its touched nets stopped on pins without access points (`slice-e9`, `slice-e10`), routing its repaired block again in full lost hold (`slice-e11`), and routing it on the routing stage's guides lost setup through the repair's hold buffers (`slice-e12`); a second round that sizes hold buffers on the routed wire is not written yet.
 - The SRAMs have a typical view only. The kit's own cells slow by 1.47 to 1.57 from TT to SS, so a memory built from them would read in about 0.34 ns at SS against the 0.24 ns that the constraints time with their 10% derate (`doc/constraints.rst`). The slices' setup at SS and hold at FF on memory paths are estimates on that model, and the derate that the kit implies is not met.
-- The tops (`top-r10`, RTL of commit `7dcda9c`, slices of `slice-r12`): both routed with no marker. Base: setup -44.7 ps at SS (87 endpoints, broadcast data from the top's `bc_east_data` registers into the slices), hold -32.3 ps at FF (92 endpoints, `eg7_req_valid` into `u_slice7`), -10.1 ps at TT and -7.7 ps at SS (a scan link), clock slew 90.7 ps at TT (43 pins) and 543 slew pins at SS (worst 0.295 ns). Final: setup -41.1 ps at SS (130 endpoints), hold -7.2 ps at FF (12 endpoints, scan links between top broadcast registers), clock slew 73.7 ps at TT (27 pins, a slice reset register) and 543 slew pins at SS (worst 0.274 ns). The base top's port skew now passes, and its pending row is removed. Grid, LVS, macros, parasitics, corners, IR, routing, SDC, exceptions and the constrained check pass at both tops; the bench, coverage, mutants, gate-level simulation, equivalence, RTL, structure, placement, size and power checks passed in a first run of each that was stopped when the machine ran out of memory while preparing DRC. DRC was then left out: it has not run on these tops (`top-r9`'s base passed on its 532 sampled windows). The goals check erred in the second run, since the bench and size figures that it judges were not measured there. Flat timing reads -88.9 and -84.9 ps of setup and -42.7 and -15.0 ps of hold at FF (base and final).
-- Sign-off's crossings check failed at both tops: synthesis had merged the first stage of `apb_sync_rst_n` with the equal first stage of the APB reset synchronizer, so one first stage fed two flops. Commit `a7cce6e` writes the two synchronizers out with their first stages kept apart; the crossings check passes 6 of 6 items on the top's netlist of that RTL (base, floorplan database), and the bench and the four-state reset simulation pass. The tops have not been laid out again with it, so that row stays open until they are.
+- The final top (`top-r11`, RTL of commit `b534e00`, slices of `slice-r12`): routed with no marker at 14 threads in 2.5 hours. Setup -51.8 ps at SS (101 endpoints, broadcast data from the top's `bc_east_data` registers into the slices, 594 ps from the register's output to the slice pin on the worst path), hold -39.3 ps at FF (105 endpoints, the egress `req_valid` inputs into the slices), -24.3 ps at TT and -12.3 ps at SS, and 612 slew pins at SS (worst 0.265 ns). The balance chain now sets the slices' registers about 50 ps after the top's (`flow/rwe_top/clock.tcl`), which brought the global-route estimate within the repair's reach (-85.8 ps, repaired to 0.0 ps), but detailed routing and extraction lost 52 ps of setup, and the later slice clocks cost the egress inputs' hold, whose budgets count from the top's registers: against `top-r10` (setup -41.1 ps, hold -7.2 ps) both are worse. Lock, size, design, structure, equivalence, RTL, bench, coverage, gate-level simulation, mutants, grid, parasitics, corners, macros, placement, LVS and power pass in sign-off `top-final-r11`; the crossings check finds the reset synchronizers' structure right and reads FAIL only because its pending row no longer fails, and the row is removed. DRC ran in a run of its own (`top-final-r11-drc`).
+- The base top (`top-r10`, RTL of commit `7dcda9c`): routed with no marker; setup -44.7 ps at SS (87 endpoints), hold -32.3 ps at FF (92 endpoints, `eg7_req_valid` into `u_slice7`), -10.1 ps at TT and -7.7 ps at SS (a scan link), clock slew 90.7 ps at TT (43 pins) and 543 slew pins at SS (worst 0.295 ns); grid, LVS, macros, parasitics, corners, IR, routing, SDC, exceptions and the constrained check passed; DRC did not run. Its sign-off failed crossings: synthesis had merged the first stages of the two APB reset synchronizers (DR-28), which the present RTL keeps apart (the final top's crossings structure passes). On the present RTL the base top was placed and given its tree (`top-p10`), but its global-route estimate missed setup by 143.5 ps, beyond the routing stage's 10% repair bar: 926 egress-input endpoints missed setup there, on paths that carry hold buffers which the tree stage inserted on placement parasitics (the worst of them holds with 91 ps to spare at FF on the global routes), and the broadcast paths are long. It was not routed, and its rows stay those of `top-r10`.
 - The hand-off abstracts of both levels leave the reserved M6 bands open (`flow/bands.tcl`): `make reserved-bands` passes on the slices' hand-off and view abstracts (25 bands) and on both tops' hand-off abstracts (50 bands from x = 0 to 826.956 um), and fails on a copy with a band closed.
-- The top's scan-input and scan-output proofs pass on both routed tops and fail on their faulty copies. The pairing of the slice netlist with the views that the top reads (`make slice-views`, which `make scan-inputs` runs first) fails on the base slice's TT view: its `scan_en` capacitance reads 4.9304 fF against 4.9316 fF rebuilt from the netlist and parasitics, 0.0012 fF over a tolerance of 0.00075 fF; the SS and FF views, and all of the final slice's, pass. The cause is not found. The top proofs read only the SS view, so they were run with the target's commands by hand.
-- The sequencer's code 14 (slice fault) is in the RTL, passes the bench at both levels, and is in the routed tops of `top-r10`.
-- A full `make signoff` from a clean checkout has not been run, and it cannot meet the six-hour bound: the slices' routing stages took 2.1 hours (base) and 2.5 hours (final) in `slice-r12`, and a top's 4.0 and 4.1 hours in `top-r10`. Release 1.0 is not made, since closure has not ended.
+- The top's scan-input and scan-output proofs pass on the routed final top of `top-r11` and on both tops of `top-r10`, and fail on their faulty copies. `make slice-views`, which `make scan-inputs` runs first, passes on all three corners of both slices' views: the pairing now accepts an input capacitance between the sums of the rise and fall figures of its loads, since the views take the rise figure for `scan_en` and the larger one for every other input.
+- The sequencer's code 14 (slice fault) is in the RTL, passes the bench at both levels, and is in the routed final top of `top-r11` and the tops of `top-r10`.
+- A full `make signoff` from a clean checkout has not been run, and it cannot meet the six-hour bound: the slices' routing stages took 2.1 hours (base) and 2.5 hours (final) in `slice-r12` at 7 threads, and the final top's 2.5 hours in `top-r11` at 14 threads, one top at a time. Release 1.0 is not made, since closure has not ended.
 
 Known weaknesses:
 
@@ -60,6 +60,7 @@ Known weaknesses:
 - The slice's mutant check leaves four survivors, each shown unreachable from the ports in `tests/mutants/survivors.rst`, two of them by a script of their own. Two of those reasons rest on records with a zero tail past the header length, which holds for every ID written since power-up; an ID never written, or an insert before software first writes byte 60 of the staging buffer, can hold power-up contents.
 - The scan shift simulation has no delays, so it checks connections, inversion and length but not shift timing. The top's `pclk` chain holds 91 flops against 335 on `clk` (placed, `top-p9`).
 - The four-state reset simulation checks the top's control outputs with all data inputs low, and only the ports, not the slices' internal controls.
+- The APB slave's reset argument (design review DR-25) takes the APB inputs as timed to `pclk`, as the constraints state. A master whose `apb_psel` falls asynchronously with `presetn` at a setup edge puts the reset's assertion on `launch` through that port, which no register of the slave excludes.
 - The APB crossing has a window that no synchronizer can close: an access that the core has answered when `rst_n` falls within the last `pclk` cycle before `apb_pready` rises completes OKAY, and after such a `STATUS` write `core_reset` reads set again. The interface states it. The race that an APB reset near a setup edge could start is ruled out by argument (design review DR-25), since a simulation without delays cannot show it.
 - `rtl/common/rwe_sync.sv` is no longer instantiated since the APB slave's mend. It stays until the slices are next synthesized, because removing it changes their synthesis inputs; the comment "(the synchronizers)" in `flow/scan_stitch.tcl` stays loose for the same reason.
 - The placement and tree of `slice-c12` were chosen on the base slice; on the final slice they cost port skew (65.5 ps) and some hold and slew against `slice-s2`.
