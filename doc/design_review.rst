@@ -151,7 +151,7 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
      - ``apb_sync_rst_n`` had a first stage on ``presetn`` of its own in the RTL, equal to the first stage of the APB reset synchronizer (asynchronous clear, constant 1), and synthesis merged the two. The merged stage fed both second stages, ``apb_rst_n`` and ``apb_sync_rst_n``, which can resolve a metastable first stage differently. Sign-off's crossings check failed on both routed tops of ``7dcda9c`` (``top-base-r10``, ``top-final-r10``): "stage 1 of 2 (u_reset.apb_meta) must feed one flip-flop of its own clock and nothing else, and feeds apb_rst_n, apb_sync_rst_n".
      - medium
      - The two APB synchronizers are written out in ``rwe_reset_ctrl``, each first stage marked to be kept, so each feeds only its own second stage. The two may release one ``pclk`` edge apart; either order only adds a wait state to the first access, since the port is masked while the response registers are held, and the access state launches an access from its access phase when it missed the setup edge.
-     - Sign-off's crossings check on the top's netlist of this RTL (base, floorplan database) passed 6 of 6 items, where the routed tops of ``7dcda9c`` failed it. The bench passes in both revisions. The tops have not been laid out again with this RTL.
+     - Sign-off's crossings check on the top's netlist of this RTL (base, floorplan database) passed 6 of 6 items, where the routed tops of ``7dcda9c`` failed it. The bench passes in both revisions. On the routed final top of ``top-r11`` (sign-off ``top-final-r11``) the crossings check finds the structure right; the base top has not been laid out again with this RTL.
    * - DR-29
      - ``presetn`` low for 1 ps to about 9 ns between two ``pclk`` edges, and a ``CMD`` write whose setup edge is the next edge, held by the master through its access phase. The write was launched at its setup edge, where ``apb_sync_rst_n`` was still high; at the next edge ``apb_sync_rst_n`` cleared ``waiting``, and once the acknowledge was back the slave launched the same access again from its access phase. The write ran twice (``CMD_COUNT`` moved by 2) and completed after six wait states.
      - high

@@ -212,30 +212,24 @@ Nothing is signed off. The figures below are sign-off's unless they name the flo
    * - slice IR drop
      - 0.89% (VDD) and 0.81% (VSS), within the slice's 1%
      - ``slice-r12``
-   * - base top setup and hold
-     - setup -44.7 ps at SS (87 endpoints, broadcast data into the slices), hold -32.3 ps at FF (92 endpoints, egress inputs into the slices), -10.1 ps at TT and -7.7 ps at SS
-     - ``top-r10``
-   * - base top electrical and clocks
-     - 543 pins over the slew limit at SS and clock slew 90.7 ps at TT (43 pins); port skew passes. The level check fails while the base slice does.
-     - ``top-r10``
+   * - base top
+     - not laid out on the present RTL: its tree's global-route estimate missed setup by 143.5 ps, beyond the routing stage's repair bar. The routed base top of commit ``7dcda9c`` read setup -44.7 ps at SS, hold -32.3 ps at FF, 543 slew pins and clock slew 90.7 ps at TT, and failed crossings on reset synchronizers that the present RTL keeps apart
+     - ``top-p10``, ``top-r10``
    * - final top setup and hold
-     - setup -41.1 ps at SS (130 endpoints), hold -7.2 ps at FF (12 endpoints, scan links)
-     - ``top-r10``
+     - setup -51.8 ps at SS (101 endpoints, broadcast data into the slices), hold -39.3 ps at FF (105 endpoints, egress ``req_valid`` inputs into the slices), -24.3 ps at TT, -12.3 ps at SS
+     - ``top-r11``
    * - final top electrical and clocks
-     - 543 pins over the slew limit at SS and clock slew 73.7 ps at TT (27 pins); port skew passes. The level check fails while the final slice does.
-     - ``top-r10``
+     - 612 pins over the slew limit at SS and clock slew 94.5 ps at TT (58 pins); port skew passes. The level check fails while the final slice does, and while no slice run has judged the slice GDS that the top streams
+     - ``top-r11``
    * - top IR drop
-     - 1.89% (base) and 1.91% (final), within the top's 2%
-     - ``top-r10``
-   * - top reset synchronizers
-     - the routed tops have one first stage feeding both APB reset synchronizers' second stages, which sign-off's crossings check fails; the RTL has it mended and the tops are to be laid out again
-     - ``top-r10``
+     - final 0.49% (VDD) without the slices' own power, which sign-off could not link; base 1.89% with it (``top-r10``), within the top's 2%
+     - ``top-r11``, ``top-r10``
    * - top DRC
-     - not run on the routed tops of ``top-r10``; the base top of ``top-r9`` passed on the 532 windows that the deck samples
-     - ``top-r9``
+     - the final top's DRC runs on its own (``top-final-r11-drc``); the base top of ``top-r9`` passed on the 532 windows that the deck samples
+     - ``top-r11``, ``top-r9``
    * - flat timing across both levels
-     - base setup -88.9 ps, hold -42.7 ps at FF, 55 top registers over 50 ps from the slices' mean at SS; final setup -84.9 ps, hold -15.0 ps at FF, 32 registers over 50 ps
-     - ``top-r10``
+     - final setup -104.8 ps at SS, hold -20.8 ps at FF, 1,609 top registers more than 50 ps ahead of the slices' mean at SS (the chain's lag); base (commit ``7dcda9c``) setup -88.9 ps, hold -42.7 ps at FF
+     - ``top-r11``, ``top-r10``
    * - scan outputs in ``func``
      - ``make scan-outputs`` proves at both levels that each scan output equals its chain's last flop, and ``make slice-views`` ties the top's slice views to the proven netlist by ports, loads and input capacitances, not by timing arcs
      - ``make scan-outputs``, ``make slice-views``

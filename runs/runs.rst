@@ -566,7 +566,7 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - not run
      - not read
      - top-first-signoff
-   * - top-p10
+   * - top-tie1
      - top, base
      - trial: one tie cell for each constant load, density 0.40 with one site of padding; placement only
      - 0.0
@@ -1096,6 +1096,26 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - 0 markers after the seventh pass (14,776 s); sign-off routing and LVS pass; DRC not run
      - SLVT 4.0% (``make check-routed``)
      - top-r10
+   * - top-p10
+     - top, both
+     - synthesis at commit ``b534e00`` (APB slave launching once per transfer), placement on the tree-stage views of slice-r12 and trees on its routed views, at 14 threads; first trees, then trees with the chain's goal 110 ps later; routing stopped at global route on the first trees of both and on the second tree of the base top
+     - global route: -135.3 (base) and -116.8 (final) on the first trees; -143.5 (base, left unrepaired by the stage) and -85.8 (final) on the second
+     - -27,000.8 and -10,720.8; -46,675.1 and -6,551.8 (global route)
+     - -63.4 and -15.2; -44.7 and -38.7 (global route)
+     - 0
+     - not run
+     - 11.2% (plan reading, tree)
+     - top-p10
+   * - top-r11
+     - top, final
+     - routing stage from the second tree of ``top-p10`` (flow of commit ``850fa65``), final stage and GDS at 14 threads; sign-off ``top-final-r11`` (every check but DRC) and ``top-final-r11-drc``; flat timing
+     - -85.8 before repair, 0.0 after (global route), -51.8 (flow extraction and sign-off), -104.8 (flat)
+     - -6,551.8 before repair (global route), -1,341.8 (flow extraction)
+     - -38.7 before repair, -41.0 after (global route), -39.7 (flow extraction), -39.3 at FF (sign-off), -20.8 at FF (flat)
+     - 0
+     - 0 markers after the sixth pass (9,088 s into the stage); sign-off routing and LVS pass
+     - SLVT 3.8% (``make check-routed``)
+     - top-r11
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 

@@ -41,8 +41,8 @@ Every failure that reported is in ``signoff/pending`` with its figure. The cause
 - Routing markers and shorts: the centre of the spine, where the staging and broadcast logic sits, filled 50 to 61% of its 20 x 10 um bins with cells after the tree and hold repair, and every marker lies there.
 - Output hold at ``scan_out[171]`` in shift mode: the shift constraints budgeted every scan port against ``clk``'s mean register arrival, and the APB chain's output is launched on ``pclk``, whose tree is shorter. The budgets per chain clock now live in ``constraints/rwe_top.scan.sdc``, which both modes read.
 
-Placement trial (top-p10)
--------------------------
+Placement trial (top-tie1)
+--------------------------
 
 The base top was placed with those changes and a global density of 0.40 (was 0.50) with one site of padding on each side of every cell. The timing-driven pass raised the density to 0.428; 12,441 buffers were placed; the centre bins of the spine fell from 50 to 61% to 40 to 56% of cell area, with WNS 0.0 ps at placement and 45 tie cells in the netlist. The trial's tree stage was stopped by the machine's shutdown. These settings are in the flow from commit ``d2a414c``.
 

@@ -1,5 +1,5 @@
 Final top routed on the APB slave that launches once per transfer (top-r11)
-==========================================================================
+===========================================================================
 
 The final top was taken from its tree of ``top-p10`` (RTL of commit ``b534e00``, chain goal 110 ps later, flow of commit ``850fa65``) through the routing stage, the final stage and GDS at 14 threads, alone on the machine for most of its detailed routing. The base top was not routed (``runs/top-p10.rst``).
 
@@ -63,6 +63,29 @@ Two runs on the final top: ``top-final-r11``, every check but DRC, and ``top-fin
    * - crossings
      - fails: one first stage fed both APB reset synchronizers
      - the structure passes; the check fails only because its pending row no longer fails, and the row is removed
-   * - lock, size, design, structure, equiv, rtl, bench, coverage, gatesim, mutants, grid, parasitics, corners, macros, placement, LVS, power
-     - passed in a first run stopped for memory, or in the second
-     - pass
+   * - clock slew at TT
+     - 73.7 ps, 27 of 3,788 pins
+     - 94.5 ps, 58 of 3,789 pins (``center_init_done[1]``)
+   * - IR drop
+     - 1.91% (VDD), with each slice's power from its own run
+     - 0.49% (VDD) and 0.46% (VSS), without the slices' own power: the final stage streamed the slice GDS again, and no slice run has judged that file
+   * - levels
+     - open: the final slice's own sign-off does not pass
+     - open: that, and no run of the slice's own has judged its GDS
+   * - lock, size, design, structure, equiv, rtl, bench, coverage, gatesim, mutants, grid, parasitics, corners, macros, placement, routing, LVS, power, SDC, constrained, exceptions, goals
+     - passed in a first run stopped for memory, or in the second; goals erred
+     - pass (power 5.38 mW for the top's own cells)
+
+Verdict of ``top-final-r11``: SIGNOFF FAIL, 23 checks passed; failed crossings (the removed row); open slack, clocks, electrical and levels; DRC not in this run.
+
+Flat timing (``make VARIANT=final flat-timing``, both levels flat with each copy's parasitics; excerpt in ``runs/reports/top-r11-final-flat.txt``):
+
+.. code-block:: text
+
+   session    setup WNS  setup TNS failing hold WNS   hold TNS failing top mean slice mean top offset spread
+   func-ss       -104.8   -55111.8    1133      9.8        0.0       0    940.2      990.5      -85.8   40.4
+   func-ff            -          -       -    -20.8     -285.4      48    615.8      653.8      -61.5   44.5
+
+The worst setup paths are broadcast data from ``bc_west_data`` registers into the capture registers of ``u_slice4`` and ``u_slice0``, the worst hold paths the egress ``req_valid`` inputs into ``u_slice3``, ``u_slice7`` and ``u_slice6``. 1,609 top registers lie more than 50 ps from the slices' mean at SS, all of them early, since the chain now sets the slices about 50 ps after the top's registers; ``top-r10`` final had 32.
+
+The hand-off views were written (``make handoff``), and the band check passes on their abstract and fails on a copy with a band closed (``make reserved-bands reserved-bands-fault``). Not run: the outline and pin check, which needs the base top of the same RTL, not routed.

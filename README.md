@@ -14,24 +14,24 @@ Nothing is signed off. Both slices were built from synthesis in run `slice-r12` 
 |---|---|---|---|
 | Core clock, routed slice, sign-off | 1.0 GHz, hold at SS and FF | base: setup -3.4 ps at SS (1 endpoint, `rst_n` to a clock gate's enable), hold -14.0 ps at FF (29 endpoints, `req_tid` into a replica SRAM's address); final: setup passes at SS, hold -16.6 ps at FF (13 endpoints, scan inputs into broadcast capture registers), TT passes. Setup at SS and hold at FF on memory paths are estimates on the SRAMs' typical view with a 10% derate (`doc/constraints.rst`) | slice-r12 (sign-off slice-base-r12, slice-final-r12) |
 | Core clock, routed top | 1.0 GHz | final (present RTL): setup -51.8 ps at SS (101 endpoints, broadcast data into the slices), hold -39.3 ps at FF (105 endpoints), -24.3 ps at TT and -12.3 ps at SS (egress `req_valid` inputs into the slices); base (RTL of `7dcda9c`): setup -44.7 ps at SS (87 endpoints), hold -32.3 ps at FF (92 endpoints, egress inputs), -10.1 ps at TT and -7.7 ps at SS (a scan link) | top-r11 (sign-off top-final-r11), top-r10 (top-base-r10) |
-| Core clock, flat across both levels | 1.0 GHz | base: setup -88.9 ps at SS, hold -42.7 ps at FF; final: setup -84.9 ps, hold -15.0 ps at FF (broadcast data into word-3 capture registers; egress inputs) | top-r10, `make flat-timing` |
+| Core clock, flat across both levels | 1.0 GHz | final (present RTL): setup -104.8 ps at SS (1,133 endpoints, broadcast data into the slices' capture registers), hold -20.8 ps at FF (48 endpoints, egress `req_valid` inputs); base (RTL of `7dcda9c`): setup -88.9 ps at SS, hold -42.7 ps at FF | top-r11 and top-r10, `make flat-timing` |
 | Port register skew, routed slice | at most 50 ps from the mean | base passes; final 65.5 ps at SS (7 of 1,384 registers over, broadcast capture registers; it passed in `slice-s2`) | slice-r12 |
 | Clock slew at clock pins, routed slice | at most 60 ps at TT | base 147.9 ps (34 of 4,878 pins over); final 105.3 ps (24 of 5,035 pins over) | slice-r12 |
 | Slice insertion delay, routed | recorded | mean register arrival 312.7 ps (SS), 243.8 ps (TT) and 206.9 ps (FF) in the base slice, 317.5 ps (SS), 247.4 ps (TT) and 209.8 ps (FF) in the final, from the timing views | slice-r12 |
-| Top registers at the slices' register arrival | within 50 ps (plan) | base: 55 top registers over 50 ps at SS (latest +82.8 ps), slice copies' means spread 58.7 ps at FF; final: 32 over (latest +88.6 ps), spread 49.7 ps | top-r10, `make flat-timing` |
+| Top registers at the slices' register arrival | within 50 ps (plan) | final (present RTL): 1,609 top registers more than 50 ps from the slices' mean at SS, the top's mean 50.3 ps ahead of the slices' (the chain's lag), worst -85.8 ps; slice copies' means spread 44.5 ps at FF; base (RTL of `7dcda9c`): 55 over 50 ps at SS, latest +82.8 ps, spread 58.7 ps | top-r11 and top-r10, `make flat-timing` |
 | Header rate, sustained | 100% | 100% | bench, both revisions |
 | Latency, request to header | at most 7 cycles | 7 | bench, both revisions |
 | Cycles lost per port operation | at most 1.0 | 1.0 | bench, both revisions |
 | Slice utilization, plan reading | 47% final, about 44% base | 46.2% final, 43.7% base (routed) | slice-r12, `make check-routed` |
 | Plain channels between slices | at most 12 um | 4.212 um | top-p7 |
-| Scan chains | at most 400 flops each | slice 20 chains of at most 244 (base) and 252 (final); top, routed: 11 chains of 335 on `clk` and one of 91 on `pclk`, all 12 shift in both revisions | slice-r12, top-r10 |
+| Scan chains | at most 400 flops each | slice 20 chains of at most 244 (base) and 252 (final); top, routed: final 12 chains of at most 315 (3,776 flops), all shift; base of `top-r10` 11 chains of 335 on `clk` and one of 91 on `pclk` | slice-r12, top-r11, top-r10 |
 | Slice routing layers, M6 reserved | M1 to M6, a third of M6 | M2 to M6, 731 of 2,109 M6 tracks reserved (34.7%), every band open in both abstracts (`make reserved-bands`) | slice-r12 |
 | Top routing and power layers | signals to M7, power on M8 and M9 | M2 to M7 for signals, M7 to M9 straps | top-p7 |
-| SLVT share | at most 32% at each level | slice 3.5% (base) and 2.3% (final), routed; top 3.7% (base) and 4.0% (final), routed | slice-r12, top-r10 |
-| Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice: base 0.89% (VDD) and 0.81% (VSS); final 0.89% (VDD) and 0.81% (VSS); top: 1.89% (base) and 1.91% (final) | slice-r12, top-r10 |
+| SLVT share | at most 32% at each level | slice 3.5% (base) and 2.3% (final), routed; top 3.8% (final, `top-r11`) and 3.7% (base, `top-r10`), routed | slice-r12, top-r11, top-r10 |
+| Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice: base 0.89% (VDD) and 0.81% (VSS); final 0.89% (VDD) and 0.81% (VSS); top: final 0.49% (VDD) and 0.46% (VSS) in `top-final-r11`, without the slices' own power, which sign-off takes only from a slice run that judged the same slice GDS; base 1.89% with it (`top-r10`) | slice-r12, top-r11, top-r10 |
 | Coverage | 90% of lines and branches | passes at both levels and revisions | slice-r12 sign-off, CI |
-| Routing | no marker | 0 on both slices and both tops; sign-off's routing check passes | slice-r12, top-r10 |
-| Sign-off | SIGNOFF PASS at both levels | base slice: SIGNOFF FAIL, 25 checks passed, routing, DRC on its sampled windows, LVS, IR, equivalence and the function checks among them; it failed on clocks and electrical only for the pending rows of port skew and capacitance, which no longer failed and are removed; slack, clock slew and slew open. Final slice: SIGNOFF FAIL, 25 checks passed; it failed on clocks for its new port skew miss, which now has a pending row; slack, clock slew, slew and capacitance open. Tops (`top-base-r10`, `top-final-r10`, without DRC and the function checks, which passed in a first run stopped for memory): SIGNOFF FAIL on crossings (DR-28, mended in the RTL since), clocks and goals (not measured in that run); slack, slew and clock slew open; 11 checks passed at the base top, routing, LVS and IR among them | slice-r12, top-r10 |
+| Routing | no marker | 0 on both slices, the final top of `top-r11` and the base top of `top-r10`; sign-off's routing check passes | slice-r12, top-r11, top-r10 |
+| Sign-off | SIGNOFF PASS at both levels | base slice: SIGNOFF FAIL, 25 checks passed, routing, DRC on its sampled windows, LVS, IR, equivalence and the function checks among them; slack, clock slew and slew open. Final slice: SIGNOFF FAIL, 25 checks passed; slack, port skew, clock slew, slew and capacitance open. Final top (`top-final-r11`, every check but DRC): SIGNOFF FAIL, 23 checks passed, routing, LVS, IR, equivalence, RTL, the function checks and the crossings structure among them; it failed crossings only on a pending row that no longer fails (removed); slack, clock slew, slew and the level check open; DRC in its own run (`top-final-r11-drc`). Base top: not laid out on the present RTL; `top-base-r10` (RTL of `7dcda9c`) failed crossings, clocks and goals | slice-r12, top-r11, top-r10 |
 
 ## Signed off and open
 
@@ -41,7 +41,7 @@ No level is signed off. Each open check stands in `signoff/pending` with its fig
 - The final slice (`slice-r12`): hold -16.6 ps at FF (13 endpoints), port skew 65.5 ps at SS (7 of 1,384 port registers, broadcast capture registers on leaves 65 ps after the mean, where `slice-s2` passed), clock slew 105.3 ps at TT (24 pins), 768 pins over the slew limit at SS (worst 0.552 ns at an inner-edge input buffer) and 2 over the capacitance limit (25.4 fF against 23.0 fF at hold buffers). Setup passes after 90 threshold swaps (+9.5 ps in the flow's extraction). Routing, DRC (on 56 of 280 windows), LVS, IR (0.89%) and the function checks pass. Its sign-off run read SIGNOFF FAIL on clocks because the port skew miss had no pending row; the row is added.
 - Both slices' slew and hold misses sit at the broadcast inputs, whose input and hold buffers drive routed wire into the pair channels. The ECO stage, which is to repair them on the routed block, is not on the path: routing only its touched nets stopped on pins without access points (`slice-e9`, `slice-e10`), routing its repaired block again in full lost hold (`slice-e11`), and routing it on the routing stage's guides lost setup through the repair's hold buffers (`slice-e12`); a second round that sizes hold buffers on the routed wire is not written yet.
 - The SRAMs have a typical view only. The kit's own cells slow by 1.47 to 1.57 from TT to SS, so a memory built from them would read in about 0.34 ns at SS against the 0.24 ns that the constraints time with their 10% derate (`doc/constraints.rst`). The slices' setup at SS and hold at FF on memory paths are estimates on that model, and the derate that the kit implies is not met.
-- The final top (`top-r11`, RTL of commit `b534e00`, slices of `slice-r12`): routed with no marker at 14 threads in 2.5 hours. Setup -51.8 ps at SS (101 endpoints, broadcast data from the top's `bc_east_data` registers into the slices, 594 ps from the register's output to the slice pin on the worst path), hold -39.3 ps at FF (105 endpoints, the egress `req_valid` inputs into the slices), -24.3 ps at TT and -12.3 ps at SS, and 612 slew pins at SS (worst 0.265 ns). The balance chain now sets the slices' registers about 50 ps after the top's (`flow/rwe_top/clock.tcl`), which brought the global-route estimate within the repair's reach (-85.8 ps, repaired to 0.0 ps), but detailed routing and extraction lost 52 ps of setup, and the later slice clocks cost the egress inputs' hold, whose budgets count from the top's registers: against `top-r10` (setup -41.1 ps, hold -7.2 ps) both are worse. Lock, size, design, structure, equivalence, RTL, bench, coverage, gate-level simulation, mutants, grid, parasitics, corners, macros, placement, LVS and power pass in sign-off `top-final-r11`; the crossings check finds the reset synchronizers' structure right and reads FAIL only because its pending row no longer fails, and the row is removed. DRC ran in a run of its own (`top-final-r11-drc`).
+- The final top (`top-r11`, RTL of commit `b534e00`, slices of `slice-r12`): routed with no marker at 14 threads in 2.5 hours. Setup -51.8 ps at SS (101 endpoints, broadcast data from the top's `bc_east_data` registers into the slices, 594 ps from the register's output to the slice pin on the worst path), hold -39.3 ps at FF (105 endpoints, the egress `req_valid` inputs into the slices), -24.3 ps at TT and -12.3 ps at SS, and 612 slew pins at SS (worst 0.265 ns). The balance chain now sets the slices' registers about 50 ps after the top's (`flow/rwe_top/clock.tcl`), which brought the global-route estimate within the repair's reach (-85.8 ps, repaired to 0.0 ps), but detailed routing and extraction lost 52 ps of setup, and the later slice clocks cost the egress inputs' hold, whose budgets count from the top's registers: against `top-r10` (setup -41.1 ps, hold -7.2 ps) both are worse. Lock, size, design, structure, equivalence, RTL, bench, coverage, gate-level simulation, mutants, grid, parasitics, corners, macros, placement, LVS and power pass in sign-off `top-final-r11`; the crossings check finds the reset synchronizers' structure right and reads FAIL only because its pending row no longer fails, and the row is removed. Clock slew reads 94.5 ps at TT (58 pins), IR 0.49% without the slices' own power (the final stage streamed the slice GDS again, and no slice run has judged that file, so the level check cannot link the slice's run either). DRC ran in a run of its own (`top-final-r11-drc`). Flat timing reads -104.8 ps of setup at SS and -20.8 ps of hold at FF.
 - The base top (`top-r10`, RTL of commit `7dcda9c`): routed with no marker; setup -44.7 ps at SS (87 endpoints), hold -32.3 ps at FF (92 endpoints, `eg7_req_valid` into `u_slice7`), -10.1 ps at TT and -7.7 ps at SS (a scan link), clock slew 90.7 ps at TT (43 pins) and 543 slew pins at SS (worst 0.295 ns); grid, LVS, macros, parasitics, corners, IR, routing, SDC, exceptions and the constrained check passed; DRC did not run. Its sign-off failed crossings: synthesis had merged the first stages of the two APB reset synchronizers (DR-28), which the present RTL keeps apart (the final top's crossings structure passes). On the present RTL the base top was placed and given its tree (`top-p10`), but its global-route estimate missed setup by 143.5 ps, beyond the routing stage's 10% repair bar: 926 egress-input endpoints missed setup there, on paths that carry hold buffers which the tree stage inserted on placement parasitics (the worst of them holds with 91 ps to spare at FF on the global routes), and the broadcast paths are long. It was not routed, and its rows stay those of `top-r10`.
 - The hand-off abstracts of both levels leave the reserved M6 bands open (`flow/bands.tcl`): `make reserved-bands` passes on the slices' hand-off and view abstracts (25 bands) and on both tops' hand-off abstracts (50 bands from x = 0 to 826.956 um), and fails on a copy with a band closed.
 - The top's scan-input and scan-output proofs pass on the routed final top of `top-r11` and on both tops of `top-r10`, and fail on their faulty copies. `make slice-views`, which `make scan-inputs` runs first, passes on all three corners of both slices' views: the pairing now accepts an input capacitance between the sums of the rise and fall figures of its loads, since the views take the rise figure for `scan_en` and the larger one for every other input.
@@ -51,6 +51,7 @@ No level is signed off. Each open check stands in `signoff/pending` with its fig
 Known weaknesses:
 
 - The routing stage's repair is gated at 100 ps of setup, 10% of the period, set between the blocks where it gained (-34.4 ps final slice, -94.3 ps base top of `top-r8`, -69.9 ps and -78.0 ps for the tops of `top-r10`) and those where it lost (-106.5 ps and -197.9 ps base slice, -531.7 ps final slice of `slice-r7`).
+- The top's balance chain sets the slices' registers about 50 ps after the top's (`flow/rwe_top/clock.tcl`, `runs/top-p10.rst`). It brought the final top's global-route estimate within the repair's reach, but on the routed final top the egress inputs' hold at FF got worse by about as much, flat timing puts 1,609 top registers more than 50 ps ahead of the slices' mean, against the plan's 50 ps, and flat setup reads -104.8 ps against -84.9 ps in `top-r10` (another placement). It did not bring the base top within reach. Whether it stays is open, with the base top's layout.
 - The routing stage's threshold swaps act on setup alone, and took a hold buffer of the final slice to SLVT on its worst hold path.
 - Sign-off's deck runs on a sample of windows (56 of the final slice's 280 windows, 532 of the base top's 2,656), so a clean DRC covers that sample only.
 - Global-route timing estimates of the same slice database differed between sessions (-657 ps and -357 ps of setup for `slice-c8a`), so the tree trials in `runs/slice-clock-tree.rst` compare only within one session.
@@ -90,6 +91,8 @@ Flow stages, each saved in `build/LEVEL-VARIANT/` and rerun when the content of 
     make outline-pins                          # both revisions share outlines and pins
     make fault-sim                             # the forced slice-fault test (part of make unit)
     make signoff                               # every level and revision to GDS, sign-off and own checks
+
+The slices' place, tree, routing and swap stages run at 7 threads and the tops' at 14 (`THREADS_rwe_slice`, `THREADS_rwe_top` in the Makefile); the stamps record the count, and results repeat only at it.
 
 `make signoff` also writes the hand-off views of each level and revision and runs the band check on them, and the outline and pin check, each with its fault case, and fails if any of them fails. `FINAL_SOURCE` names the stage that becomes `6_final` (`6_route`, `6_1_eco` or `6_2_swap`; the slices take `6_2_swap` and the top `6_route`), and `SWAP_SOURCE` the input of the threshold swaps. The top places on views written from the slice's clock-tree stage (`views_cts/`) and builds its tree, routes and signs off on those of the routed slice (`views/`). `build/` is a link to a folder outside the checkout on the development machine; a fresh checkout creates it as a folder.
 
