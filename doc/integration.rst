@@ -225,7 +225,7 @@ Nothing is signed off. The figures below are sign-off's unless they name the flo
      - final 0.49% (VDD) without the slices' own power, which sign-off could not link; base 1.89% with it (``top-r10``), within the top's 2%
      - ``top-r11``, ``top-r10``
    * - top DRC
-     - the final top's DRC runs on its own (``top-final-r11-drc``); the base top of ``top-r9`` passed on the 532 windows that the deck samples
+     - no result on the present final top: its DRC run (``top-final-r11-drc``) was stopped with the session after about 100 of 532 windows; the base top of ``top-r9`` passed on the 532 windows that the deck samples
      - ``top-r11``, ``top-r9``
    * - flat timing across both levels
      - final setup -104.8 ps at SS, hold -20.8 ps at FF, 1,609 top registers more than 50 ps ahead of the slices' mean at SS (the chain's lag); base (commit ``7dcda9c``) setup -88.9 ps, hold -42.7 ps at FF

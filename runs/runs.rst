@@ -1108,7 +1108,7 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - top-p10
    * - top-r11
      - top, final
-     - routing stage from the second tree of ``top-p10`` (flow of commit ``850fa65``), final stage and GDS at 14 threads; sign-off ``top-final-r11`` (every check but DRC) and ``top-final-r11-drc``; flat timing
+     - routing stage from the second tree of ``top-p10`` (flow of commit ``850fa65``), final stage and GDS at 14 threads; sign-off ``top-final-r11`` (every check but DRC); DRC run ``top-final-r11-drc`` stopped unfinished; flat timing
      - -85.8 before repair, 0.0 after (global route), -51.8 (flow extraction and sign-off), -104.8 (flat)
      - -6,551.8 before repair (global route), -1,341.8 (flow extraction)
      - -38.7 before repair, -41.0 after (global route), -39.7 (flow extraction), -39.3 at FF (sign-off), -20.8 at FF (flat)

@@ -43,7 +43,7 @@ Own checks on the routed final top
 Sign-off
 --------
 
-Two runs on the final top: ``top-final-r11``, every check but DRC, and ``top-final-r11-drc``, DRC alone, side by side.
+Two runs on the final top, side by side: ``top-final-r11``, every check but DRC, and ``top-final-r11-drc``, DRC alone at 6 jobs. The DRC run had worked through about 100 of the 532 sampled windows after 55 minutes, beside the other run, the flat timing and CI, and was stopped with the session: it gave no result, and DRC has not run to a result on this top.
 
 .. list-table::
    :header-rows: 1

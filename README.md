@@ -31,7 +31,7 @@ Nothing is signed off. Both slices were built from synthesis in run `slice-r12` 
 | Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice: base 0.89% (VDD) and 0.81% (VSS); final 0.89% (VDD) and 0.81% (VSS); top: final 0.49% (VDD) and 0.46% (VSS) in `top-final-r11`, without the slices' own power, which sign-off takes only from a slice run that judged the same slice GDS; base 1.89% with it (`top-r10`) | slice-r12, top-r11, top-r10 |
 | Coverage | 90% of lines and branches | passes at both levels and revisions | slice-r12 sign-off, CI |
 | Routing | no marker | 0 on both slices, the final top of `top-r11` and the base top of `top-r10`; sign-off's routing check passes | slice-r12, top-r11, top-r10 |
-| Sign-off | SIGNOFF PASS at both levels | base slice: SIGNOFF FAIL, 25 checks passed, routing, DRC on its sampled windows, LVS, IR, equivalence and the function checks among them; slack, clock slew and slew open. Final slice: SIGNOFF FAIL, 25 checks passed; slack, port skew, clock slew, slew and capacitance open. Final top (`top-final-r11`, every check but DRC): SIGNOFF FAIL, 23 checks passed, routing, LVS, IR, equivalence, RTL, the function checks and the crossings structure among them; it failed crossings only on a pending row that no longer fails (removed); slack, clock slew, slew and the level check open; DRC in its own run (`top-final-r11-drc`). Base top: not laid out on the present RTL; `top-base-r10` (RTL of `7dcda9c`) failed crossings, clocks and goals | slice-r12, top-r11, top-r10 |
+| Sign-off | SIGNOFF PASS at both levels | base slice: SIGNOFF FAIL, 25 checks passed, routing, DRC on its sampled windows, LVS, IR, equivalence and the function checks among them; slack, clock slew and slew open. Final slice: SIGNOFF FAIL, 25 checks passed; slack, port skew, clock slew, slew and capacitance open. Final top (`top-final-r11`, every check but DRC): SIGNOFF FAIL, 23 checks passed, routing, LVS, IR, equivalence, RTL, the function checks and the crossings structure among them; it failed crossings only on a pending row that no longer fails (removed); slack, clock slew, slew and the level check open; DRC was started in a run of its own (`top-final-r11-drc`, 6 jobs) and had checked about 100 of its 532 sampled windows when the session ended, so it has no result: DRC has not run to a result on any top of the present RTL. Base top: not laid out on the present RTL; `top-base-r10` (RTL of `7dcda9c`) failed crossings, clocks and goals | slice-r12, top-r11, top-r10 |
 
 ## Signed off and open
 
@@ -41,7 +41,7 @@ No level is signed off. Each open check stands in `signoff/pending` with its fig
 - The final slice (`slice-r12`): hold -16.6 ps at FF (13 endpoints), port skew 65.5 ps at SS (7 of 1,384 port registers, broadcast capture registers on leaves 65 ps after the mean, where `slice-s2` passed), clock slew 105.3 ps at TT (24 pins), 768 pins over the slew limit at SS (worst 0.552 ns at an inner-edge input buffer) and 2 over the capacitance limit (25.4 fF against 23.0 fF at hold buffers). Setup passes after 90 threshold swaps (+9.5 ps in the flow's extraction). Routing, DRC (on 56 of 280 windows), LVS, IR (0.89%) and the function checks pass. Its sign-off run read SIGNOFF FAIL on clocks because the port skew miss had no pending row; the row is added.
 - Both slices' slew and hold misses sit at the broadcast inputs, whose input and hold buffers drive routed wire into the pair channels. The ECO stage, which is to repair them on the routed block, is not on the path: routing only its touched nets stopped on pins without access points (`slice-e9`, `slice-e10`), routing its repaired block again in full lost hold (`slice-e11`), and routing it on the routing stage's guides lost setup through the repair's hold buffers (`slice-e12`); a second round that sizes hold buffers on the routed wire is not written yet.
 - The SRAMs have a typical view only. The kit's own cells slow by 1.47 to 1.57 from TT to SS, so a memory built from them would read in about 0.34 ns at SS against the 0.24 ns that the constraints time with their 10% derate (`doc/constraints.rst`). The slices' setup at SS and hold at FF on memory paths are estimates on that model, and the derate that the kit implies is not met.
-- The final top (`top-r11`, RTL of commit `b534e00`, slices of `slice-r12`): routed with no marker at 14 threads in 2.5 hours. Setup -51.8 ps at SS (101 endpoints, broadcast data from the top's `bc_east_data` registers into the slices, 594 ps from the register's output to the slice pin on the worst path), hold -39.3 ps at FF (105 endpoints, the egress `req_valid` inputs into the slices), -24.3 ps at TT and -12.3 ps at SS, and 612 slew pins at SS (worst 0.265 ns). The balance chain now sets the slices' registers about 50 ps after the top's (`flow/rwe_top/clock.tcl`), which brought the global-route estimate within the repair's reach (-85.8 ps, repaired to 0.0 ps), but detailed routing and extraction lost 52 ps of setup, and the later slice clocks cost the egress inputs' hold, whose budgets count from the top's registers: against `top-r10` (setup -41.1 ps, hold -7.2 ps) both are worse. Lock, size, design, structure, equivalence, RTL, bench, coverage, gate-level simulation, mutants, grid, parasitics, corners, macros, placement, LVS and power pass in sign-off `top-final-r11`; the crossings check finds the reset synchronizers' structure right and reads FAIL only because its pending row no longer fails, and the row is removed. Clock slew reads 94.5 ps at TT (58 pins), IR 0.49% without the slices' own power (the final stage streamed the slice GDS again, and no slice run has judged that file, so the level check cannot link the slice's run either). DRC ran in a run of its own (`top-final-r11-drc`). Flat timing reads -104.8 ps of setup at SS and -20.8 ps of hold at FF.
+- The final top (`top-r11`, RTL of commit `b534e00`, slices of `slice-r12`): routed with no marker at 14 threads in 2.5 hours. Setup -51.8 ps at SS (101 endpoints, broadcast data from the top's `bc_east_data` registers into the slices, 594 ps from the register's output to the slice pin on the worst path), hold -39.3 ps at FF (105 endpoints, the egress `req_valid` inputs into the slices), -24.3 ps at TT and -12.3 ps at SS, and 612 slew pins at SS (worst 0.265 ns). The balance chain now sets the slices' registers about 50 ps after the top's (`flow/rwe_top/clock.tcl`), which brought the global-route estimate within the repair's reach (-85.8 ps, repaired to 0.0 ps), but detailed routing and extraction lost 52 ps of setup, and the later slice clocks cost the egress inputs' hold, whose budgets count from the top's registers: against `top-r10` (setup -41.1 ps, hold -7.2 ps) both are worse. Lock, size, design, structure, equivalence, RTL, bench, coverage, gate-level simulation, mutants, grid, parasitics, corners, macros, placement, LVS and power pass in sign-off `top-final-r11`; the crossings check finds the reset synchronizers' structure right and reads FAIL only because its pending row no longer fails, and the row is removed. Clock slew reads 94.5 ps at TT (58 pins), IR 0.49% without the slices' own power (the final stage streamed the slice GDS again, and no slice run has judged that file, so the level check cannot link the slice's run either). DRC was started in a run of its own (`top-final-r11-drc`) beside the other checks and had not finished when the session ended: it has no result on the present final top. Flat timing reads -104.8 ps of setup at SS and -20.8 ps of hold at FF.
 - The base top (`top-r10`, RTL of commit `7dcda9c`): routed with no marker; setup -44.7 ps at SS (87 endpoints), hold -32.3 ps at FF (92 endpoints, `eg7_req_valid` into `u_slice7`), -10.1 ps at TT and -7.7 ps at SS (a scan link), clock slew 90.7 ps at TT (43 pins) and 543 slew pins at SS (worst 0.295 ns); grid, LVS, macros, parasitics, corners, IR, routing, SDC, exceptions and the constrained check passed; DRC did not run. Its sign-off failed crossings: synthesis had merged the first stages of the two APB reset synchronizers (DR-28), which the present RTL keeps apart (the final top's crossings structure passes). On the present RTL the base top was placed and given its tree (`top-p10`), but its global-route estimate missed setup by 143.5 ps, beyond the routing stage's 10% repair bar: 926 egress-input endpoints missed setup there, on paths that carry hold buffers which the tree stage inserted on placement parasitics (the worst of them holds with 91 ps to spare at FF on the global routes), and the broadcast paths are long. It was not routed, and its rows stay those of `top-r10`.
 - The outline and pin check (`make outline-pins`) has not run on the present tops, since it compares both revisions and the base top is not laid out on the present RTL.
 - The hand-off abstracts of both levels leave the reserved M6 bands open (`flow/bands.tcl`): `make reserved-bands` passes on the slices' hand-off and view abstracts (25 bands) and on both tops' hand-off abstracts (50 bands from x = 0 to 826.956 um), and fails on a copy with a band closed.
