@@ -8,7 +8,7 @@ The engine is eight hardened rewrite slices (`rwe_slice`, each with eight 256x12
 
 ## Targets
 
-Nothing is signed off. Both slices were built from synthesis in run `slice-r12` (record `runs/slice-r12.rst`): placement and tree with the flow of commit `bee9ae9`, routing with the 10% repair gate of commit `dafc842`, and the threshold swaps with the unit fix of commit `71657f6`. The final top was built on them from the RTL of commit `b534e00` (the APB slave that launches an access once per transfer) with the flow of commit `850fa65` (placement and trees `top-p10`, routing `top-r11`, records `runs/top-p10.rst` and `runs/top-r11.rst`). The base top has not been laid out on the present RTL: its tree of `top-p10` missed setup by 143.5 ps at global route, beyond the routing stage's repair bar, and it was not routed. Its figures below describe the base top of commit `7dcda9c` (`top-r10`, record `runs/top-r10.rst`), whose RTL had the APB reset faults mended since. The figures come from the sign-off runs `slice-base-r12`, `slice-final-r12`, `top-base-r10` and `top-final-r11`, on extracted parasitics, and from flat timing of the routed levels. `make` at the present commit rebuilds the same slices and the final top of `top-r11`, and synthesizes, places and routes the base top anew.
+Nothing is signed off. Both slices were built from synthesis in run `slice-r12` (record `runs/slice-r12.rst`): placement and tree with the flow of commit `bee9ae9`, routing with the 10% repair gate of commit `dafc842`, and the threshold swaps with the unit fix of commit `71657f6`. The final top was built on them from the RTL of commit `b534e00` (the APB slave that launches an access once per transfer) with the flow of commit `850fa65` (placement and trees `top-p10`, routing `top-r11`, records `runs/top-p10.rst` and `runs/top-r11.rst`). The base top has not been laid out on the present RTL: its tree of `top-p10` missed setup by 143.5 ps at global route, beyond the routing stage's repair bar, and it was not routed. Its figures below describe the base top of commit `7dcda9c` (`top-r10`, record `runs/top-r10.rst`), whose RTL predates the mends of design review DR-28 and DR-29. The figures come from the sign-off runs `slice-base-r12`, `slice-final-r12`, `top-base-r10` and `top-final-r11`, on extracted parasitics, and from flat timing of the routed levels. `make` at the present commit rebuilds the same slices and the final top of `top-r11`, and synthesizes, places and routes the base top anew.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
