@@ -15,7 +15,7 @@ PYTHON_EXE ?= python3
 # Inputs of the threshold swaps and of the final database (see eco and final)
 SWAP_SOURCE ?= 6_route
 FINAL_SOURCE_rwe_slice := 6_2_swap
-FINAL_SOURCE_rwe_top := 6_route
+FINAL_SOURCE_rwe_top := 6_2_swap
 FINAL_SOURCE ?= $(FINAL_SOURCE_$(LEVEL))
 
 BUILD_DIR := build/$(LEVEL)-$(VARIANT)
@@ -162,7 +162,8 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/route.stamp
 # 6_final. The slices take the swaps on the routed database: their sign-off
 # runs slice-final-r11s and slice-base-r11s passed routing, DRC and LVS on
 # it, and the final slice's setup with it (runs/slice-e9.rst). The top takes
-# its routed database.
+# them too: on the routed final top of top-r11 they took setup at SS from
+# -51.8 to +5.0 ps in the flow's extraction (841 cells, runs/top-r12.rst).
 eco: $(BUILD_DIR)/6_1_eco.odb
 $(BUILD_DIR)/6_1_eco.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/eco.stamp
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/6_1_eco.log | $(PROGRESS)

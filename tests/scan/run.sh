@@ -58,9 +58,12 @@ done
 yosys -q -l "$work/cells.log" -p "$reads write_verilog -noattr $work/cells.v" > /dev/null \
   || fail "Yosys could not read the Liberty files, see $work/cells.log"
 
-cat > "$work/gate_cells.v" <<'EOF'
-// Clock gate and tap cell models for the scan shift simulation
-module ICGx1_ASAP7_75t_R (
+# The threshold swaps can take a clock gate to its SLVT twin, so both are written.
+: > "$work/gate_cells.v"
+for vt in R SL; do
+  cat >> "$work/gate_cells.v" <<EOF
+// Clock gate model for the scan shift simulation
+module ICGx1_ASAP7_75t_$vt (
   input  CLK,
   input  ENA,
   input  SE,
@@ -72,6 +75,9 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latched;
 endmodule
 
+EOF
+done
+cat >> "$work/gate_cells.v" <<'EOF'
 module TAPCELL_ASAP7_75t_R;
 endmodule
 EOF
