@@ -34,20 +34,20 @@ rwe_slice-final,wire_length_um,449501
 rwe_top-base,bench_header_rate_pct,100
 rwe_top-base,bench_latency_cycles,7
 rwe_top-base,bench_lost_cycles_per_op,1
-rwe_top-base,cell_area_um2,3917.14
+rwe_top-base,cell_area_um2,4438.27
 rwe_top-base,core_area_um2,258110
 rwe_top-base,die_area_um2,259003
-rwe_top-base,excepted_endpoints,1060
+rwe_top-base,excepted_endpoints,1064
 rwe_top-base,exceptions,12
-rwe_top-base,hold_slack_ns,-0.03227
+rwe_top-base,hold_slack_ns,-0.029563
 rwe_top-base,max_delays_ns,1
 rwe_top-base,multicycles,19
 rwe_top-base,period_ns,1
-rwe_top-base,power_mw,521.655
-rwe_top-base,setup_slack_ns,-0.044712
-rwe_top-base,synth_cells,10649
+rwe_top-base,power_mw,5.53126
+rwe_top-base,setup_slack_ns,-0.015396
+rwe_top-base,synth_cells,10678
 rwe_top-base,timed_endpoints,36100
-rwe_top-base,wire_length_um,737021
+rwe_top-base,wire_length_um,754484
 rwe_top-final,bench_header_rate_pct,100
 rwe_top-final,bench_latency_cycles,7
 rwe_top-final,bench_lost_cycles_per_op,1
@@ -56,12 +56,12 @@ rwe_top-final,core_area_um2,258110
 rwe_top-final,die_area_um2,259003
 rwe_top-final,excepted_endpoints,1064
 rwe_top-final,exceptions,12
-rwe_top-final,hold_slack_ns,-0.039269
+rwe_top-final,hold_slack_ns,-0.03919
 rwe_top-final,max_delays_ns,1
 rwe_top-final,multicycles,19
 rwe_top-final,period_ns,1
-rwe_top-final,power_mw,5.38434
-rwe_top-final,setup_slack_ns,-0.05178
+rwe_top-final,power_mw,527.219
+rwe_top-final,setup_slack_ns,0.005544
 rwe_top-final,synth_cells,10678
 rwe_top-final,timed_endpoints,36104
 rwe_top-final,wire_length_um,747258

@@ -8,29 +8,29 @@ The engine is eight hardened rewrite slices (`rwe_slice`, each with eight 256x12
 
 ## Targets
 
-Nothing is signed off. Both slices were built from synthesis in run `slice-r12` (record `runs/slice-r12.rst`): placement and tree with the flow of commit `bee9ae9`, routing with the 10% repair gate of commit `dafc842`, and the threshold swaps with the unit fix of commit `71657f6`. The final top was built on them from the RTL of commit `b534e00` (the APB slave that launches an access once per transfer) with the flow of commit `850fa65` (placement and trees `top-p10`, routing `top-r11`, records `runs/top-p10.rst` and `runs/top-r11.rst`). The base top has not been laid out on the present RTL: its tree of `top-p10` missed setup by 143.5 ps at global route, beyond the routing stage's repair bar, and it was not routed. Its figures below describe the base top of commit `7dcda9c` (`top-r10`, record `runs/top-r10.rst`), whose RTL predates the mends of design review DR-28 and DR-29. The figures come from the sign-off runs `slice-base-r12`, `slice-final-r12`, `top-base-r10` and `top-final-r11`, on extracted parasitics, and from flat timing of the routed levels. `make` at the present commit rebuilds the same slices and the final top of `top-r11`, and synthesizes, places and routes the base top anew.
+Nothing is signed off. Both slices were built from synthesis in run `slice-r12` (record `runs/slice-r12.rst`): placement and tree with the flow of commit `bee9ae9`, routing with the 10% repair gate of commit `dafc842`, and the threshold swaps with the unit fix of commit `71657f6`. Both tops were built on them from the RTL of commit `b534e00` (the APB slave that launches an access once per transfer): placement and trees in `top-p10` (record `runs/top-p10.rst`), the final top's routing in `top-r11` (flow of commit `850fa65`, record `runs/top-r11.rst`), and the base top's routing and both tops' threshold swaps and final stages in `top-r12` (flow of commit `5418617`, record `runs/top-r12.rst`). The figures come from the sign-off runs `slice-base-r12`, `slice-final-r12b`, `top-base-r12` and `top-final-r12`, on extracted parasitics, and from flat timing of the routed levels. `make` at the present commit rebuilds the same slices and tops.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, routed slice, sign-off | 1.0 GHz, hold at SS and FF | base: setup -3.4 ps at SS (1 endpoint, `rst_n` to a clock gate's enable), hold -14.0 ps at FF (29 endpoints, `req_tid` into a replica SRAM's address); final: setup passes at SS, hold -16.6 ps at FF (13 endpoints, scan inputs into broadcast capture registers), TT passes. Setup at SS and hold at FF on memory paths are estimates on the SRAMs' typical view with a 10% derate (`doc/constraints.rst`) | slice-r12 (sign-off slice-base-r12, slice-final-r12) |
-| Core clock, routed top | 1.0 GHz | final (present RTL): setup -51.8 ps at SS (101 endpoints, broadcast data into the slices), hold -39.3 ps at FF (105 endpoints), -24.3 ps at TT and -12.3 ps at SS (egress `req_valid` inputs into the slices); base (RTL of `7dcda9c`): setup -44.7 ps at SS (87 endpoints), hold -32.3 ps at FF (92 endpoints, egress inputs), -10.1 ps at TT and -7.7 ps at SS (a scan link) | top-r11 (sign-off top-final-r11), top-r10 (top-base-r10) |
-| Core clock, flat across both levels | 1.0 GHz | final (present RTL): setup -104.8 ps at SS (1,133 endpoints, broadcast data into the slices' capture registers), hold -20.8 ps at FF (48 endpoints, egress `req_valid` inputs); base (RTL of `7dcda9c`): setup -88.9 ps at SS, hold -42.7 ps at FF | top-r11 and top-r10, `make flat-timing` |
+| Core clock, routed top | 1.0 GHz | final: setup passes at SS (+5.5 ps); hold -39.2 ps at FF (108 endpoints), -24.5 ps at TT and -12.0 ps at SS (egress `req_valid` inputs into the slices; at SS also two scan links at -7.2 and -0.1 ps); base: BASE_SLACK | top-r12 (sign-off top-final-r12, top-base-r12) |
+| Core clock, flat across both levels | 1.0 GHz | final: setup -86.4 ps at SS (952 endpoints, egress `req_fields` inputs into the slices' request registers), hold -20.8 ps at FF (50 endpoints, egress `req_valid` inputs) and -7.2 ps at SS (a scan link); base: setup -60.5 ps at SS (313 endpoints, broadcast data into the slices' capture registers), hold -46.2 ps at FF (558 endpoints, slice outputs into the top's gather registers) and -8.2 ps at SS | top-r12, `flow/flat_report.py` (the script of `make flat-timing`, two sessions at a time) |
 | Port register skew, routed slice | at most 50 ps from the mean | base passes; final 65.5 ps at SS (7 of 1,384 registers over, broadcast capture registers; it passed in `slice-s2`) | slice-r12 |
 | Clock slew at clock pins, routed slice | at most 60 ps at TT | base 147.9 ps (34 of 4,878 pins over); final 105.3 ps (24 of 5,035 pins over) | slice-r12 |
 | Slice insertion delay, routed | recorded | mean register arrival 312.7 ps (SS), 243.8 ps (TT) and 206.9 ps (FF) in the base slice, 317.5 ps (SS), 247.4 ps (TT) and 209.8 ps (FF) in the final, from the timing views | slice-r12 |
-| Top registers at the slices' register arrival | within 50 ps (plan) | final (present RTL): 1,609 top registers more than 50 ps from the slices' mean at SS, the top's mean 50.3 ps ahead of the slices' (the chain's lag), worst -85.8 ps; slice copies' means spread 44.5 ps at FF; base (RTL of `7dcda9c`): 55 over 50 ps at SS, latest +82.8 ps, spread 58.7 ps | top-r11 and top-r10, `make flat-timing` |
+| Top registers at the slices' register arrival | within 50 ps (plan) | final: 1,609 top registers more than 50 ps from the slices' mean at SS, the top's mean 50.5 ps ahead of the slices' (the chain's lag), worst -85.8 ps; slice copies' means spread 44.5 ps at FF; base: 12 over 50 ps at SS (latest +61.3 ps), the top's mean 4.4 ps ahead of the slices', spread 51.8 ps at FF | top-r12, flat timing |
 | Header rate, sustained | 100% | 100% | bench, both revisions |
 | Latency, request to header | at most 7 cycles | 7 | bench, both revisions |
 | Cycles lost per port operation | at most 1.0 | 1.0 | bench, both revisions |
 | Slice utilization, plan reading | 47% final, about 44% base | 46.2% final, 43.7% base (routed) | slice-r12, `make check-routed` |
 | Plain channels between slices | at most 12 um | 4.212 um | top-p7 |
-| Scan chains | at most 400 flops each | slice 20 chains of at most 244 (base) and 252 (final); top, routed: final 12 chains of at most 315 (3,776 flops), all shift; base of `top-r10` 11 chains of 335 on `clk` and one of 91 on `pclk` | slice-r12, top-r11, top-r10 |
+| Scan chains | at most 400 flops each | slice 20 chains of at most 244 (base) and 252 (final); top, routed: 12 chains of at most 315 (3,776 flops) in both revisions, all shift | slice-r12, top-r12 |
 | Slice routing layers, M6 reserved | M1 to M6, a third of M6 | M2 to M6, 731 of 2,109 M6 tracks reserved (34.7%), every band open in both abstracts (`make reserved-bands`) | slice-r12 |
 | Top routing and power layers | signals to M7, power on M8 and M9 | M2 to M7 for signals, M7 to M9 straps | top-p7 |
-| SLVT share | at most 32% at each level | slice 3.5% (base) and 2.3% (final), routed; top 3.8% (final, `top-r11`) and 3.7% (base, `top-r10`), routed | slice-r12, top-r11, top-r10 |
-| Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice: base 0.89% (VDD) and 0.81% (VSS); final 0.89% (VDD) and 0.81% (VSS); top: final 0.49% (VDD) and 0.46% (VSS) in `top-final-r11`, without the slices' own power, which sign-off takes only from a slice run that judged the same slice GDS; base 1.89% with it (`top-r10`) | slice-r12, top-r11, top-r10 |
+| SLVT share | at most 32% at each level | slice 3.5% (base) and 2.3% (final), routed; top 13.9% (base, 4,867 of 34,893 cells) and 6.2% (final), routed and swapped | slice-r12, top-r12 |
+| Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice: base 0.89% (VDD) and 0.81% (VSS); final 0.89% (VDD) and 0.81% (VSS); top: final 1.91% (VDD) and 1.85% (VSS) with each slice's power from its own run; base BASE_IR | slice-r12, top-r12 |
 | Coverage | 90% of lines and branches | passes at both levels and revisions | slice-r12 sign-off, CI |
-| Routing | no marker | 0 on both slices, the final top of `top-r11` and the base top of `top-r10`; sign-off's routing check passes | slice-r12, top-r11, top-r10 |
+| Routing | no marker | 0 on both slices and both tops; sign-off's routing check passes | slice-r12, top-r11, top-r12 |
 | Sign-off | SIGNOFF PASS at both levels | base slice: SIGNOFF FAIL, 25 checks passed, routing, DRC on its sampled windows, LVS, IR, equivalence and the function checks among them; slack, clock slew and slew open. Final slice: SIGNOFF FAIL, 25 checks passed; slack, port skew, clock slew, slew and capacitance open. Final top (`top-final-r11`, every check but DRC): SIGNOFF FAIL, 23 checks passed, routing, LVS, IR, equivalence, RTL, the function checks and the crossings structure among them; it failed crossings only on a pending row that no longer fails (removed); slack, clock slew, slew and the level check open; DRC was started in a run of its own (`top-final-r11-drc`, 6 jobs) and had checked about 100 of its 532 sampled windows when the session ended, so it has no result: DRC has not run to a result on any top of the present RTL. Base top: not laid out on the present RTL; `top-base-r10` (RTL of `7dcda9c`) failed crossings, clocks and goals | slice-r12, top-r11, top-r10 |
 
 ## Signed off and open
@@ -41,7 +41,7 @@ No level is signed off. Each open check stands in `signoff/pending` with its fig
 - The final slice (`slice-r12`): hold -16.6 ps at FF (13 endpoints), port skew 65.5 ps at SS (7 of 1,384 port registers, broadcast capture registers on leaves 65 ps after the mean, where `slice-s2` passed), clock slew 105.3 ps at TT (24 pins), 768 pins over the slew limit at SS (worst 0.552 ns at an inner-edge input buffer) and 2 over the capacitance limit (25.4 fF against 23.0 fF at hold buffers). Setup passes after 90 threshold swaps (+9.5 ps in the flow's extraction). Routing, DRC (on 56 of 280 windows), LVS, IR (0.89%) and the function checks pass. Its sign-off run read SIGNOFF FAIL on clocks because the port skew miss had no pending row; the row is added.
 - Both slices' slew and hold misses sit at the broadcast inputs, whose input and hold buffers drive routed wire into the pair channels. The ECO stage, which is to repair them on the routed block, is not on the path: routing only its touched nets stopped on pins without access points (`slice-e9`, `slice-e10`), routing its repaired block again in full lost hold (`slice-e11`), and routing it on the routing stage's guides lost setup through the repair's hold buffers (`slice-e12`); a second round that sizes hold buffers on the routed wire is not written yet.
 - The SRAMs have a typical view only. The kit's own cells slow by 1.47 to 1.57 from TT to SS, so a memory built from them would read in about 0.34 ns at SS against the 0.24 ns that the constraints time with their 10% derate (`doc/constraints.rst`). The slices' setup at SS and hold at FF on memory paths are estimates on that model, and the derate that the kit implies is not met.
-- The final top (`top-r11`, RTL of commit `b534e00`, slices of `slice-r12`): routed with no marker at 14 threads in 2.5 hours. Setup -51.8 ps at SS (101 endpoints, broadcast data from the top's `bc_east_data` registers into the slices, 594 ps from the register's output to the slice pin on the worst path), hold -39.3 ps at FF (105 endpoints, the egress `req_valid` inputs into the slices), -24.3 ps at TT and -12.3 ps at SS, and 612 slew pins at SS (worst 0.265 ns). The balance chain now sets the slices' registers about 50 ps after the top's (`flow/rwe_top/clock.tcl`), which brought the global-route estimate within the repair's reach (-85.8 ps, repaired to 0.0 ps), but detailed routing and extraction lost 52 ps of setup, and the later slice clocks cost the egress inputs' hold, whose budgets count from the top's registers: against `top-r10` (setup -41.1 ps, hold -7.2 ps) both are worse. Lock, size, design, structure, equivalence, RTL, bench, coverage, gate-level simulation, mutants, grid, parasitics, corners, macros, placement, LVS and power pass in sign-off `top-final-r11`; the crossings check finds the reset synchronizers' structure right and reads FAIL only because its pending row no longer fails, and the row is removed. Clock slew reads 94.5 ps at TT (58 pins), IR 0.49% without the slices' own power (the final stage streamed the slice GDS again, and no slice run has judged that file, so the level check cannot link the slice's run either). DRC was started in a run of its own (`top-final-r11-drc`) beside the other checks and had not finished when the session ended: it has no result on the present final top. Flat timing reads -104.8 ps of setup at SS and -20.8 ps of hold at FF.
+- The final top (`top-r12`, RTL of commit `b534e00`, slices of `slice-r12`): routed with no marker in `top-r11`, then given the threshold swaps on its routed database, which took setup at SS from -51.8 to +5.0 ps in the flow's extraction (841 cells to SLVT, no wire changed). Sign-off `top-final-r12` (every check but DRC): setup passes (+5.5 ps at SS); hold -39.2 ps at FF (108 endpoints, the egress `req_valid` inputs into the slices), -24.5 ps at TT and -12.0 ps at SS, where two scan links from `bc_west_data` into `bc_center_data` also miss (-7.2 and -0.1 ps); 595 slew pins at SS (worst 0.265 ns); clock slew 94.5 ps at TT (58 pins). The balance chain sets the slices' registers about 50 ps after the top's (`flow/rwe_top/clock.tcl`), and the egress inputs' hold budgets count from the top's registers, so those inputs lose as much hold as the slices' clocks moved; the routing stage's hold repair stopped at its setup margin, and no hold repair runs after detailed routing at the top. IR reads 1.91% (VDD) and 1.85% (VSS) with each slice's power from its own run `slice-final-r12b`, whose verdict (OPEN) leaves the level check open. Lock, size, design, structure, equivalence, RTL, bench, coverage, gate-level simulation, mutants, crossings, grid, parasitics, corners, macros, placement, routing, LVS, power, IR, SDC, constrained, exceptions and goals pass (24 checks); the run read SIGNOFF FAIL on slack because the setup row no longer fails, and the row is removed. DRC passes in a run of its own (`top-final-r12-drc`, on the 532 of 2,656 windows that the deck samples). Flat timing reads -86.4 ps of setup at SS (egress `req_fields` inputs into the slices' request registers), -20.8 ps of hold at FF and -7.2 ps at SS (the scan link above).
 - The base top (`top-r10`, RTL of commit `7dcda9c`): routed with no marker; setup -44.7 ps at SS (87 endpoints), hold -32.3 ps at FF (92 endpoints, `eg7_req_valid` into `u_slice7`), -10.1 ps at TT and -7.7 ps at SS (a scan link), clock slew 90.7 ps at TT (43 pins) and 543 slew pins at SS (worst 0.295 ns); grid, LVS, macros, parasitics, corners, IR, routing, SDC, exceptions and the constrained check passed; DRC did not run. Its sign-off failed crossings: synthesis had merged the first stages of the two APB reset synchronizers (DR-28), which the present RTL keeps apart (the final top's crossings structure passes). On the present RTL the base top was placed and given its tree (`top-p10`), but its global-route estimate missed setup by 143.5 ps, beyond the routing stage's 10% repair bar: 926 egress-input endpoints missed setup there, on paths that carry hold buffers which the tree stage inserted on placement parasitics (the worst of them holds with 91 ps to spare at FF on the global routes), and the broadcast paths are long. It was not routed, and its rows stay those of `top-r10`.
 - The outline and pin check (`make outline-pins`) has not run on the present tops, since it compares both revisions and the base top is not laid out on the present RTL.
 - The hand-off abstracts of both levels leave the reserved M6 bands open (`flow/bands.tcl`): `make reserved-bands` passes on the slices' hand-off and view abstracts (25 bands) and on both tops' hand-off abstracts (50 bands from x = 0 to 826.956 um), and fails on a copy with a band closed.
