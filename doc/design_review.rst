@@ -116,12 +116,12 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
      - The top's egress inputs miss hold at FF while their setup slack at SS is 45 to 70 ps.
      - high
      - Open: the balance of the top's taps against the slice tree across corners.
-     - Open. On the slices of ``slice-r12`` the base top's sign-off reads -32.3 ps at FF at ``eg7_req_valid`` into ``u_slice7`` (92 endpoints), and the final top's worst hold is -7.2 ps on scan links, with one egress input into ``u_slice7`` at -2.5 ps (record: top-r10).
+     - Open. On the slices of ``slice-r12`` and the RTL of commit ``b534e00`` the final top's sign-off reads -39.2 ps at FF at ``eg3_req_valid`` into ``u_slice3`` (108 endpoints), with the balance chain setting the slices' registers about 50 ps after the top's; the base top's reads -29.6 ps at FF, worst on slice outputs into the top's gather registers, with egress ``req_valid`` inputs among the 272 endpoints (record: top-r12).
    * - DR-22
      - Broadcast data into the slices misses setup at the top (-85 ps base, -157 ps final), launched behind the east stage's clock gate and captured on the slice's late branch.
      - high
      - Open: capture registers on an early branch and a launch stage clocked at the reference.
-     - Open. On the slices of ``slice-r12`` the tops' sign-off reads -44.7 ps (base) and -41.1 ps (final) at ``bc_east_data[42]`` into the slices, and flat timing -88.9 ps and -84.9 ps into ``u_slice4``'s word-3 capture registers, with ``bc_east_data`` registers clocked up to 83 and 89 ps after the slices' mean at SS (record: top-r10).
+     - Open in flat timing. On the slices of ``slice-r12`` and the RTL of commit ``b534e00`` the threshold swaps on the routed databases took the final top's sign-off setup from -51.8 ps to passing and the base top's to -15.4 ps (egress ``req_valid``, no broadcast path among the misses); flat timing still reads -86.4 ps (final, egress ``req_fields`` into the slices' request registers) and -60.5 ps (base, ``bc_east_data[307]`` into ``u_slice3``'s capture register) (record: top-r12).
    * - DR-23
      - The slice reads 1.49% of IR drop against its 1%, at the reference memory, and the base top's rise from 0.40% to 1.89% is unexplained.
      - high

@@ -212,24 +212,27 @@ Nothing is signed off. The figures below are sign-off's unless they name the flo
    * - slice IR drop
      - 0.89% (VDD) and 0.81% (VSS), within the slice's 1%
      - ``slice-r12``
-   * - base top
-     - not laid out on the present RTL: its tree's global-route estimate missed setup by 143.5 ps, beyond the routing stage's repair bar. The routed base top of commit ``7dcda9c`` read setup -44.7 ps at SS, hold -32.3 ps at FF, 543 slew pins and clock slew 90.7 ps at TT, and failed crossings on reset synchronizers that the present RTL keeps apart
-     - ``top-p10``, ``top-r10``
+   * - base top setup and hold
+     - setup -15.4 ps at SS (4 endpoints, egress ``req_valid`` into ``u_slice7``), hold -29.6 ps at FF (272 endpoints, slice outputs into the top's gather registers and egress ``req_valid`` inputs), -13.3 ps at TT and -8.2 ps at SS (scan links); routed without the routing stage's repair, whose bar its global-route estimate missed, then given the threshold swaps
+     - ``top-r12``
+   * - base top electrical and clocks
+     - 789 pins over the slew limit at SS (worst 0.703 ns at a clock gate's scan enable) and clock slew 140.3 ps at TT (23 pins). The level check fails while the base slice does, and while no slice run has judged the slice GDS that the base top streams
+     - ``top-r12``
    * - final top setup and hold
-     - setup -51.8 ps at SS (101 endpoints, broadcast data into the slices), hold -39.3 ps at FF (105 endpoints, egress ``req_valid`` inputs into the slices), -24.3 ps at TT, -12.3 ps at SS
-     - ``top-r11``
+     - setup passes at SS (+5.5 ps, after the threshold swaps), hold -39.2 ps at FF (108 endpoints, egress ``req_valid`` inputs into the slices), -24.5 ps at TT, -12.0 ps at SS
+     - ``top-r12``
    * - final top electrical and clocks
-     - 612 pins over the slew limit at SS and clock slew 94.5 ps at TT (58 pins); port skew passes. The level check fails while the final slice does, and while no slice run has judged the slice GDS that the top streams
-     - ``top-r11``
+     - 595 pins over the slew limit at SS and clock slew 94.5 ps at TT (58 pins); port skew passes. The level check fails while the final slice does
+     - ``top-r12``
    * - top IR drop
-     - final 0.49% (VDD) without the slices' own power, which sign-off could not link; base 1.89% with it (``top-r10``), within the top's 2%
-     - ``top-r11``, ``top-r10``
+     - final 1.91% (VDD) and 1.85% (VSS) with each slice's power from its own run, within the top's 2%; base 0.35% (VDD) without the slices' own power, which sign-off could not link
+     - ``top-r12``
    * - top DRC
-     - no result on the present final top: its DRC run (``top-final-r11-drc``) was stopped with the session after about 100 of 532 windows; the base top of ``top-r9`` passed on the 532 windows that the deck samples
-     - ``top-r11``, ``top-r9``
+     - final top passes on the 532 windows that the deck samples (``top-final-r12-drc``); the base top's DRC run (``top-base-r12-drc``) had not finished when the session's runs ended, so the base top of the present RTL has no DRC result
+     - ``top-r12``
    * - flat timing across both levels
-     - final setup -104.8 ps at SS, hold -20.8 ps at FF, 1,609 top registers more than 50 ps ahead of the slices' mean at SS (the chain's lag); base (commit ``7dcda9c``) setup -88.9 ps, hold -42.7 ps at FF
-     - ``top-r11``, ``top-r10``
+     - final setup -86.4 ps at SS, hold -20.8 ps at FF and -7.2 ps at SS, 1,609 top registers more than 50 ps ahead of the slices' mean at SS (the chain's lag); base setup -60.5 ps at SS, hold -46.2 ps at FF and -8.2 ps at SS, 12 top registers beyond 50 ps
+     - ``top-r12``
    * - scan outputs in ``func``
      - ``make scan-outputs`` proves at both levels that each scan output equals its chain's last flop, and ``make slice-views`` ties the top's slice views to the proven netlist by ports, loads and input capacitances, not by timing arcs
      - ``make scan-outputs``, ``make slice-views``

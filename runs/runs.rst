@@ -1116,6 +1116,26 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - 0 markers after the sixth pass (9,088 s into the stage); sign-off routing and LVS pass
      - SLVT 3.8% (``make check-routed``)
      - top-r11
+   * - top-r12
+     - top, final
+     - threshold swaps on the routed database of ``top-r11`` (flow of commit ``5418617``), final stage and GDS at 14 threads; sign-off ``top-final-r12`` (every check but DRC) and ``top-final-r12-drc``; flat timing
+     - -51.8 before the swaps, +5.0 after (flow extraction), +5.5 (sign-off), -86.4 (flat)
+     - -1,341.8 before the swaps (flow extraction)
+     - -39.7 (flow extraction, unchanged by the swaps), -39.2 at FF (sign-off), -20.8 at FF (flat)
+     - 0
+     - 0 markers (``top-r11``); sign-off routing, LVS and DRC (532 windows) pass
+     - SLVT 6.2% (``make check-routed``)
+     - top-r12
+   * - top-r12
+     - top, base
+     - routing stage from the second tree of ``top-p10``, left unrepaired beyond the 10% bar; threshold swaps, final stage and GDS at 14 threads; sign-off ``top-base-r12`` (every check but DRC); DRC run ``top-base-r12-drc`` unfinished; flat timing
+     - -143.5 (global route), -133.8 before the swaps, -15.3 after (flow extraction), -15.4 (sign-off), -60.5 (flat)
+     - -46,675.1 (global route), -46.3 after the swaps (flow extraction)
+     - -44.7 (global route), -29.6 (flow extraction), -29.6 at FF (sign-off), -46.2 at FF (flat)
+     - 0
+     - 0 markers after the eighth pass (12,402 s into the stage); sign-off routing and LVS pass; DRC unfinished
+     - SLVT 13.9% (``make check-routed``)
+     - top-r12
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 

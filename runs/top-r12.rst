@@ -20,7 +20,7 @@ Worst hold was -39.7 ps before and after the swaps (the egress ``req_valid`` inp
 Sign-off of the swapped final top
 ---------------------------------
 
-``top-final-r12`` ran every check but DRC at 4 jobs; DRC runs on its own (``top-final-r12-drc``). The final slice's own sign-off was run again first (``slice-final-r12b``, on the slice GDS that the final stage of ``top-r11`` streamed again, the same database as ``slice-final-r12``): SIGNOFF OPEN, 26 checks passed, open slack, clocks and electrical, each under its pending row. With that run beside it, the top's level check links the slice and reads its verdict, and the IR check counts the slices' own power.
+``top-final-r12`` ran every check but DRC at 4 jobs; DRC ran on its own (``top-final-r12-drc``). A first DRC run at 2 jobs and a second at 4, beside the base top's detailed routing, were stopped after 4 and 20 of the 532 sampled windows, since at that rate they would not have finished within the session; the third, at 10 jobs while the routing used few threads, passed in 5,858 s (excerpt ``runs/reports/top-r12-final-drc.txt``). The final slice's own sign-off was run again first (``slice-final-r12b``, on the slice GDS that the final stage of ``top-r11`` streamed again, the same database as ``slice-final-r12``): SIGNOFF OPEN, 26 checks passed, open slack, clocks and electrical, each under its pending row. With that run beside it, the top's level check links the slice and reads its verdict, and the IR check counts the slices' own power.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ Sign-off of the swapped final top
      - crossings failed on a removed row; the rest passed
      - pass
 
-Verdict of ``top-final-r12``: SIGNOFF FAIL, 24 checks passed; failed slack, since the pending row of setup no longer fails (the row is removed) and hold fails under its row; open clocks, electrical and levels; DRC not in this run.
+Verdict of ``top-final-r12``: SIGNOFF FAIL, 24 checks passed; slack failed because the pending row of setup no longer fails (the row is removed), with hold open under its row; open clocks, electrical and levels; DRC passes in ``top-final-r12-drc`` (excerpts ``runs/reports/top-r12-final-signoff.txt``, ``runs/reports/top-r12-final-drc.txt``).
 
 Flat timing of the swapped final top (``flow/flat_report.py --variant final --jobs 2``, the script of ``make flat-timing`` at two sessions at a time for memory):
 
@@ -85,3 +85,61 @@ The swap stage then read the routed block on its own extraction and swapped 3,72
 Worst hold was -29.6 ps before and after. The final stage's extraction reads setup -15.3 ps (TNS -46.3 ps) and hold -29.6 ps (TNS -2,290.9 ps). Detailed routing and extraction gained about 10 ps of setup and 15 ps of hold on the global-route estimate, where the final top of ``top-r11`` lost 52 ps after its repair.
 
 The base top's final stage also made the base slice's GDS again, since the slice's final database was newer than its stream (the slice's final stage had run again in ``top-p10``); the stream's content changes with each writing, so the slice run ``slice-base-r12`` no longer judges the file that the base top streams.
+
+Own checks on the routed base top: ``make check-routed`` passes every flow check, SLVT 13.9% (4,867 of 34,893 cells), 3,776 scan flops in 12 chains of at most 315; ``make scan-shift`` shifts all 12 chains and fails on a broken chain; ``make scan-inputs`` and ``make scan-outputs`` pass and fail on their faulty copies; ``make handoff reserved-bands reserved-bands-fault`` writes the hand-off views, finds all 50 bands open from x = 0 to 826.956 um and fails on a copy with a band closed. With both tops routed on the same RTL, ``make outline-pins`` passes (the slices' abstracts and DEFs alike in size and 1,370 pins, the tops' DEFs alike in die area, 826.956 x 313.2 um, and 5,967 pins) and ``make outline-pins-fault`` fails on a slice abstract with one pin moved, as it must. The final top's scan-input and scan-output proofs pass on its swapped netlist too.
+
+Sign-off of the base top
+------------------------
+
+``top-base-r12`` ran every check but DRC at 4 jobs (excerpt ``runs/reports/top-r12-base-signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``top-base-r10`` (commit ``7dcda9c``)
+     - ``top-base-r12``
+   * - setup at SS
+     - -44.7 ps, 87 endpoints (broadcast data)
+     - -15.4 ps, 4 endpoints (``eg7_req_valid``, ``eg3_req_valid``, ``eg4_req_valid`` and ``eg0_req_valid`` into their slices)
+   * - hold
+     - -32.3 ps at FF (92 endpoints), -10.1 ps at TT, -7.7 ps at SS
+     - -29.6 ps at FF (272 endpoints: slice outputs such as ``u_slice4/gt_tid[7]`` into the top's ``quarter_gt_tid`` registers, and egress ``req_valid`` inputs), -13.3 ps at TT (21), -8.2 ps at SS (4, scan links such as ``bc_east_valid`` to the scan input of ``bc_east_tid[6]``)
+   * - slew at SS
+     - 543 pins, worst 0.295 ns
+     - 789 pins, worst 0.703 ns at the scan enable of the clock gate ``clone_1_u_apb_core.u_held_gate.u_icg``, a net that the routing stage, with its repair left out, never repaired for slew
+   * - clock slew at TT
+     - 90.7 ps, 43 pins
+     - 140.3 ps, 23 of 3,789 pins (``quarter_pb_data[238]``)
+   * - crossings
+     - fails: one first stage fed both APB reset synchronizers
+     - its items pass; fails only on that row, which no longer fails and is removed
+   * - IR drop
+     - 1.89% with each slice's power
+     - 0.35% (VDD) and 0.46% (VSS) without the slices' own power
+   * - levels
+     - open: the base slice's own sign-off does not pass
+     - open: no run of the slice's own has judged the slice GDS that the base top's final stage streamed again
+   * - lock, size, design, structure, equiv, rtl, bench, coverage, gatesim, mutants, grid, parasitics, corners, macros, placement, routing, LVS, power, IR, SDC, constrained, exceptions, goals
+     - passed where they ran
+     - pass
+
+Verdict of ``top-base-r12``: SIGNOFF FAIL, 23 checks passed; crossings failed on its removed row; open slack, clocks, electrical and levels. DRC runs on its own (``top-base-r12-drc``, 10 jobs); it spent about 20 minutes writing its 532 windows and had not finished when the session's runs ended, so the base top of the present RTL has no DRC result.
+
+Flat timing of the base top (``flow/flat_report.py --variant base --jobs 2``, excerpt ``runs/reports/top-r12-base-flat.txt``):
+
+.. code-block:: text
+
+   session    setup WNS  setup TNS failing hold WNS   hold TNS failing top mean slice mean top offset spread
+   func-ss        -60.5    -6456.0     313     -8.2      -16.8       5    966.9      971.3       61.3   32.6
+   func-ff            -          -       -    -46.2    -5378.6     558    654.4      644.4       60.0   51.8
+   shift-ss       230.5        0.0       0     -8.2      -16.8       5    966.9      971.3       61.3   32.6
+   shift-ff           -          -       -    -46.2    -5324.5     558    654.4      644.4       60.0   51.8
+
+The worst setup path runs from ``bc_east_data[307]`` into ``u_slice3``'s capture register ``bc_data_q[307]``, the worst hold path from ``u_slice4``'s ``gt_tid[7]`` register into the top's ``quarter_gt_tid[43]``. On the routed base top the top's registers lie only 4.4 ps ahead of the slices' mean at SS and 10 ps after it at FF: the base top's register tree grew on routed wire by about as much as the chain's lag (``runs/top-p10.rst``: 107 ps between placement parasitics and global route), so the lag that the final top keeps is gone here, and the slices' outputs into the top's gather registers now miss hold at FF.
+
+Decided
+-------
+
+- The tops take the threshold swaps on the routed database before their final stage (``FINAL_SOURCE_rwe_top`` is ``6_2_swap``): they mended the final top's setup at sign-off and took the base top's from -133.8 to -15.3 ps in the flow's extraction, at 6.2% and 13.9% SLVT against the 32% limit, with no wire changed.
+- Open: hold at both tops (the final top's egress inputs, the base top's slice outputs into the gather registers), both tops' slew and clock slew, for which no repair runs after detailed routing at the top; the base top's routing without slew and hold repair; the base top's DRC; the level check and the slices' power in the base top's IR, which need a slice run on the GDS that the base top streams.

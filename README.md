@@ -13,7 +13,7 @@ Nothing is signed off. Both slices were built from synthesis in run `slice-r12` 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, routed slice, sign-off | 1.0 GHz, hold at SS and FF | base: setup -3.4 ps at SS (1 endpoint, `rst_n` to a clock gate's enable), hold -14.0 ps at FF (29 endpoints, `req_tid` into a replica SRAM's address); final: setup passes at SS, hold -16.6 ps at FF (13 endpoints, scan inputs into broadcast capture registers), TT passes. Setup at SS and hold at FF on memory paths are estimates on the SRAMs' typical view with a 10% derate (`doc/constraints.rst`) | slice-r12 (sign-off slice-base-r12, slice-final-r12) |
-| Core clock, routed top | 1.0 GHz | final: setup passes at SS (+5.5 ps); hold -39.2 ps at FF (108 endpoints), -24.5 ps at TT and -12.0 ps at SS (egress `req_valid` inputs into the slices; at SS also two scan links at -7.2 and -0.1 ps); base: BASE_SLACK | top-r12 (sign-off top-final-r12, top-base-r12) |
+| Core clock, routed top | 1.0 GHz | final: setup passes at SS (+5.5 ps); hold -39.2 ps at FF (108 endpoints), -24.5 ps at TT and -12.0 ps at SS (egress `req_valid` inputs into the slices; at SS also two scan links at -7.2 and -0.1 ps); base: setup -15.4 ps at SS (4 endpoints, egress `req_valid` into `u_slice7`), hold -29.6 ps at FF (272 endpoints, slice outputs into the top's gather registers, and egress `req_valid` inputs), -13.3 ps at TT and -8.2 ps at SS (scan links) | top-r12 (sign-off top-final-r12, top-base-r12) |
 | Core clock, flat across both levels | 1.0 GHz | final: setup -86.4 ps at SS (952 endpoints, egress `req_fields` inputs into the slices' request registers), hold -20.8 ps at FF (50 endpoints, egress `req_valid` inputs) and -7.2 ps at SS (a scan link); base: setup -60.5 ps at SS (313 endpoints, broadcast data into the slices' capture registers), hold -46.2 ps at FF (558 endpoints, slice outputs into the top's gather registers) and -8.2 ps at SS | top-r12, `flow/flat_report.py` (the script of `make flat-timing`, two sessions at a time) |
 | Port register skew, routed slice | at most 50 ps from the mean | base passes; final 65.5 ps at SS (7 of 1,384 registers over, broadcast capture registers; it passed in `slice-s2`) | slice-r12 |
 | Clock slew at clock pins, routed slice | at most 60 ps at TT | base 147.9 ps (34 of 4,878 pins over); final 105.3 ps (24 of 5,035 pins over) | slice-r12 |
@@ -28,33 +28,33 @@ Nothing is signed off. Both slices were built from synthesis in run `slice-r12` 
 | Slice routing layers, M6 reserved | M1 to M6, a third of M6 | M2 to M6, 731 of 2,109 M6 tracks reserved (34.7%), every band open in both abstracts (`make reserved-bands`) | slice-r12 |
 | Top routing and power layers | signals to M7, power on M8 and M9 | M2 to M7 for signals, M7 to M9 straps | top-p7 |
 | SLVT share | at most 32% at each level | slice 3.5% (base) and 2.3% (final), routed; top 13.9% (base, 4,867 of 34,893 cells) and 6.2% (final), routed and swapped | slice-r12, top-r12 |
-| Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice: base 0.89% (VDD) and 0.81% (VSS); final 0.89% (VDD) and 0.81% (VSS); top: final 1.91% (VDD) and 1.85% (VSS) with each slice's power from its own run; base BASE_IR | slice-r12, top-r12 |
+| Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice: base 0.89% (VDD) and 0.81% (VSS); final 0.89% (VDD) and 0.81% (VSS); top: final 1.91% (VDD) and 1.85% (VSS) with each slice's power from its own run; base 0.35% (VDD) and 0.46% (VSS) without the slices' own power, since no slice run has judged the base slice GDS that the base top's final stage streamed again | slice-r12, top-r12 |
 | Coverage | 90% of lines and branches | passes at both levels and revisions | slice-r12 sign-off, CI |
 | Routing | no marker | 0 on both slices and both tops; sign-off's routing check passes | slice-r12, top-r11, top-r12 |
-| Sign-off | SIGNOFF PASS at both levels | base slice: SIGNOFF FAIL, 25 checks passed, routing, DRC on its sampled windows, LVS, IR, equivalence and the function checks among them; slack, clock slew and slew open. Final slice: SIGNOFF FAIL, 25 checks passed; slack, port skew, clock slew, slew and capacitance open. Final top (`top-final-r11`, every check but DRC): SIGNOFF FAIL, 23 checks passed, routing, LVS, IR, equivalence, RTL, the function checks and the crossings structure among them; it failed crossings only on a pending row that no longer fails (removed); slack, clock slew, slew and the level check open; DRC was started in a run of its own (`top-final-r11-drc`, 6 jobs) and had checked about 100 of its 532 sampled windows when the session ended, so it has no result: DRC has not run to a result on any top of the present RTL. Base top: not laid out on the present RTL; `top-base-r10` (RTL of `7dcda9c`) failed crossings, clocks and goals | slice-r12, top-r11, top-r10 |
+| Sign-off | SIGNOFF PASS at both levels | base slice: SIGNOFF FAIL, 25 checks passed, routing, DRC on its sampled windows, LVS, IR, equivalence and the function checks among them; slack, clock slew and slew open. Final slice (`slice-final-r12b`): SIGNOFF OPEN, 26 checks passed; slack, port skew, clock slew, slew and capacitance open under their rows. Final top (`top-final-r12`, every check but DRC): SIGNOFF FAIL, 24 checks passed; slack fails only because its setup row no longer fails (removed), and its hold miss is open under its row; clock slew, slew and the level check open; DRC passes in its own run (`top-final-r12-drc`). Base top (`top-base-r12`, every check but DRC): SIGNOFF FAIL, 23 checks passed; crossings fails only on a pending row that no longer fails (removed); slack, clock slew, slew and the level check open; DRC: see below | slice-r12, top-r12 |
 
 ## Signed off and open
 
 No level is signed off. Each open check stands in `signoff/pending` with its figure and cause.
 
 - The base slice (`slice-r12`): setup -3.4 ps at SS (one endpoint, after 521 threshold swaps took it from -116.6 ps), hold -14.0 ps at FF (29 endpoints), clock slew 147.9 ps at TT (34 pins) and 988 pins over the slew limit at SS (worst 0.537 ns at an inner-edge input buffer). Routing, DRC (on 56 of 280 windows), LVS, IR (0.89%), port skew, capacitance and the function checks pass. Its sign-off run read SIGNOFF FAIL on clocks and electrical only because the pending rows of port skew and capacitance no longer failed; those rows are removed. Its global-route estimate missed setup by -106.5 ps. With the routing stage's repair, legalizing the repaired cells moved cells up to 70 um out of the full pair channels and the estimate read -590.4 ps after a 50-minute incremental global route, so the stage now leaves its repair out beyond 10% of the period and the base slice goes to detailed routing unrepaired.
-- The final slice (`slice-r12`): hold -16.6 ps at FF (13 endpoints), port skew 65.5 ps at SS (7 of 1,384 port registers, broadcast capture registers on leaves 65 ps after the mean, where `slice-s2` passed), clock slew 105.3 ps at TT (24 pins), 768 pins over the slew limit at SS (worst 0.552 ns at an inner-edge input buffer) and 2 over the capacitance limit (25.4 fF against 23.0 fF at hold buffers). Setup passes after 90 threshold swaps (+9.5 ps in the flow's extraction). Routing, DRC (on 56 of 280 windows), LVS, IR (0.89%) and the function checks pass. Its sign-off run read SIGNOFF FAIL on clocks because the port skew miss had no pending row; the row is added.
+- The final slice (`slice-r12`, sign-off run again as `slice-final-r12b` on the GDS that the top streams, with the same figures): hold -16.6 ps at FF (13 endpoints), port skew 65.5 ps at SS (7 of 1,384 port registers, broadcast capture registers on leaves 65 ps after the mean, where `slice-s2` passed), clock slew 105.3 ps at TT (24 pins), 768 pins over the slew limit at SS (worst 0.552 ns at an inner-edge input buffer) and 2 over the capacitance limit (25.4 fF against 23.0 fF at hold buffers). Setup passes after 90 threshold swaps (+9.5 ps in the flow's extraction). Routing, DRC (on 56 of 280 windows), LVS, IR (0.89%) and the function checks pass. Its sign-off run read SIGNOFF FAIL on clocks because the port skew miss had no pending row; the row is added.
 - Both slices' slew and hold misses sit at the broadcast inputs, whose input and hold buffers drive routed wire into the pair channels. The ECO stage, which is to repair them on the routed block, is not on the path: routing only its touched nets stopped on pins without access points (`slice-e9`, `slice-e10`), routing its repaired block again in full lost hold (`slice-e11`), and routing it on the routing stage's guides lost setup through the repair's hold buffers (`slice-e12`); a second round that sizes hold buffers on the routed wire is not written yet.
 - The SRAMs have a typical view only. The kit's own cells slow by 1.47 to 1.57 from TT to SS, so a memory built from them would read in about 0.34 ns at SS against the 0.24 ns that the constraints time with their 10% derate (`doc/constraints.rst`). The slices' setup at SS and hold at FF on memory paths are estimates on that model, and the derate that the kit implies is not met.
 - The final top (`top-r12`, RTL of commit `b534e00`, slices of `slice-r12`): routed with no marker in `top-r11`, then given the threshold swaps on its routed database, which took setup at SS from -51.8 to +5.0 ps in the flow's extraction (841 cells to SLVT, no wire changed). Sign-off `top-final-r12` (every check but DRC): setup passes (+5.5 ps at SS); hold -39.2 ps at FF (108 endpoints, the egress `req_valid` inputs into the slices), -24.5 ps at TT and -12.0 ps at SS, where two scan links from `bc_west_data` into `bc_center_data` also miss (-7.2 and -0.1 ps); 595 slew pins at SS (worst 0.265 ns); clock slew 94.5 ps at TT (58 pins). The balance chain sets the slices' registers about 50 ps after the top's (`flow/rwe_top/clock.tcl`), and the egress inputs' hold budgets count from the top's registers, so those inputs lose as much hold as the slices' clocks moved; the routing stage's hold repair stopped at its setup margin, and no hold repair runs after detailed routing at the top. IR reads 1.91% (VDD) and 1.85% (VSS) with each slice's power from its own run `slice-final-r12b`, whose verdict (OPEN) leaves the level check open. Lock, size, design, structure, equivalence, RTL, bench, coverage, gate-level simulation, mutants, crossings, grid, parasitics, corners, macros, placement, routing, LVS, power, IR, SDC, constrained, exceptions and goals pass (24 checks); the run read SIGNOFF FAIL on slack because the setup row no longer fails, and the row is removed. DRC passes in a run of its own (`top-final-r12-drc`, on the 532 of 2,656 windows that the deck samples). Flat timing reads -86.4 ps of setup at SS (egress `req_fields` inputs into the slices' request registers), -20.8 ps of hold at FF and -7.2 ps at SS (the scan link above).
-- The base top (`top-r10`, RTL of commit `7dcda9c`): routed with no marker; setup -44.7 ps at SS (87 endpoints), hold -32.3 ps at FF (92 endpoints, `eg7_req_valid` into `u_slice7`), -10.1 ps at TT and -7.7 ps at SS (a scan link), clock slew 90.7 ps at TT (43 pins) and 543 slew pins at SS (worst 0.295 ns); grid, LVS, macros, parasitics, corners, IR, routing, SDC, exceptions and the constrained check passed; DRC did not run. Its sign-off failed crossings: synthesis had merged the first stages of the two APB reset synchronizers (DR-28), which the present RTL keeps apart (the final top's crossings structure passes). On the present RTL the base top was placed and given its tree (`top-p10`), but its global-route estimate missed setup by 143.5 ps, beyond the routing stage's 10% repair bar: 926 egress-input endpoints missed setup there, on paths that carry hold buffers which the tree stage inserted on placement parasitics (the worst of them holds with 91 ps to spare at FF on the global routes), and the broadcast paths are long. It was not routed, and its rows stay those of `top-r10`.
-- The outline and pin check (`make outline-pins`) has not run on the present tops, since it compares both revisions and the base top is not laid out on the present RTL.
+- The base top (`top-r12`, RTL of commit `b534e00`, slices of `slice-r12`): its global-route estimate missed setup by 143.5 ps (`top-p10`), beyond the routing stage's 10% repair bar, so it was routed with no repair of setup, hold or slew; detailed routing ended with no marker after nine passes (12,402 s at 14 threads). The threshold swaps on the routed database took setup from -133.8 to -15.3 ps in the flow's extraction (3,724 cells to SLVT). Sign-off `top-base-r12` (every check but DRC): setup -15.4 ps at SS (4 endpoints, `eg7_req_valid` into `u_slice7`), hold -29.6 ps at FF (272 endpoints, slice outputs such as `u_slice4/gt_tid[7]` into the top's `quarter_gt_tid` registers, and egress `req_valid` inputs), -13.3 ps at TT (21) and -8.2 ps at SS (4, scan links such as `bc_east_valid` to the scan input of `bc_east_tid[6]`); 789 slew pins at SS, worst 0.703 ns at the scan enable of the clock gate `clone_1_u_apb_core.u_held_gate.u_icg`; clock slew 140.3 ps at TT (23 pins). Lock, size, design, structure, equivalence, RTL, bench, coverage, gate-level simulation, mutants, grid, parasitics, corners, macros, placement, routing, LVS, power, IR, SDC, constrained, exceptions and goals pass (23 checks); crossings passes its items and fails only on the row of the synchronizers merged in `top-r10`, which is removed. IR reads 0.35% without the slices' own power, and the level check cannot link the base slice's run: the top's final stage streamed the base slice's GDS again, the stream carries its writing time, and `slice-base-r12` judged the earlier file. Flat timing reads -60.5 ps of setup at SS (broadcast data into the slices' capture registers), -46.2 ps of hold at FF (558 endpoints) and -8.2 ps at SS; on the routed base top the top's registers lie 4.4 ps ahead of the slices' mean at SS (12 registers beyond 50 ps), since its register tree grew on routed wire by about as much as the chain's lag.
+- The outline and pin check passes on both revisions at both levels (`make outline-pins`: the slices' abstracts and DEFs alike in size and 1,370 pins, the tops' DEFs alike in die area and 5,967 pins) and fails on a slice abstract with one pin moved (`make outline-pins-fault`).
 - The hand-off abstracts of both levels leave the reserved M6 bands open (`flow/bands.tcl`): `make reserved-bands` passes on the slices' hand-off and view abstracts (25 bands) and on both tops' hand-off abstracts (50 bands from x = 0 to 826.956 um), and fails on a copy with a band closed.
-- The top's scan-input and scan-output proofs pass on the routed final top of `top-r11` and on both tops of `top-r10`, and fail on their faulty copies. `make slice-views`, which `make scan-inputs` runs first, passes on all three corners of both slices' views: the pairing now accepts an input capacitance between the sums of the rise and fall figures of its loads, since the views take the rise figure for `scan_en` and the larger one for every other input.
-- The sequencer's code 14 (slice fault) is in the RTL, passes the bench at both levels, and is in the routed final top of `top-r11` and the tops of `top-r10`.
-- A full `make signoff` from a clean checkout has not been run, and it cannot meet the six-hour bound: the slices' routing stages took 2.1 hours (base) and 2.5 hours (final) in `slice-r12` at 7 threads, and the final top's 2.5 hours in `top-r11` at 14 threads, one top at a time. Release 1.0 is not made, since closure has not ended.
+- The top's scan-input and scan-output proofs pass on both routed and swapped tops of `top-r12`, and fail on their faulty copies; the scan shift simulation shifts all 12 chains of both and fails on a broken chain. `make slice-views`, which `make scan-inputs` runs first, passes on all three corners of both slices' views: the pairing accepts an input capacitance between the sums of the rise and fall figures of its loads, since the views take the rise figure for `scan_en` and the larger one for every other input.
+- The sequencer's code 14 (slice fault) is in the RTL, passes the bench at both levels, and is in both routed tops of `top-r12`.
+- A full `make signoff` from a clean checkout has not been run, and it cannot meet the six-hour bound: the slices' routing stages took 2.1 hours (base) and 2.5 hours (final) in `slice-r12` at 7 threads, and the tops' 2.5 hours (final, `top-r11`) and 3.4 hours (base, `top-r12`) at 14 threads. Release 1.0 is not made, since closure has not ended.
 
 Known weaknesses:
 
-- The routing stage's repair is gated at 100 ps of setup, 10% of the period, set between the blocks where it gained (-34.4 ps final slice, -94.3 ps base top of `top-r8`, -69.9 ps and -78.0 ps for the tops of `top-r10`) and those where it lost (-106.5 ps and -197.9 ps base slice, -531.7 ps final slice of `slice-r7`).
-- The top's balance chain sets the slices' registers about 50 ps after the top's (`flow/rwe_top/clock.tcl`, `runs/top-p10.rst`). It brought the final top's global-route estimate within the repair's reach, but on the routed final top the egress inputs' hold at FF got worse by about as much, flat timing puts 1,609 top registers more than 50 ps ahead of the slices' mean, against the plan's 50 ps, and flat setup reads -104.8 ps against -84.9 ps in `top-r10` (another placement). It did not bring the base top within reach. Whether it stays is open, with the base top's layout.
-- The routing stage's threshold swaps act on setup alone, and took a hold buffer of the final slice to SLVT on its worst hold path.
-- Sign-off's deck runs on a sample of windows (56 of the final slice's 280 windows, 532 of the base top's 2,656), so a clean DRC covers that sample only.
+- The routing stage's repair is gated at 100 ps of setup, 10% of the period, set between the blocks where it gained (-34.4 ps final slice, -94.3 ps base top of `top-r8`, -69.9 ps and -78.0 ps for the tops of `top-r10`, -85.8 ps final top of `top-r11`) and those where it lost (-106.5 ps and -197.9 ps base slice, -531.7 ps final slice of `slice-r7`). Beyond the bar the stage leaves out slew and hold repair as well as setup: the base top of `top-r12` went to detailed routing unrepaired, and its slew (789 pins, 0.703 ns at a clock gate's scan enable) and hold at FF are the result.
+- The top's balance chain sets the slices' registers about 50 ps after the top's on placement parasitics (`flow/rwe_top/clock.tcl`, `runs/top-p10.rst`). On the routed final top the top's registers stay 50.5 ps ahead of the slices' mean at SS (1,609 of them by more than 50 ps, against the plan's 50 ps), and the egress inputs' hold at FF lost about as much; on the routed base top the top's register tree grew on routed wire by about as much as the lag, and its registers lie 4.4 ps ahead. The same chain thus gives the two revisions different alignments; whether it stays is open.
+- The threshold swaps act on setup alone: they took a hold buffer of the final slice to SLVT on its worst hold path, and two clock gates of the final top to SLVT. They guard hold only at the swapped cell's output, on the top's view of the slices: flat timing of the swapped final top reads a scan link at -7.2 ps of hold at SS that the top's sign-off reads too.
+- Sign-off's deck runs on a sample of windows (56 of the final slice's 280 windows, 532 of a top's 2,656), so a clean DRC covers that sample only.
 - Global-route timing estimates of the same slice database differed between sessions (-657 ps and -357 ps of setup for `slice-c8a`), so the tree trials in `runs/slice-clock-tree.rst` compare only within one session.
 - The stage reports of routed blocks count fill cells in their utilization line; `make check-routed` reads the plan's figure without them. Its line "timing setup clean" is OpenSTA's `check_setup` on the constraints, not slack.
 - At the specified `pclk` of 10 ns, the `staging` case lands its accesses during a command only by cutting the `CMD` write with an APB reset; the plain sequence meets the command only at the 2.5 ns of `staging_fast`.
@@ -95,7 +95,7 @@ Flow stages, each saved in `build/LEVEL-VARIANT/` and rerun when the content of 
 
 The slices' place, tree, routing and swap stages run at 7 threads and the tops' at 14 (`THREADS_rwe_slice`, `THREADS_rwe_top` in the Makefile); the stamps record the count, and results repeat only at it.
 
-`make signoff` also writes the hand-off views of each level and revision and runs the band check on them, and the outline and pin check, each with its fault case, and fails if any of them fails. `FINAL_SOURCE` names the stage that becomes `6_final` (`6_route`, `6_1_eco` or `6_2_swap`; the slices take `6_2_swap` and the top `6_route`), and `SWAP_SOURCE` the input of the threshold swaps. The top places on views written from the slice's clock-tree stage (`views_cts/`) and builds its tree, routes and signs off on those of the routed slice (`views/`). `build/` is a link to a folder outside the checkout on the development machine; a fresh checkout creates it as a folder.
+`make signoff` also writes the hand-off views of each level and revision and runs the band check on them, and the outline and pin check, each with its fault case, and fails if any of them fails. `FINAL_SOURCE` names the stage that becomes `6_final` (`6_route`, `6_1_eco` or `6_2_swap`; both levels take `6_2_swap`, the threshold swaps on the routed database), and `SWAP_SOURCE` the input of the threshold swaps. The top places on views written from the slice's clock-tree stage (`views_cts/`) and builds its tree, routes and signs off on those of the routed slice (`views/`). `build/` is a link to a folder outside the checkout on the development machine; a fresh checkout creates it as a folder.
 
 ## Tools
 
