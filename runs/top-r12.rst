@@ -124,7 +124,7 @@ Sign-off of the base top
      - passed where they ran
      - pass
 
-Verdict of ``top-base-r12``: SIGNOFF FAIL, 23 checks passed; crossings failed on its removed row; open slack, clocks, electrical and levels. DRC runs on its own (``top-base-r12-drc``, 10 jobs); it spent about 20 minutes writing its 532 windows and had not finished when the session's runs ended, so the base top of the present RTL has no DRC result.
+Verdict of ``top-base-r12``: SIGNOFF FAIL, 23 checks passed; crossings failed on its removed row; open slack, clocks, electrical and levels. DRC runs on its own (``top-base-r12-drc``, 10 jobs); it spent about 20 minutes writing its 532 windows and had checked about 511 of them when the session's runs ended, so the base top of the present RTL has no DRC result.
 
 Flat timing of the base top (``flow/flat_report.py --variant base --jobs 2``, excerpt ``runs/reports/top-r12-base-flat.txt``):
 

@@ -31,7 +31,7 @@ Nothing is signed off. Both slices were built from synthesis in run `slice-r12` 
 | Static IR drop | at most 3% per rail; the top holds 2%, the slice 1% | slice: base 0.89% (VDD) and 0.81% (VSS); final 0.89% (VDD) and 0.81% (VSS); top: final 1.91% (VDD) and 1.85% (VSS) with each slice's power from its own run; base 0.35% (VDD) and 0.46% (VSS) without the slices' own power, since no slice run has judged the base slice GDS that the base top's final stage streamed again | slice-r12, top-r12 |
 | Coverage | 90% of lines and branches | passes at both levels and revisions | slice-r12 sign-off, CI |
 | Routing | no marker | 0 on both slices and both tops; sign-off's routing check passes | slice-r12, top-r11, top-r12 |
-| Sign-off | SIGNOFF PASS at both levels | base slice: SIGNOFF FAIL, 25 checks passed, routing, DRC on its sampled windows, LVS, IR, equivalence and the function checks among them; slack, clock slew and slew open. Final slice (`slice-final-r12b`): SIGNOFF OPEN, 26 checks passed; slack, port skew, clock slew, slew and capacitance open under their rows. Final top (`top-final-r12`, every check but DRC): SIGNOFF FAIL, 24 checks passed; slack fails only because its setup row no longer fails (removed), and its hold miss is open under its row; clock slew, slew and the level check open; DRC passes in its own run (`top-final-r12-drc`). Base top (`top-base-r12`, every check but DRC): SIGNOFF FAIL, 23 checks passed; crossings fails only on a pending row that no longer fails (removed); slack, clock slew, slew and the level check open; DRC: see below | slice-r12, top-r12 |
+| Sign-off | SIGNOFF PASS at both levels | base slice: SIGNOFF FAIL, 25 checks passed, routing, DRC on its sampled windows, LVS, IR, equivalence and the function checks among them; slack, clock slew and slew open. Final slice (`slice-final-r12b`): SIGNOFF OPEN, 26 checks passed; slack, port skew, clock slew, slew and capacitance open under their rows. Final top (`top-final-r12`, every check but DRC): SIGNOFF FAIL, 24 checks passed; slack fails only because its setup row no longer fails (removed), and its hold miss is open under its row; clock slew, slew and the level check open; DRC passes in its own run (`top-final-r12-drc`). Base top (`top-base-r12`, every check but DRC): SIGNOFF FAIL, 23 checks passed; crossings fails only on a pending row that no longer fails (removed); slack, clock slew, slew and the level check open; its DRC run (`top-base-r12-drc`) had not finished when the session's runs ended, so the base top of the present RTL has no DRC result | slice-r12, top-r12 |
 
 ## Signed off and open
 
@@ -42,7 +42,7 @@ No level is signed off. Each open check stands in `signoff/pending` with its fig
 - Both slices' slew and hold misses sit at the broadcast inputs, whose input and hold buffers drive routed wire into the pair channels. The ECO stage, which is to repair them on the routed block, is not on the path: routing only its touched nets stopped on pins without access points (`slice-e9`, `slice-e10`), routing its repaired block again in full lost hold (`slice-e11`), and routing it on the routing stage's guides lost setup through the repair's hold buffers (`slice-e12`); a second round that sizes hold buffers on the routed wire is not written yet.
 - The SRAMs have a typical view only. The kit's own cells slow by 1.47 to 1.57 from TT to SS, so a memory built from them would read in about 0.34 ns at SS against the 0.24 ns that the constraints time with their 10% derate (`doc/constraints.rst`). The slices' setup at SS and hold at FF on memory paths are estimates on that model, and the derate that the kit implies is not met.
 - The final top (`top-r12`, RTL of commit `b534e00`, slices of `slice-r12`): routed with no marker in `top-r11`, then given the threshold swaps on its routed database, which took setup at SS from -51.8 to +5.0 ps in the flow's extraction (841 cells to SLVT, no wire changed). Sign-off `top-final-r12` (every check but DRC): setup passes (+5.5 ps at SS); hold -39.2 ps at FF (108 endpoints, the egress `req_valid` inputs into the slices), -24.5 ps at TT and -12.0 ps at SS, where two scan links from `bc_west_data` into `bc_center_data` also miss (-7.2 and -0.1 ps); 595 slew pins at SS (worst 0.265 ns); clock slew 94.5 ps at TT (58 pins). The balance chain sets the slices' registers about 50 ps after the top's (`flow/rwe_top/clock.tcl`), and the egress inputs' hold budgets count from the top's registers, so those inputs lose as much hold as the slices' clocks moved; the routing stage's hold repair stopped at its setup margin, and no hold repair runs after detailed routing at the top. IR reads 1.91% (VDD) and 1.85% (VSS) with each slice's power from its own run `slice-final-r12b`, whose verdict (OPEN) leaves the level check open. Lock, size, design, structure, equivalence, RTL, bench, coverage, gate-level simulation, mutants, crossings, grid, parasitics, corners, macros, placement, routing, LVS, power, IR, SDC, constrained, exceptions and goals pass (24 checks); the run read SIGNOFF FAIL on slack because the setup row no longer fails, and the row is removed. DRC passes in a run of its own (`top-final-r12-drc`, on the 532 of 2,656 windows that the deck samples). Flat timing reads -86.4 ps of setup at SS (egress `req_fields` inputs into the slices' request registers), -20.8 ps of hold at FF and -7.2 ps at SS (the scan link above).
-- The base top (`top-r12`, RTL of commit `b534e00`, slices of `slice-r12`): its global-route estimate missed setup by 143.5 ps (`top-p10`), beyond the routing stage's 10% repair bar, so it was routed with no repair of setup, hold or slew; detailed routing ended with no marker after nine passes (12,402 s at 14 threads). The threshold swaps on the routed database took setup from -133.8 to -15.3 ps in the flow's extraction (3,724 cells to SLVT). Sign-off `top-base-r12` (every check but DRC): setup -15.4 ps at SS (4 endpoints, `eg7_req_valid` into `u_slice7`), hold -29.6 ps at FF (272 endpoints, slice outputs such as `u_slice4/gt_tid[7]` into the top's `quarter_gt_tid` registers, and egress `req_valid` inputs), -13.3 ps at TT (21) and -8.2 ps at SS (4, scan links such as `bc_east_valid` to the scan input of `bc_east_tid[6]`); 789 slew pins at SS, worst 0.703 ns at the scan enable of the clock gate `clone_1_u_apb_core.u_held_gate.u_icg`; clock slew 140.3 ps at TT (23 pins). Lock, size, design, structure, equivalence, RTL, bench, coverage, gate-level simulation, mutants, grid, parasitics, corners, macros, placement, routing, LVS, power, IR, SDC, constrained, exceptions and goals pass (23 checks); crossings passes its items and fails only on the row of the synchronizers merged in `top-r10`, which is removed. IR reads 0.35% without the slices' own power, and the level check cannot link the base slice's run: the top's final stage streamed the base slice's GDS again, the stream carries its writing time, and `slice-base-r12` judged the earlier file. Flat timing reads -60.5 ps of setup at SS (broadcast data into the slices' capture registers), -46.2 ps of hold at FF (558 endpoints) and -8.2 ps at SS; on the routed base top the top's registers lie 4.4 ps ahead of the slices' mean at SS (12 registers beyond 50 ps), since its register tree grew on routed wire by about as much as the chain's lag.
+- The base top (`top-r12`, RTL of commit `b534e00`, slices of `slice-r12`): its global-route estimate missed setup by 143.5 ps (`top-p10`), beyond the routing stage's 10% repair bar, so it was routed with no repair of setup, hold or slew; detailed routing ended with no marker after nine passes (12,402 s at 14 threads). The threshold swaps on the routed database took setup from -133.8 to -15.3 ps in the flow's extraction (3,724 cells to SLVT). Sign-off `top-base-r12` (every check but DRC): setup -15.4 ps at SS (4 endpoints, `eg7_req_valid` into `u_slice7`), hold -29.6 ps at FF (272 endpoints, slice outputs such as `u_slice4/gt_tid[7]` into the top's `quarter_gt_tid` registers, and egress `req_valid` inputs), -13.3 ps at TT (21) and -8.2 ps at SS (4, scan links such as `bc_east_valid` to the scan input of `bc_east_tid[6]`); 789 slew pins at SS, worst 0.703 ns at the scan enable of the clock gate `clone_1_u_apb_core.u_held_gate.u_icg`; clock slew 140.3 ps at TT (23 pins). Lock, size, design, structure, equivalence, RTL, bench, coverage, gate-level simulation, mutants, grid, parasitics, corners, macros, placement, routing, LVS, power, IR, SDC, constrained, exceptions and goals pass (23 checks); crossings passes its items and fails only on the row of the synchronizers merged in `top-r10`, which is removed. IR reads 0.35% without the slices' own power, and the level check cannot link the base slice's run: the top's final stage streamed the base slice's GDS again, the stream carries its writing time, and `slice-base-r12` judged the earlier file. Its DRC run (`top-base-r12-drc`, 10 jobs) had checked about 511 of the 532 sampled windows when the session's runs ended and has no result. Flat timing reads -60.5 ps of setup at SS (broadcast data into the slices' capture registers), -46.2 ps of hold at FF (558 endpoints) and -8.2 ps at SS; on the routed base top the top's registers lie 4.4 ps ahead of the slices' mean at SS (12 registers beyond 50 ps), since its register tree grew on routed wire by about as much as the chain's lag.
 - The outline and pin check passes on both revisions at both levels (`make outline-pins`: the slices' abstracts and DEFs alike in size and 1,370 pins, the tops' DEFs alike in die area and 5,967 pins) and fails on a slice abstract with one pin moved (`make outline-pins-fault`).
 - The hand-off abstracts of both levels leave the reserved M6 bands open (`flow/bands.tcl`): `make reserved-bands` passes on the slices' hand-off and view abstracts (25 bands) and on both tops' hand-off abstracts (50 bands from x = 0 to 826.956 um), and fails on a copy with a band closed.
 - The top's scan-input and scan-output proofs pass on both routed and swapped tops of `top-r12`, and fail on their faulty copies; the scan shift simulation shifts all 12 chains of both and fails on a broken chain. `make slice-views`, which `make scan-inputs` runs first, passes on all three corners of both slices' views: the pairing accepts an input capacitance between the sums of the rise and fall figures of its loads, since the views take the rise figure for `scan_en` and the larger one for every other input.
@@ -54,6 +54,7 @@ Known weaknesses:
 - The routing stage's repair is gated at 100 ps of setup, 10% of the period, set between the blocks where it gained (-34.4 ps final slice, -94.3 ps base top of `top-r8`, -69.9 ps and -78.0 ps for the tops of `top-r10`, -85.8 ps final top of `top-r11`) and those where it lost (-106.5 ps and -197.9 ps base slice, -531.7 ps final slice of `slice-r7`). Beyond the bar the stage leaves out slew and hold repair as well as setup: the base top of `top-r12` went to detailed routing unrepaired, and its slew (789 pins, 0.703 ns at a clock gate's scan enable) and hold at FF are the result.
 - The top's balance chain sets the slices' registers about 50 ps after the top's on placement parasitics (`flow/rwe_top/clock.tcl`, `runs/top-p10.rst`). On the routed final top the top's registers stay 50.5 ps ahead of the slices' mean at SS (1,609 of them by more than 50 ps, against the plan's 50 ps), and the egress inputs' hold at FF lost about as much; on the routed base top the top's register tree grew on routed wire by about as much as the lag, and its registers lie 4.4 ps ahead. The same chain thus gives the two revisions different alignments; whether it stays is open.
 - The threshold swaps act on setup alone: they took a hold buffer of the final slice to SLVT on its worst hold path, and two clock gates of the final top to SLVT. They guard hold only at the swapped cell's output, on the top's view of the slices: flat timing of the swapped final top reads a scan link at -7.2 ps of hold at SS that the top's sign-off reads too.
+- The GDS stream carries its writing time in its header, so a stream written again from the same database differs from the file that a slice's sign-off judged, and the top's level check and its IR then cannot link that slice's run. The top's final stage makes the slice's stream again whenever the slice's final database is newer than it: the final top's stream of `top-r11` and the base top's of `top-r12` did so, and the base slice has no run on its present file.
 - Sign-off's deck runs on a sample of windows (56 of the final slice's 280 windows, 532 of a top's 2,656), so a clean DRC covers that sample only.
 - Global-route timing estimates of the same slice database differed between sessions (-657 ps and -357 ps of setup for `slice-c8a`), so the tree trials in `runs/slice-clock-tree.rst` compare only within one session.
 - The stage reports of routed blocks count fill cells in their utilization line; `make check-routed` reads the plan's figure without them. Its line "timing setup clean" is OpenSTA's `check_setup` on the constraints, not slack.
