@@ -30,7 +30,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -exit -no_init
 PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
 
-.PHONY: route-image help signoff clock-corners check-routed synth floorplan pdn place cts route eco swap final views congestion feed-points scan-shift reset-sim fault-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
+.PHONY: eco-tree eco-synth eco-route eco-final route-image help signoff clock-corners check-routed synth floorplan pdn place cts route eco swap final views congestion feed-points scan-shift reset-sim fault-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
   crossings flat-timing flat-timing-fault scan-inputs scan-outputs slice-views handoff outline-pins outline-pins-fault \
   reserved-bands reserved-bands-fault
 
@@ -185,6 +185,72 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BLOCK_GDS_$(LEVEL))
 	  -rd in_files="$(KLAYOUT_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD_DIR)/6_gds.log | grep -E "ERROR|Writing" || true
+	test -s $@
+
+# Functional ECO of the routed tops
+# The frozen design (the RTL, flow and routed tops above) stays as it is, so
+# that make rebuilds its databases. The ECO's RTL and test changes are the
+# patches in eco/, applied in order to a copy of the sources in
+# build/eco/tree, where the frozen flow synthesizes the patched top. The
+# ECO script then gives the frozen top's final database the register cones
+# that changed (flow/feco_cones.py, flow/feco.tcl), and the final stage and
+# stream run on the result in build/rwe_top_eco-VARIANT. Sign-off judges it
+# with signoff/rwe_top_eco.toml.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TREE := build/eco/tree
+ECO_SOURCES := Makefile flow rtl tb tests model designs constraints
+ECO_DIR := build/rwe_top_eco-$(VARIANT)
+FROZEN_TOP := build/rwe_top-$(VARIANT)
+ECO_LEFS := $(CELL_LEFS) build/rwe_slice-$(VARIANT)/views/rwe_slice.lef
+ECO_LIBS := $(wildcard $(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(addsuffix _RVT_SS_nldm_2*.lib*,AO INVBUF OA SIMPLE SEQ)))
+
+eco-tree:
+	mkdir -p $(ECO_TREE)
+	cd $(ECO_TREE) && rm -rf $(ECO_SOURCES)
+	cp -a $(ECO_SOURCES) $(ECO_TREE)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -d $(ECO_TREE) -p1 --batch --forward --reject-file=- < $$patch || exit 1; \
+	done
+
+$(ECO_TREE)/build/rwe_top-%/1_synth.v: FORCE
+	$(MAKE) eco-tree
+	$(MAKE) -C $(ECO_TREE) LEVEL=rwe_top VARIANT=$* synth
+
+eco-synth: $(ECO_TREE)/build/rwe_top-$(VARIANT)/1_synth.v
+
+$(ECO_DIR)/feco_edits.tcl: $(ECO_TREE)/build/rwe_top-$(VARIANT)/1_synth.v $(FROZEN_TOP)/1_synth.v flow/feco_cones.py
+	mkdir -p $(ECO_DIR)
+	$(PYTHON_EXE) flow/feco_cones.py --frozen $(FROZEN_TOP)/1_synth.v \
+	  --patched $(ECO_TREE)/build/rwe_top-$(VARIANT)/1_synth.v \
+	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBS)) --block rwe_slice --output $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-route: $(ECO_DIR)/6_1_feco.odb
+$(ECO_DIR)/6_1_feco.odb: $(ECO_DIR)/feco_edits.tcl $(FROZEN_TOP)/6_final.odb flow/feco.tcl \
+  flow/feco_route.py flow/feco_splice.py flow/feco_fill.tcl
+	rm -f $(addprefix $(ECO_DIR)/6_1_feco_,placed.odb touched.txt released.txt wires.json vias.json routed.odb)
+	cp $(FROZEN_TOP)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
+	BUILD_DIR=$(ECO_DIR) FECO_SOURCE=$(FROZEN_TOP)/6_final.odb FECO_EDITS=$(ECO_DIR)/feco_edits.tcl \
+	  $(OPENROAD) flow/feco.tcl 2>&1 | tee $(ECO_DIR)/6_1_feco.log | $(PROGRESS)
+	BUILD_DIR=$(ECO_DIR) openroad -python -exit flow/feco_route.py 2>&1 | tee $(ECO_DIR)/6_1_feco_route.log \
+	  | $(PROGRESS)
+	BUILD_DIR=$(ECO_DIR) openroad -python -exit flow/feco_splice.py 2>&1 | tee $(ECO_DIR)/6_1_feco_splice.log \
+	  | $(PROGRESS)
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) flow/feco_fill.tcl 2>&1 | tee $(ECO_DIR)/6_1_feco_fill.log | $(PROGRESS)
+
+eco-final: $(ECO_DIR)/6_final.gds
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_1_feco.odb flow/final.tcl
+	BUILD_DIR=$(ECO_DIR) FINAL_SOURCE=6_1_feco $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_DIR)/6_final.log | $(PROGRESS)
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(BLOCK_GDS_rwe_top)
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(ECO_DIR)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_DIR)/klayout.lyt --lef-files $(ECO_DIR)/klayout_tech.lef $(KLAYOUT_LEFS_rwe_top) \
+	  --reference-dir $(ECO_DIR) --map-files
+	klayout -zz -rd design_name=rwe_top -rd in_def=$(ECO_DIR)/6_final.def \
+	  -rd in_files="$(KLAYOUT_GDS_rwe_top)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map="" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_DIR)/6_gds.log | grep -E "ERROR|Writing" || true
 	test -s $@
 
 # Layout picture of the routed block (make LEVEL=rwe_top VARIANT=base route-image)
@@ -459,12 +525,19 @@ function-%:
 	signoff run signoff/$(word 1,$(subst -, ,$*)).toml -D variant=$(word 2,$(subst -, ,$*)) \
 	  -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function-$*
 
+# Function and coverage checks of the top after the ECO, on the patched
+# sources in build/eco/tree (make eco-tree first)
+function-rwe_top_eco-%:
+	signoff run signoff/rwe_top_eco.toml -D variant=$* \
+	  -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function-rwe_top_eco-$*
+
 # Continuous integration
 CI_JOBS := unit function-rwe_slice-base function-rwe_slice-final function-rwe_top-base \
-  function-rwe_top-final ci-flow ci-early-top
+  function-rwe_top-final function-rwe_top_eco-base function-rwe_top_eco-final ci-flow ci-early-top
 ci:
 	signoff lock
 	mkdir -p build
+	$(MAKE) eco-tree
 	$(MAKE) -j$(words $(CI_JOBS)) $(CI_JOBS)
 	@echo "ci: all checks passed"
 
@@ -488,6 +561,8 @@ signoff:
 	  $(MAKE) VARIANT=$$variant flat-timing || failed=1; \
 	  signoff run signoff/rwe_slice.toml -D variant=$$variant --out build/signoff/rwe_slice-$$variant || failed=1; \
 	  signoff run signoff/rwe_top.toml -D variant=$$variant --out build/signoff/rwe_top-$$variant || failed=1; \
+	  $(MAKE) LEVEL=rwe_top VARIANT=$$variant eco-final || exit 1; \
+	  signoff run signoff/rwe_top_eco.toml -D variant=$$variant --out build/signoff/rwe_top_eco-$$variant || failed=1; \
 	done; \
 	$(MAKE) outline-pins outline-pins-fault || failed=1; \
 	$(MAKE) reset-sim || failed=1; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write designs/LEVEL-VARIANT.json from the RTL tree."""
+"""Write designs/LEVEL-VARIANT.json from the RTL tree, and designs/rwe_top_eco-VARIANT.json for the ECO."""
 
 import glob
 import json
@@ -83,6 +83,24 @@ def design(level, variant):
     return entry
 
 
+# Top after the ECO, on the patched copy of the sources that make eco-tree writes
+# The bench still runs from the project's root and opens tests/cases/CASE.vec,
+# so each case is named by its path from there into the copy.
+ECO_TREE = "build/eco/tree"
+
+
+def eco_design(variant):
+    entry = design("rwe_top", variant)
+    entry["files"] = [f"{ECO_TREE}/{path}" for path in entry["files"]]
+    test = entry["bench"]
+    test["files"] = [f"{ECO_TREE}/{path}" for path in test["files"]]
+    test["data"] = [f"{ECO_TREE}/{path}" for path in test["data"]]
+    test["plusargs"] = [arguments.replace("+case=", f"+case=../../{ECO_TREE}/tests/cases/")
+                        for arguments in test["plusargs"]]
+    entry["model"] = f"{ECO_TREE}/{entry['model']}"
+    return entry
+
+
 def main():
     for level in ("rwe_slice", "rwe_top"):
         for variant in VARIANTS:
@@ -91,6 +109,11 @@ def main():
             with open(path, "w") as handle:
                 handle.write(text)
             print(f"wrote {os.path.relpath(path, ROOT)}", file=sys.stderr)
+    for variant in VARIANTS:
+        path = os.path.join(ROOT, "designs", f"rwe_top_eco-{variant}.json")
+        with open(path, "w") as handle:
+            handle.write(json.dumps(eco_design(variant), indent=2) + "\n")
+        print(f"wrote {os.path.relpath(path, ROOT)}", file=sys.stderr)
 
 
 if __name__ == "__main__":

@@ -172,7 +172,7 @@ The base revision ignores the ipv4 code apart from the validity rules, which bot
 APB registers
 -------------
 
-Every access waits (``apb_pready`` low) while it is carried to the core domain and back. At the rated clocks an access has three wait states. The first access after an APB reset, and an access whose setup edge comes within 4 ``pclk`` cycles after ``rst_n`` rises, can have up to five, and an access that a core reset meets while it waits up to six. These figures hold when each reset synchronizer takes the release at the first ``pclk`` edge after the reset rises; one that resolves it an edge late moves the first figure to six and the window to 5 ``pclk`` cycles. An access whose setup edge is the first ``pclk`` edge after an APB reset that no ``pclk`` edge saw low has three. A byte address outside the table completes with ``apb_pslverr`` and read data 0. ``apb_pready``, and ``apb_pslverr`` with it, stays high for the ``pclk`` cycle after the edge at which an access completes, while the master is idle or in its next setup phase, where APB does not sample it.
+Every access waits (``apb_pready`` low) while it is carried to the core domain and back. At the rated clocks an access has three wait states. The first access after an APB reset, and an access whose setup edge comes within 4 ``pclk`` cycles after ``rst_n`` rises, can have up to five, and an access that a core reset meets while it waits up to six. These figures hold when each reset synchronizer takes the release at the first ``pclk`` edge after the reset rises; one that resolves it an edge late moves the first figure to six and the window to 5 ``pclk`` cycles. An access whose setup edge is the first ``pclk`` edge after an APB reset that no ``pclk`` edge saw low, with no access in flight at that reset, has three. A byte address outside the table completes with ``apb_pslverr`` and read data 0. ``apb_pready``, and ``apb_pslverr`` with it, stays high for the ``pclk`` cycle after the edge at which an access completes, while the master is idle or in its next setup phase, where APB does not sample it.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +313,7 @@ Accesses also fail during a core reset, as described under Resets.
 
 A ``CMD`` write that completes without error has been accepted by the core, so a ``STATUS`` read after it shows ``busy`` or the command's outcome. A command keeps ``busy`` set for at most 47 core cycles, whatever the egress traffic. The longest is an insert whose three confirming reads all miss and which then writes the new template.
 
-A command is open from its accepted write until a ``STATUS`` read returns ``busy`` clear or an APB reset comes. A ``CMD`` write cut by an APB reset opens no command.
+A command is open from its accepted write until a ``STATUS`` read returns ``busy`` clear or an APB reset comes. A ``CMD`` write that the master withdraws at an APB reset opens no command. One that the master holds through an APB reset opens its command as it completes OKAY after the reset, however long the reset lasts.
 
 Operations
 ----------
@@ -400,7 +400,7 @@ An APB reset (``presetn`` low) resets only the APB slave. The staging record, li
 
 * the core, the template table and the egress pipes keep running, and ``STATUS.core_reset`` and ``STATUS.abandoned`` keep their values,
 * an access reaches the crossing at the end of its setup phase (the first ``pclk`` edge at which ``apb_psel`` is high, once no earlier access is outstanding and the slave is out of reset), and at most once in its transfer. One that had reached it is still run exactly once by the core, and one that had not is never run. The slave registers the reset at the first ``pclk`` edge after ``presetn`` falls, so an access whose setup edge is that edge still reaches the crossing, also when ``presetn`` rises again before that edge,
-* an access that had reached the crossing keeps its place while the master holds its access phase (``apb_psel`` and ``apb_penable`` high) through the reset: it completes with its own response once ``apb_pready`` is no longer masked, at the third ``pclk`` edge after ``presetn`` rises at the earliest. An access that the master withdraws during the reset (``apb_psel`` or ``apb_penable`` low at a ``pclk`` edge) has its response dropped. An access phase that had not reached the crossing is launched once the slave is out of reset, as the first access after the reset,
+* an access that had reached the crossing keeps its place while the master holds its access phase (``apb_psel`` and ``apb_penable`` high) through the reset: it completes with its own response once ``apb_pready`` is no longer masked, at the third ``pclk`` edge after ``presetn`` rises at the earliest. An access that the master withdraws during the reset (``apb_psel`` or ``apb_penable`` low at a ``pclk`` edge) has its response dropped, also when the answer arrives at the setup edge of the master's next transfer, which is then launched and answered on its own. An access phase that had not reached the crossing is launched once the slave is out of reset, as the first access after the reset,
 * a ``STATUS`` write cut by an APB reset after its setup edge may or may not have cleared the flags,
 * the first access after the reset waits until any such access has finished in the core; software reads ``CMD_COUNT`` to learn whether a ``CMD`` write ran.
 
