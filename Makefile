@@ -30,7 +30,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -exit -no_init
 PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
 
-.PHONY: eco-tree eco-synth eco-route eco-final eco-checks route-image help signoff clock-corners check-routed synth floorplan pdn place cts route eco swap final views congestion feed-points scan-shift reset-sim fault-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
+.PHONY: eco-tree eco-synth eco-route eco-final eco-checks eco-handoff route-image help signoff clock-corners check-routed synth floorplan pdn place cts route eco swap final views congestion feed-points scan-shift reset-sim fault-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
   crossings flat-timing flat-timing-fault scan-inputs scan-outputs slice-views handoff outline-pins outline-pins-fault \
   reserved-bands reserved-bands-fault
 
@@ -263,6 +263,11 @@ eco-checks: $(ECO_DIR)/6_final.odb
 	  --break-chain $(SCAN_BREAK_CHAIN_rwe_top) > $(ECO_DIR)/scan_shift_break.log 2>&1
 	grep -q "FAILED, scan_out\[$(SCAN_BREAK_CHAIN_rwe_top)\]" $(ECO_DIR)/scan_shift_break.log
 	@echo "scan: the shift test fails on a broken chain, as it must"
+
+# Hand-off views of the top after the ECO, in build/rwe_top_eco-VARIANT/handoff/,
+# and the band check on its abstract
+eco-handoff:
+	$(MAKE) LEVEL=rwe_top VARIANT=$(VARIANT) BUILD_DIR=$(ECO_DIR) handoff reserved-bands
 
 # Layout picture of the routed block (make LEVEL=rwe_top VARIANT=base route-image)
 route-image: $(BUILD_DIR)/6_final.png
@@ -573,7 +578,7 @@ signoff:
 	  signoff run signoff/rwe_slice.toml -D variant=$$variant --out build/signoff/rwe_slice-$$variant || failed=1; \
 	  signoff run signoff/rwe_top.toml -D variant=$$variant --out build/signoff/rwe_top-$$variant || failed=1; \
 	  $(MAKE) LEVEL=rwe_top VARIANT=$$variant eco-final || exit 1; \
-	  $(MAKE) LEVEL=rwe_top VARIANT=$$variant eco-checks || failed=1; \
+	  $(MAKE) LEVEL=rwe_top VARIANT=$$variant eco-checks eco-handoff || failed=1; \
 	  signoff run signoff/rwe_top_eco.toml -D variant=$$variant --out build/signoff/rwe_top_eco-$$variant || failed=1; \
 	done; \
 	$(MAKE) outline-pins outline-pins-fault || failed=1; \

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. DR-13 to DR-16 come from a second review of the plan, and DR-17 to DR-24 from a review of the routed levels at commit ``3fdddef``. DR-25 to DR-27 are faults of the APB slave in the RTL of commit ``f1c71a7``, and DR-28 a fault of the mend of DR-25 in the RTL of commit ``7dcda9c``.
+The plan was reviewed before design work by reviewers who worked concrete cases through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run that covers it. DR-13 to DR-16 come from a second review of the plan, and DR-17 to DR-24 from a review of the routed levels at commit ``3fdddef``. DR-25 to DR-27 are faults of the APB slave in the RTL of commit ``f1c71a7``, DR-28 a fault of the mend of DR-25 in the RTL of commit ``7dcda9c``, DR-29 a second fault of the mend of DR-25, and DR-30 and DR-31 faults of the RTL of commit ``b534e00``, which the routed tops carry, mended by the ECO ``eco/apb_response.patch``.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,13 @@ The plan was reviewed before design work by reviewers who worked concrete cases 
      - high
      - An access is launched at most once per APB transfer. The APB reset no longer clears ``waiting`` and the response registers: ``waiting`` is held, and then the response, while the master holds its access phase, and an access phase never launches while either is held; only a setup phase begins a new transfer. A master that goes on after the reset completes the access with its own response, and one that withdraws drops it. The next state of these registers takes only registers and APB inputs sampled at ``pclk`` edges, so DR-25 holds, and the port stays masked with ``apb_rst_n``.
      - Bench case ``apb_reset_edge``: ``CMD`` writes begun as 1 ps and 7.8 ns APB resets end, each checked for at most five wait states and for ``CMD_COUNT`` moving by one. Both failed before the change (six wait states, one run too many) and pass in both revisions after it, with three wait states.
+   * - DR-30
+     - An access x has reached the crossing and is in its access phase. ``presetn`` is low for 1 ps to a few ns between two ``pclk`` edges; the master drops x as it falls and begins y (a ``STAGE`` write, a read or a ``CMD`` write) as it rises. The core's answer to x arrived at y's setup edge and was taken into ``port_ready`` although the master had left x, so y's access phase held it, y was never launched, and y completed OKAY after one wait state with x's answer. The same happened when the master held x through a longer APB reset and x's answer arrived at y's setup edge.
+     - high
+     - A response is taken into ``port_ready`` and ``port_error`` only at an edge where the master holds the access phase that it answers, and dropped otherwise. The next transfer is then launched from its access phase once the slave is out of reset, run once, and answered with its own response. DR-25 holds, since the condition reads only APB inputs sampled at ``pclk`` edges, and the port stays masked with ``apb_rst_n``.
+     - Bench case ``apb_reset_edge`` of the ECO (``K`` lines: the pulse in each cycle of x's access phase, y a ``STAGE8`` write read back, a ``STAGE9`` read or a ``CMD`` write checked with ``CMD_COUNT``; x held through one to four edges; ``rst_n`` falling 1.3 ns before y's setup edge, where y must give PSLVERR). On the RTL of commit ``b534e00`` the cases with x's answer at y's setup edge fail in both revisions; with the ECO every case passes, y taking at most five wait states.
+   * - DR-31
+     - A ``CMD`` write held by a master that ``presetn`` does not reset, through an APB reset of 20 to 60 ns, completes OKAY after the reset, but ``command_open`` was cleared while ``apb_sync_rst_n`` was low and set only at the core's answer, which came during the reset. A later core reset then left ``abandoned`` clear (``STATUS`` read 0x102 where 0x3d2 is due), while the same sequence with an APB reset that no edge saw read 0x3d2, so the outcome rested on the reset's length.
+     - medium
+     - The command opens when the answer to its ``CMD`` write is taken into the access phase that the master holds; the APB reset does not close it while the master holds that access phase with the write's OKAY response, which completes once ``apb_pready`` is no longer masked. A ``CMD`` write that the master withdraws opens none, and a ``STATUS`` read closes the command only when its answer is taken into its own access phase.
+     - Bench case ``apb_reset_edge`` of the ECO (``H`` lines: writes held through 20, 40 and 60 ns of APB reset and through unseen pulses, then a core reset, and withdrawn writes). The long cases fail on the RTL of commit ``b534e00`` in both revisions and pass with the ECO.

@@ -65,3 +65,37 @@ rwe_top-final,setup_slack_ns,0.005544
 rwe_top-final,synth_cells,10678
 rwe_top-final,timed_endpoints,36104
 rwe_top-final,wire_length_um,747258
+rwe_top_eco-base,bench_header_rate_pct,100
+rwe_top_eco-base,bench_latency_cycles,7
+rwe_top_eco-base,bench_lost_cycles_per_op,1
+rwe_top_eco-base,cell_area_um2,4439.97
+rwe_top_eco-base,core_area_um2,258110
+rwe_top_eco-base,die_area_um2,259003
+rwe_top_eco-base,excepted_endpoints,1064
+rwe_top_eco-base,exceptions,12
+rwe_top_eco-base,hold_slack_ns,-0.029562
+rwe_top_eco-base,max_delays_ns,1
+rwe_top_eco-base,multicycles,19
+rwe_top_eco-base,period_ns,1
+rwe_top_eco-base,power_mw,522.775
+rwe_top_eco-base,setup_slack_ns,-0.015518
+rwe_top_eco-base,synth_cells,10667
+rwe_top_eco-base,timed_endpoints,36100
+rwe_top_eco-base,wire_length_um,754688
+rwe_top_eco-final,bench_header_rate_pct,100
+rwe_top_eco-final,bench_latency_cycles,7
+rwe_top_eco-final,bench_lost_cycles_per_op,1
+rwe_top_eco-final,cell_area_um2,4479.19
+rwe_top_eco-final,core_area_um2,258110
+rwe_top_eco-final,die_area_um2,259003
+rwe_top_eco-final,excepted_endpoints,1064
+rwe_top_eco-final,exceptions,12
+rwe_top_eco-final,hold_slack_ns,-0.039174
+rwe_top_eco-final,max_delays_ns,1
+rwe_top_eco-final,multicycles,19
+rwe_top_eco-final,period_ns,1
+rwe_top_eco-final,power_mw,527.219
+rwe_top_eco-final,setup_slack_ns,0.005544
+rwe_top_eco-final,synth_cells,10667
+rwe_top_eco-final,timed_endpoints,36104
+rwe_top_eco-final,wire_length_um,747436
