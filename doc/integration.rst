@@ -24,7 +24,7 @@ Both levels are built in ``build/LEVEL-VARIANT/``, for example ``build/rwe_top-b
      - M2 to M6
      - M1 to M6
 
-``make LEVEL=rwe_top VARIANT=base handoff`` writes the views below into ``build/rwe_top-base/handoff/``, each from the routed database ``6_final.odb`` and the files written with it. You can also build one file, for example ``make LEVEL=rwe_top VARIANT=final build/rwe_top-final/handoff/rwe_top_ff.lib``. The target never reruns the layout. It stops if the routed database is missing.
+``make LEVEL=rwe_top VARIANT=base handoff`` writes the views below into ``build/rwe_top-base/handoff/``, each from the routed database ``6_final.odb`` and the files written with it. You can also build one file, for example ``make LEVEL=rwe_top VARIANT=final build/rwe_top-final/handoff/rwe_top_ff.lib``. The target never reruns the layout. It stops if the routed database is missing. The tops to integrate are those after the ECO of the APB slave: ``make LEVEL=rwe_top VARIANT=base eco-handoff`` writes their views into ``build/rwe_top_eco-base/handoff/`` and checks the reserved bands of their abstract.
 
 .. list-table::
    :header-rows: 1
@@ -213,24 +213,24 @@ Nothing is signed off. The figures below are sign-off's unless they name the flo
      - 0.89% (VDD) and 0.81% (VSS), within the slice's 1%
      - ``slice-r12``
    * - base top setup and hold
-     - setup -15.4 ps at SS (4 endpoints, egress ``req_valid`` into ``u_slice7``), hold -29.6 ps at FF (272 endpoints, slice outputs into the top's gather registers and egress ``req_valid`` inputs), -13.3 ps at TT and -8.2 ps at SS (scan links); routed without the routing stage's repair, whose bar its global-route estimate missed, then given the threshold swaps
-     - ``top-r12``
+     - setup -15.5 ps at SS (4 endpoints, egress ``req_valid`` into ``u_slice7``), hold -29.6 ps at FF (272 endpoints, slice outputs into the top's gather registers and egress ``req_valid`` inputs), -13.3 ps at TT and -8.2 ps at SS (scan links); routed without the routing stage's repair, whose bar its global-route estimate missed, then given the threshold swaps
+     - ``top-e13``
    * - base top electrical and clocks
-     - 789 pins over the slew limit at SS (worst 0.703 ns at a clock gate's scan enable) and clock slew 140.3 ps at TT (23 pins). The level check fails while the base slice does, and while no slice run has judged the slice GDS that the base top streams
-     - ``top-r12``
+     - 787 pins over the slew limit at SS (worst 0.694 ns at a clock gate's scan enable) and clock slew 140.3 ps at TT (23 pins). The level check fails while the base slice does
+     - ``top-e13``
    * - final top setup and hold
-     - setup passes at SS (+5.5 ps, after the threshold swaps), hold -39.2 ps at FF (108 endpoints, egress ``req_valid`` inputs into the slices), -24.5 ps at TT, -12.0 ps at SS
-     - ``top-r12``
+     - setup passes at SS (after the threshold swaps), hold -39.2 ps at FF (108 endpoints, egress ``req_valid`` inputs into the slices), -24.5 ps at TT, -12.0 ps at SS
+     - ``top-e13``
    * - final top electrical and clocks
-     - 595 pins over the slew limit at SS and clock slew 94.5 ps at TT (58 pins); port skew passes. The level check fails while the final slice does
-     - ``top-r12``
+     - 593 pins over the slew limit at SS and clock slew 94.5 ps at TT (58 pins); port skew passes. The level check fails while the final slice does
+     - ``top-e13``
    * - top IR drop
-     - final 1.91% (VDD) and 1.85% (VSS) with each slice's power from its own run, within the top's 2%; base 0.35% (VDD) without the slices' own power, which sign-off could not link
-     - ``top-r12``
+     - final 1.91% (VDD) and 1.85% (VSS), base 1.89% (VDD) and 1.83% (VSS), each with every slice's power from its own run, within the top's 2%
+     - ``top-e13``
    * - top DRC
-     - final top passes on the 532 windows that the deck samples (``top-final-r12-drc``); the base top's DRC run (``top-base-r12-drc``) had not finished when the session's runs ended, so the base top of the present RTL has no DRC result
-     - ``top-r12``
-   * - flat timing across both levels
+     - final top passes on the 532 windows that the deck samples (ecotop-final-r13-drc, 8,457 s at 6 jobs); base top passes on the 532 windows that the deck samples (ecotop-base-r13-drc, 7,056 s at 8 jobs)
+     - ``top-e13``
+   * - flat timing across both levels, before the ECO
      - final setup -86.4 ps at SS, hold -20.8 ps at FF and -7.2 ps at SS, 1,609 top registers more than 50 ps ahead of the slices' mean at SS (the chain's lag); base setup -60.5 ps at SS, hold -46.2 ps at FF and -8.2 ps at SS, 12 top registers beyond 50 ps
      - ``top-r12``
    * - scan outputs in ``func``

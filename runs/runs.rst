@@ -1136,6 +1136,26 @@ Every run of the flow that decided something, newest last. Timing is setup at SS
      - 0 markers after the eighth pass (12,402 s into the stage); sign-off routing and LVS pass; DRC unfinished
      - SLVT 13.9% (``make check-routed``)
      - top-r12
+   * - top-e13
+     - top, final
+     - functional ECO of the APB slave (``eco/apb_response.patch``, DR-30 and DR-31) on the final database of ``top-r12``, at commit ``a39dc60``: 33 cells added, 10 removed, 372 nets routed again around held wires at 14 threads, final stage and GDS; sign-off ``ecotop-final-r13`` (every check but DRC) and ``ecotop-final-r13-drc``
+     - 0.0 (flow extraction, as before), +5.5 (sign-off)
+     - 0.0 (flow extraction)
+     - -39.7 (flow extraction, as before), -39.2 at FF (sign-off)
+     - 0
+     - 0 markers after the ECO's route; sign-off routing and LVS pass; DRC passes on the 532 windows that the deck samples (ecotop-final-r13-drc, 8,457 s at 6 jobs)
+     - 34 cells added, 11 removed, none moved (sign-off's frozen check)
+     - top-e13
+   * - top-e13
+     - top, base
+     - the same ECO on the final database of the base top of ``top-r12``: 33 cells added, 10 removed, 381 nets routed again; sign-off ``ecotop-base-r13`` (every check but DRC) and ``ecotop-base-r13-drc``
+     - -15.3 (flow extraction, as before), -15.5 (sign-off)
+     - -46.3 (flow extraction)
+     - -29.6 (flow extraction, as before), -29.6 at FF (sign-off)
+     - 0
+     - 0 markers after the ECO's route; sign-off routing and LVS pass; DRC passes on the 532 windows that the deck samples (ecotop-base-r13-drc, 7,056 s at 8 jobs)
+     - 34 cells added, 11 removed, none moved (sign-off's frozen check)
+     - top-e13
 
 The slice outline is 197.1 x 120.96 um in ``slice-p1``, 197.1 x 134.46 um in ``slice-p2`` and 197.1 x 135.0 um from ``slice-p3`` on. ``slice-p5`` widened the reserved M6 bands from 28 to 29 tracks, because 28 tracks in every 5.4 um reserve 33.2% of the tracks, just under a third (flow check: 700 of 2,109); it now reserves 725 (34.4%). ``slice-p6`` is the base slice with its scan chains stitched after global placement. ``top-p1`` placed the top on the views of ``slice-p2``, ``top-p2`` and ``top-p3`` on those of ``slice-p4``, ``top-p4`` and ``top-p5`` on those of ``slice-p5``, and ``top-p6`` on those of ``slice-p6``. From ``top-p5`` on, the top's M7 strap pitch is 11.184 um, which divides the slice column pitch, and the top's chains are stitched. Synthesis counts for both values of ``SPLICE_POINTS`` are in the splice-points record.
 
