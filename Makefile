@@ -30,7 +30,7 @@ SHELL := /bin/bash
 OPENROAD := openroad -exit -no_init
 PROGRESS := { grep --line-buffered -E '^[a-z ]+:|^FAIL|ERROR' || true; }
 
-.PHONY: eco-tree eco-synth eco-route eco-final eco-checks eco-handoff route-image help signoff clock-corners check-routed synth floorplan pdn place cts route eco swap final views congestion feed-points scan-shift reset-sim fault-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
+.PHONY: eco-tree eco-synth eco-route eco-final eco-checks eco-handoff route-image help signoff clock-corners check-routed synth floorplan pdn place cts route eco swap final views congestion feed-points scan-shift reset-sim reset-sim-eco fault-sim ci-flow check-flow check-flow-fault early clean-flow ci unit ci-early-top \
   crossings flat-timing flat-timing-fault scan-inputs scan-outputs slice-views handoff outline-pins outline-pins-fault \
   reserved-bands reserved-bands-fault
 
@@ -516,13 +516,35 @@ unit:
 	$(MAKE) fault-sim
 
 # Four-state reset simulation in Icarus
-# It must also fail when a ready register is forced unknown.
+# It must also fail when a ready register is forced unknown, and when a reset
+# synchronizer's first stage is not cleared by its reset: in the module, where
+# each of its three checks fails, and in each instance alone, where the check
+# of that instance fails.
 reset-sim:
 	tests/reset/run.sh --variant base
 	tests/reset/run.sh --variant final
 	! tests/reset/run.sh --variant base --fault > build/reset_fault.log 2>&1
 	grep -q "unknown control output" build/reset_fault.log
 	@echo "reset: the reset test fails on an unknown ready, as it must"
+	! tests/reset/run.sh --variant base --sync-fault all > build/reset_sync_all.log 2>&1
+	grep -q "ERROR power-up: pipe 0 eg_req_ready first high at clk edge 3" build/reset_sync_all.log
+	grep -q "ERROR core reset 1: access with setup edge at pclk edge 3 after rst_n rose completed OKAY" build/reset_sync_all.log
+	grep -q "ERROR short APB reset within core reset 3: STATUS 000003d2" build/reset_sync_all.log
+	! tests/reset/run.sh --variant base --sync-fault core > build/reset_sync_core.log 2>&1
+	grep -q "ERROR core reset 1: pipe 0 eg_req_ready first high at clk edge 3" build/reset_sync_core.log
+	! tests/reset/run.sh --variant base --sync-fault core_pclk > build/reset_sync_core_pclk.log 2>&1
+	grep -q "ERROR core reset 1: access with setup edge at pclk edge 3 after rst_n rose completed OKAY" \
+	  build/reset_sync_core_pclk.log
+	! tests/reset/run.sh --variant base --sync-fault power > build/reset_sync_power.log 2>&1
+	grep -q "ERROR short APB reset within core reset 3: STATUS 000003d2" build/reset_sync_power.log
+	@echo "reset: the reset test fails on each reset synchronizer fault, as it must"
+
+# The same simulation on the ECO's patched sources (make eco-tree first; this
+# target does not copy the tree again, since other checks may be reading it)
+reset-sim-eco:
+	test -x $(ECO_TREE)/tests/reset/run.sh || { echo "reset: FAIL, no ECO tree; run make eco-tree"; exit 1; }
+	$(ECO_TREE)/tests/reset/run.sh --variant base
+	$(ECO_TREE)/tests/reset/run.sh --variant final
 
 # Forced slice status test, outside the sign-off bench
 # It must also fail when the release is answered with status 6 (free ID),
@@ -549,7 +571,8 @@ function-rwe_top_eco-%:
 
 # Continuous integration
 CI_JOBS := unit function-rwe_slice-base function-rwe_slice-final function-rwe_top-base \
-  function-rwe_top-final function-rwe_top_eco-base function-rwe_top_eco-final ci-flow ci-early-top
+  function-rwe_top-final function-rwe_top_eco-base function-rwe_top_eco-final ci-flow ci-early-top \
+  reset-sim-eco
 ci:
 	signoff lock
 	mkdir -p build
@@ -583,6 +606,7 @@ signoff:
 	done; \
 	$(MAKE) outline-pins outline-pins-fault || failed=1; \
 	$(MAKE) reset-sim || failed=1; \
+	$(MAKE) eco-tree && $(MAKE) reset-sim-eco || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "signoff: FAIL, see the lines above"; exit 1; fi
 	@echo "signoff: every level and revision built and checked"
 

@@ -388,10 +388,10 @@ A core reset (``rst_n`` low) resets the core domain and the eight slices:
 
 * the hash table is cleared and every count is 0; the replicas keep their contents, and the staging record keeps its contents,
 * a request accepted in the 10 cycles before ``rst_n`` falls, or while the pipe is still open after it, may or may not give its header, and every header that it gives is correct; ``eg<k>_hdr_valid`` is low from at most 10 cycles after ``rst_n`` falls until the first header of a request accepted after the reset,
-* ``eg<k>_req_ready`` rises again within 8 cycles after ``rst_n`` rises,
+* ``eg<k>_req_ready`` rises again within 8 cycles after ``rst_n`` rises: at the fourth ``clk`` edge after it when the core's reset synchronizer takes the release at the first edge after it, and at the fifth when it takes it an edge late,
 * every access during the reset completes with PSLVERR and is never run. An access that is waiting when the reset arrives completes with PSLVERR too, unless the core has answered it (next item). The only lasting effect that such a failed access can have had is a ``STAGE`` write, whose bytes then hold either value (every other register is cleared by the reset),
 * an access whose ``apb_pready`` is already high when ``rst_n`` falls completes as answered, and counts as made before the reset. So does an access whose ``apb_pready`` rises at the first ``pclk`` edge after ``rst_n`` falls, because the core had answered it before the reset. After such a ``STATUS`` write, ``core_reset`` reads set again, as after any later reset,
-* an access whose setup edge comes within 3 ``pclk`` cycles after ``rst_n`` rises may also complete with PSLVERR and change nothing,
+* an access whose setup edge comes within 3 ``pclk`` cycles after ``rst_n`` rises, or within 4 when the ``pclk`` synchronizer of the core reset takes the release an edge late, may also complete with PSLVERR and change nothing,
 * ``STATUS.core_reset`` is set, and ``STATUS.abandoned`` too if a command was open,
 * after the reset the slices initialise, and ``STATUS.ready`` is set at most 135 core cycles after ``rst_n`` rises. Until then ``CMD`` writes fail, while egress requests are served,
 * ``CMD_COUNT``, ``CMD``, ``RESULT``, ``PROBE_DATA`` and the status code return to 0.

@@ -6,15 +6,22 @@ cd "$(dirname "$0")/../.."
 
 variant=base
 plusargs=()
+sync_fault=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --variant) variant="$2"; shift 2 ;;
     --fault) plusargs+=(+fault); shift ;;
-    *) echo "usage: $0 [--variant base|final] [--fault]" >&2; exit 2 ;;
+    --sync-fault) sync_fault="$2"; shift 2 ;;
+    *) echo "usage: $0 [--variant base|final] [--fault] [--sync-fault all|core|core_pclk|power]" >&2; exit 2 ;;
   esac
 done
 
 build=build/reset-$variant
+case "$sync_fault" in
+  "") ;;
+  all|core|core_pclk|power) build=build/reset-$variant-sync-fault-$sync_fault ;;
+  *) echo "reset: FAIL, unknown synchronizer fault '$sync_fault'"; exit 2 ;;
+esac
 mkdir -p "$build"
 
 # Write a behavioural model of the kit's clock gate
@@ -34,14 +41,51 @@ module ICGx1_ASAP7_75t_R (
 endmodule
 MODEL
 
+# Optional fault: the reset synchronizer's first stage not cleared by its reset, in the module (all) or in one
+# instance of rwe_reset_ctrl (u_core_sync, u_core_pclk_sync or u_power_sync)
+sync_source=rtl/common/rwe_reset_sync.sv
+ctrl_source=rtl/top/rwe_reset_ctrl.sv
+extra_sources=()
+if [ -n "$sync_fault" ]; then
+  fault_source="$build/rwe_reset_sync_fault.sv"
+  sed 's/^\( *\)meta <= 1'"'"'b0;$/\1;/' "$sync_source" > "$fault_source"
+  changed=$(diff "$sync_source" "$fault_source" | grep -c '^>' || true)
+  if [ "$changed" -ne 1 ]; then
+    echo "reset: FAIL, the synchronizer fault changed $changed lines of $sync_source, not 1"
+    exit 1
+  fi
+  if [ "$sync_fault" = all ]; then
+    echo "reset: fault, $sync_source without the reset of its first stage"
+    sync_source="$fault_source"
+  else
+    sed -i 's/^module rwe_reset_sync /module rwe_reset_sync_fault /' "$fault_source"
+    grep -q "^module rwe_reset_sync_fault " "$fault_source" \
+      || { echo "reset: FAIL, the faulty synchronizer copy was not renamed"; exit 1; }
+    fault_ctrl="$build/rwe_reset_ctrl_fault.sv"
+    sed "s/^\( *\)rwe_reset_sync u_${sync_fault}_sync (/\1rwe_reset_sync_fault u_${sync_fault}_sync (/" \
+      "$ctrl_source" > "$fault_ctrl"
+    changed=$(diff "$ctrl_source" "$fault_ctrl" | grep -c '^>' || true)
+    if [ "$changed" -ne 1 ]; then
+      echo "reset: FAIL, the synchronizer fault changed $changed lines of $ctrl_source, not 1"
+      exit 1
+    fi
+    echo "reset: fault, u_${sync_fault}_sync without the reset of its first stage"
+    ctrl_source="$fault_ctrl"
+    extra_sources+=("$fault_source")
+  fi
+fi
+
 # Collect the sources of the revision
 sources=(rtl/common/rwe_pkg.sv "rtl/common/rwe_variant_$variant.sv")
 for file in rtl/common/*.sv rtl/mem/*.sv rtl/slice/*.sv rtl/top/*.sv tb/models/*.sv; do
   case "$file" in
     rtl/common/rwe_pkg.sv|rtl/common/rwe_variant_*) ;;
+    rtl/common/rwe_reset_sync.sv) sources+=("$sync_source") ;;
+    rtl/top/rwe_reset_ctrl.sv) sources+=("$ctrl_source") ;;
     *) sources+=("$file") ;;
   esac
 done
+sources+=("${extra_sources[@]}")
 
 # Compile and run in Icarus, four-state
 echo "reset: compiling ${#sources[@]} files with Icarus"

@@ -67,7 +67,7 @@ Known weaknesses:
 - The `fault` test (`make fault-sim`) forces a slice's status for an insert and a release and checks code 14; it runs outside the sign-off bench, so sign-off's coverage of the base top lists the three code-14 branches as missed, and no mutant check has run on them.
 - The slice's mutant check leaves four survivors, each shown unreachable from the ports in `tests/mutants/survivors.rst`, two of them by a script of their own. Two of those reasons rest on records with a zero tail past the header length, which holds for every ID written since power-up; an ID never written, or an insert before software first writes byte 60 of the staging buffer, can hold power-up contents.
 - The scan shift simulation has no delays, so it checks connections, inversion and length but not shift timing. The top's `pclk` chain holds 91 flops against 335 on `clk` (placed, `top-p9`).
-- The four-state reset simulation checks the top's control outputs with all data inputs low, and only the ports, not the slices' internal controls.
+- The four-state reset simulation (`make reset-sim`, and `make reset-sim-eco` on the ECO's patched sources) drives the egress inputs low and checks only the ports, not the slices' internal controls. Its release figures (`eg<k>_req_ready` first high at the fourth `clk` edge after `rst_n` rises, an access with its setup edge at the third `pclk` edge failing and one at the fourth served) are those of synchronizers that take a release at the first edge after it, which a simulation without delays always does; it cannot show a synchronizer's metastability or a release taken an edge late. A fault in the power-up synchronizer (`u_power_sync`) alone changes none of the test's other figures; the test drives for it an APB reset that no `pclk` edge sees within a core reset with a command open, after which `STATUS.abandoned` must read clear.
 - The APB slave's reset argument (design review DR-25) takes the APB inputs as timed to `pclk`, as the constraints state. A master whose `apb_psel` falls asynchronously with `presetn` at a setup edge puts the reset's assertion on `launch` through that port, which no register of the slave excludes.
 - The APB crossing has a window that no synchronizer can close: an access that the core has answered when `rst_n` falls within the last `pclk` cycle before `apb_pready` rises completes OKAY, and after such a `STATUS` write `core_reset` reads set again. The interface states it. The race that an APB reset near a setup edge could start is ruled out by argument (design review DR-25), since a simulation without delays cannot show it.
 - `rtl/common/rwe_sync.sv` is no longer instantiated since the APB slave's mend. It stays until the slices are next synthesized, because removing it changes their synthesis inputs; the comment "(the synchronizers)" in `flow/scan_stitch.tcl` stays loose for the same reason.
@@ -80,7 +80,7 @@ The test command, which CI runs:
 
     make ci
 
-It checks the locked limits, runs the model and unit tests, applies the ECO's patches to a copy of the sources (`make eco-tree`), runs `signoff run --only lock,design,bench,mutants,coverage` for both levels and both revisions and for both tops after the ECO, places the base slice and holds it to the floorplan, scan and SLVT targets (`flow/check.tcl`, which must also fail on a faulty copy), shifts through its scan chains (`tests/scan/run.sh`, which must also fail on a cut chain), and runs `signoff run --early` on the placed slice and on the top's netlist.
+It checks the locked limits, runs the model and unit tests (the four-state reset simulation with its fault cases among them), applies the ECO's patches to a copy of the sources (`make eco-tree`) and runs the reset simulation on them, runs `signoff run --only lock,design,bench,mutants,coverage` for both levels and both revisions and for both tops after the ECO, places the base slice and holds it to the floorplan, scan and SLVT targets (`flow/check.tcl`, which must also fail on a faulty copy), shifts through its scan chains (`tests/scan/run.sh`, which must also fail on a cut chain), and runs `signoff run --early` on the placed slice and on the top's netlist.
 
 Flow stages, each saved in `build/LEVEL-VARIANT/` and rerun when the content of its inputs changes:
 
@@ -97,6 +97,8 @@ Flow stages, each saved in `build/LEVEL-VARIANT/` and rerun when the content of 
     make LEVEL=rwe_top VARIANT=base reserved-bands   # the hand-off abstract leaves every reserved M6 band open
     make outline-pins                          # both revisions share outlines and pins
     make fault-sim                             # the forced slice-fault test (part of make unit)
+    make reset-sim                             # four-state reset simulation and its fault cases (part of make unit)
+    make reset-sim-eco                         # the same on the ECO's patched sources, after make eco-tree
     make eco-tree                              # the ECO's patched sources, in build/eco/tree
     make LEVEL=rwe_top VARIANT=base eco-final  # the ECO on the frozen routed top, in build/rwe_top_eco-base/
     make LEVEL=rwe_top VARIANT=base eco-checks # flow targets and scan shift on the top after the ECO
